@@ -38,19 +38,19 @@ Primitive record
 
 A record is 256 bits. All fields are two's complement.
 
-=============  =========  ==============================================
-field          bits       meaning
-=============  =========  ==============================================
-edge 0 A       [16:0]     17-bit edge coefficient in x
-edge 0 B       [33:17]    17-bit edge coefficient in y
-edge 0 C       [57:34]    24-bit edge constant
-edge 1 A, B, C [115:58]   same layout as edge 0
-edge 2 A, B, C [173:116]  same layout as edge 0
-plane A        [195:174]  22-bit depth slope in x
-plane B        [217:196]  22-bit depth slope in y
-plane C        [252:218]  35-bit depth constant
-plane shift    [255:253]  unsigned 3-bit slope exponent e
-=============  =========  ==============================================
+===============  =========  ==============================================
+field            bits       meaning
+===============  =========  ==============================================
+edge 0 A         [16:0]     17-bit edge coefficient in x
+edge 0 B         [33:17]    17-bit edge coefficient in y
+edge 0 C         [57:34]    24-bit edge constant
+edge 1 A, B, C   [115:58]   same layout as edge 0
+edge 2 A, B, C   [173:116]  same layout as edge 0
+plane A          [195:174]  22-bit depth slope in x
+plane B          [217:196]  22-bit depth slope in y
+plane C          [252:218]  35-bit depth constant
+plane shift      [255:253]  unsigned 3-bit slope exponent e
+===============  =========  ==============================================
 
 Edges are evaluated on the lattice: E = A*i + B*j + C. A sample is covered when
 all three E are zero or positive. Triangle setup folds the fill rule into C and
@@ -322,39 +322,39 @@ comes from a flop.
 Tile ports
 ~~~~~~~~~~
 
-==============  ====  ======  ================================================
-port            dir   width   meaning
-==============  ====  ======  ================================================
-core_clk        in    1       core clock
-core_rst_n      in    1       the top's synchronised reset, active low
-pair_valid      in    1       a pair or end entry for this tile, one cycle
-pair_end        in    1       the entry is the end of a screen tile
-pair_accept     in    1       verdict: accept (1) or ambiguous (0)
-pair_record     in    256     primitive record
-pair_tag        in    8       the record's tag
-pair_row        in    3       micro-tile row my
-pair_buffer     in    1       buffer of the screen tile
-pair_column     in    3       this tile's column mx, constant
-pair_credit     out   1       one pair slot freed, one cycle per slot
-pair_issued     out   3       ambiguous sample tests issued this cycle
-pair_flushed    out   1       an end entry is complete, one cycle
-fill_req        out   1       a swap is requested, held until granted
-fill_req_fill   out   1       the swap fills a micro-tile (else evict only)
-fill_req_mt     out   6       micro-tile to fill
-fill_req_buffer out   1       buffer to fill from
-fill_grant      in    1       the swap starts, one cycle
-fill_valid      in    1       a fill beat
-fill_pair       in    2       word pair p of the beat (words 2p and 2p+1)
-fill_data       in    256     word 2p in [127:0], word 2p+1 in [255:128]
-evict_valid     out   1       an evict beat
-evict_pair      out   2       word pair p of the beat
-evict_mt        out   6       micro-tile evicted
-evict_buffer    out   1       buffer it belongs to
-evict_data      out   256     word 2p in [127:0], word 2p+1 in [255:128]
-scan_en         in    1       scan shift enable
-scan_in         in    2       scan chain inputs
-scan_out        out   2       scan chain outputs
-==============  ====  ======  ================================================
+================  ====  ======  ================================================
+port              dir   width   meaning
+================  ====  ======  ================================================
+core_clk          in    1       core clock
+core_rst_n        in    1       the top's synchronised reset, active low
+pair_valid        in    1       a pair or end entry for this tile, one cycle
+pair_end          in    1       the entry is the end of a screen tile
+pair_accept       in    1       verdict: accept (1) or ambiguous (0)
+pair_record       in    256     primitive record
+pair_tag          in    8       the record's tag
+pair_row          in    3       micro-tile row my
+pair_buffer       in    1       buffer of the screen tile
+pair_column       in    3       this tile's column mx, constant
+pair_credit       out   1       one pair slot freed, one cycle per slot
+pair_issued       out   3       ambiguous sample tests issued this cycle
+pair_flushed      out   1       an end entry is complete, one cycle
+fill_req          out   1       a swap is requested, held until granted
+fill_req_fill     out   1       the swap fills a micro-tile (else evict only)
+fill_req_mt       out   6       micro-tile to fill
+fill_req_buffer   out   1       buffer to fill from
+fill_grant        in    1       the swap starts, one cycle
+fill_valid        in    1       a fill beat
+fill_pair         in    2       word pair p of the beat (words 2p and 2p+1)
+fill_data         in    256     word 2p in [127:0], word 2p+1 in [255:128]
+evict_valid       out   1       an evict beat
+evict_pair        out   2       word pair p of the beat
+evict_mt          out   6       micro-tile evicted
+evict_buffer      out   1       buffer it belongs to
+evict_data        out   256     word 2p in [127:0], word 2p+1 in [255:128]
+scan_en           in    1       scan shift enable
+scan_in           in    2       scan chain inputs
+scan_out          out   2       scan chain outputs
+================  ====  ======  ================================================
 
 Pairs and credits
 ~~~~~~~~~~~~~~~~~

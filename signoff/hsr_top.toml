@@ -1,0 +1,41 @@
+# hsr_top: the macro, with eight hsr_tile instances as a hardened block
+include = "signoff/hsr_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/hsr_top/1_synth.v"
+odb = "build/hsr_top/6_final.odb"
+gds = "build/hsr_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsr_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "hsr_tile"
+lef = "build/hsr_tile/views/hsr_tile.lef"
+gds = "build/hsr_tile/6_final.gds"
+lib = { slow = "build/hsr_tile/views/hsr_tile_SS.lib", fast = "build/hsr_tile/views/hsr_tile_FF.lib", typical = "build/hsr_tile/views/hsr_tile_TT.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports and ties the top's own scan outputs low"
