@@ -1,0 +1,16 @@
+// Integrated clock gate, scan enable forces the clock on
+module hsr_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,1030 @@
+// Self-checking testbench of hsr_top
+`timescale 1ns/1ps
+
+module hsr_top_tb;
+
+  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_TILES = 32;
+  localparam int MAX_WORDS = 512 * MAX_TILES;
+  localparam int MAX_BEATS = 64 * MAX_TILES;
+  localparam int FAIL_LIMIT = 50;
+  localparam int STALL_LIMIT = 20000;
+  localparam longint CYCLE_LIMIT = 400000;
+  localparam int APB_TIMEOUT = 40;
+  localparam int CORE_ACCESS_LIMIT = 12;
+  localparam int LANES = 4;
+
+  localparam logic [7:0] CONFIG = 8'h00;
+  localparam logic [7:0] CLEAR = 8'h04;
+  localparam logic [7:0] CONTROL = 8'h08;
+  localparam logic [7:0] STATUS = 8'h0C;
+  localparam logic [7:0] PAIRS = 8'h10;
+  localparam logic [7:0] TESTS = 8'h14;
+  localparam logic [31:0] CLEAR_RESET = 32'hFFFF_FFFF;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0030;
+
+  // Clocks and resets
+  real period_ns;
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8888;
+    forever begin
+      #(period_ns / 2.0) core_clk = 1'b1;
+      #(period_ns / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts at an odd offset so that its edges drift against core_clk.
+  initial begin
+    #3.217;
+    forever #5.0 apb_clk = ~apb_clk;
+  end
+
+  // Design under test
+  logic prim_valid = 1'b0;
+  logic prim_ready;
+  logic [255:0] prim_data = '0;
+  logic prim_load = 1'b0;
+  logic prim_same = 1'b0;
+  logic prim_last = 1'b0;
+  logic depth_ld_valid = 1'b0;
+  logic depth_ld_ready;
+  logic [127:0] depth_ld_data = '0;
+  logic depth_st_valid;
+  logic depth_st_ready = 1'b0;
+  logic [127:0] depth_st_data;
+  logic vis_valid;
+  logic vis_ready = 1'b0;
+  logic [263:0] vis_data;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [7:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [18:0] scan_out;
+
+  hsr_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .prim_valid(prim_valid),
+    .prim_ready(prim_ready),
+    .prim_data(prim_data),
+    .prim_load(prim_load),
+    .prim_same(prim_same),
+    .prim_last(prim_last),
+    .depth_ld_valid(depth_ld_valid),
+    .depth_ld_ready(depth_ld_ready),
+    .depth_ld_data(depth_ld_data),
+    .depth_st_valid(depth_st_valid),
+    .depth_st_ready(depth_st_ready),
+    .depth_st_data(depth_st_data),
+    .vis_valid(vis_valid),
+    .vis_ready(vis_ready),
+    .vis_data(vis_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(19'd0),
+    .scan_out(scan_out)
+  );
+
+  // Run bookkeeping
+  string test_name = "";
+  int seed = 1;
+  int fail_count = 0;
+  bit finished = 1'b0;
+  longint core_cycle = 0;
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (fail_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d check(s) failed in run %s", fail_count, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    if (finished)
+      return;
+    fail_count++;
+    $display("BENCH FAIL %s (core cycle %0d, %0t)", message, core_cycle, $realtime);
+    if (fail_count >= FAIL_LIMIT)
+      finish_run();
+  endfunction
+
+  // A case that cannot be read or does not exercise its test ends the run at once.
+  task automatic case_error(input string message);
+    fail(message);
+    finish_run();
+    forever
+      @(posedge core_clk);
+  endtask
+
+  function automatic void info(input string message);
+    if (!finished)
+      $display("INFO %s", message);
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned bound);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    if (bound == 0)
+      return 0;
+    return random_state[47:16] % bound;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // Case data
+  logic [271:0] records [MAX_RECORDS];
+  logic [128:0] load_words [MAX_WORDS];
+  logic [128:0] store_words [MAX_WORDS];
+  logic [264:0] vis_beats [MAX_BEATS];
+  logic [32:0] clear_values [MAX_TILES];
+  logic [32:0] meta [8];
+
+  string case_name = "";
+  int record_count = 0;
+  int tile_count = 0;
+  int loaded_count = 0;
+  logic [31:0] expected_pairs;
+  logic [31:0] expected_tests;
+  longint tile_tests;
+  int record_tile [MAX_RECORDS];
+  bit record_opens [MAX_RECORDS];
+  bit tile_loaded [MAX_TILES];
+  bit tile_same [MAX_TILES];
+  int loaded_tile [MAX_TILES];
+
+  // Every array is filled with a marker bit above the data so that a short file is seen.
+  task automatic load_case(input string name);
+    string folder;
+    int tile;
+    int tag;
+    bit opening;
+    folder = {"tests/cases/top/", name, "/"};
+    case_name = name;
+
+    for (int i = 0; i < 8; i++)
+      meta[i] = {1'b1, 32'h0};
+    for (int i = 0; i < MAX_RECORDS; i++)
+      records[i] = {1'b1, 271'h0};
+    for (int i = 0; i < MAX_WORDS; i++) begin
+      load_words[i] = {1'b1, 128'h0};
+      store_words[i] = {1'b1, 128'h0};
+    end
+    for (int i = 0; i < MAX_BEATS; i++)
+      vis_beats[i] = {1'b1, 264'h0};
+    for (int i = 0; i < MAX_TILES; i++)
+      clear_values[i] = {1'b1, 32'h0};
+
+    $readmemh({folder, "meta.hex"}, meta);
+    for (int i = 0; i < 8; i++)
+      if (meta[i][32])
+        case_error($sformatf("case %s: meta.hex is missing or has fewer than 8 lines", name));
+    if (meta[6][31:0] != 0 || meta[7][31:0] != 0)
+      case_error($sformatf("case %s: meta.hex lines 6 and 7 are not zero", name));
+    record_count = int'(meta[0][31:0]);
+    tile_count = int'(meta[1][31:0]);
+    loaded_count = int'(meta[2][31:0]);
+    expected_pairs = meta[3][31:0];
+    expected_tests = meta[4][31:0];
+    tile_tests = longint'(meta[5][31:0]);
+    if (record_count < 1 || record_count > MAX_RECORDS)
+      case_error($sformatf("case %s: %0d records, the bench holds 1 to %0d", name, record_count, MAX_RECORDS));
+    if (tile_count < 1 || tile_count > MAX_TILES || loaded_count > tile_count)
+      case_error($sformatf("case %s: %0d screen tiles with %0d loaded, the bench holds up to %0d",
+                           name, tile_count, loaded_count, MAX_TILES));
+
+    $readmemh({folder, "records.hex"}, records);
+    $readmemh({folder, "depth_ld.hex"}, load_words);
+    $readmemh({folder, "depth_st.hex"}, store_words);
+    $readmemh({folder, "vis.hex"}, vis_beats);
+    $readmemh({folder, "clear.hex"}, clear_values);
+
+    // Line counts against meta
+    for (int i = 0; i < record_count; i++)
+      if (records[i][271:259] != 0)
+        case_error($sformatf("case %s: records.hex line %0d is missing or has bits above 258", name, i));
+    if (record_count < MAX_RECORDS && !records[record_count][271])
+      case_error($sformatf("case %s: records.hex has more than %0d lines", name, record_count));
+    for (int i = 0; i < 512 * loaded_count; i++)
+      if (load_words[i][128])
+        case_error($sformatf("case %s: depth_ld.hex has fewer than %0d lines", name, 512 * loaded_count));
+    for (int i = 0; i < 512 * tile_count; i++)
+      if (store_words[i][128])
+        case_error($sformatf("case %s: depth_st.hex has fewer than %0d lines", name, 512 * tile_count));
+    for (int i = 0; i < 64 * tile_count; i++)
+      if (vis_beats[i][264])
+        case_error($sformatf("case %s: vis.hex has fewer than %0d lines", name, 64 * tile_count));
+    for (int i = 0; i < tile_count; i++)
+      if (clear_values[i][32])
+        case_error($sformatf("case %s: clear.hex has fewer than %0d lines", name, tile_count));
+
+    // Screen tiles of the record stream
+    tile = -1;
+    tag = 0;
+    opening = 1'b1;
+    for (int i = 0; i < record_count; i++) begin
+      if (opening) begin
+        tile++;
+        if (tile >= MAX_TILES)
+          case_error($sformatf("case %s: more than %0d screen tiles", name, MAX_TILES));
+        tile_loaded[tile] = records[i][257];
+        tile_same[tile] = records[i][258];
+        tag = 0;
+      end
+      record_tile[i] = tile;
+      record_opens[i] = opening;
+      opening = records[i][256] || tag == 254;
+      tag++;
+    end
+    if (tile + 1 != tile_count)
+      case_error($sformatf("case %s: the records open %0d screen tiles, meta.hex gives %0d", name, tile + 1, tile_count));
+    if (!opening)
+      case_error($sformatf("case %s: the last record does not close its screen tile", name));
+    tag = 0;
+    for (int i = 0; i < tile_count; i++)
+      if (tile_loaded[i]) begin
+        loaded_tile[tag] = i;
+        tag++;
+      end
+    if (tag != loaded_count)
+      case_error($sformatf("case %s: %0d screen tiles are loaded, meta.hex gives %0d", name, tag, loaded_count));
+    info($sformatf("case %s: %0d records, %0d screen tiles, %0d loaded", name, record_count, tile_count, loaded_count));
+  endtask
+
+  // Traffic controls, changed by the test sequence on falling core_clk edges
+  bit case_live = 1'b0;
+  bit traffic_on = 1'b0;
+  int hold_before_tile = MAX_TILES;
+  int prim_gap_pct = 0;
+  int load_gap_pct = 0;
+  int store_ready_pct = 100;
+  int vis_ready_pct = 100;
+  bit r2_stall_armed = 1'b0;
+  bit r2_stall_seen = 1'b0;
+  int store_stall_left = 0;
+  bit core_release_request = 1'b0;
+
+  // Progress through the case
+  int rec_next = 0;
+  int tiles_opened = 0;
+  int tiles_offered = 0;
+  int ld_count = 0;
+  int st_count = 0;
+  int vis_count = 0;
+  longint last_progress = 0;
+  longint vis_end_cycle [MAX_TILES];
+
+  // CLEAR as last written by the bench, and the hand-off to the APB side
+  logic [31:0] clear_shadow = CLEAR_RESET;
+  bit clear_busy = 1'b0;
+  bit clear_frozen = 1'b0;
+  bit clear_wanted = 1'b0;
+  logic [31:0] clear_wanted_value = CLEAR_RESET;
+
+  function automatic void reset_progress();
+    rec_next = 0;
+    tiles_opened = 0;
+    tiles_offered = 0;
+    ld_count = 0;
+    st_count = 0;
+    vis_count = 0;
+    r2_stall_seen = 1'b0;
+    store_stall_left = 0;
+    last_progress = core_cycle;
+    for (int i = 0; i < MAX_TILES; i++)
+      vis_end_cycle[i] = 0;
+  endfunction
+
+  function automatic bit case_done();
+    return rec_next == record_count && ld_count == 512 * loaded_count &&
+           st_count == 512 * tile_count && vis_count == 64 * tile_count;
+  endfunction
+
+  // Port transfers
+  function automatic void take_load_word();
+    int tile;
+    if (!case_live || ld_count >= 512 * loaded_count) begin
+      fail($sformatf("depth_ld word taken beyond the %0d words of case %s", 512 * loaded_count, case_name));
+      return;
+    end
+    tile = loaded_tile[ld_count / 512];
+    if (tile >= tiles_opened)
+      fail($sformatf("depth_ld word %0d of screen tile %0d taken before its first record was accepted",
+                     ld_count % 512, tile));
+    if (ld_count % 512 == 0 && tile > 0 && tile_same[tile] && st_count < 512 * tile)
+      fail($sformatf("first depth_ld word of screen tile %0d (prim_same) taken with only %0d of %0d depth_st words accepted",
+                     tile, st_count, 512 * tile));
+    ld_count++;
+  endfunction
+
+  function automatic void take_record();
+    int tile;
+    if (!case_live || rec_next >= record_count) begin
+      fail("record accepted when the bench offered none");
+      return;
+    end
+    tile = record_tile[rec_next];
+    if (record_opens[rec_next]) begin
+      if (tile > 0 && tile_same[tile] && st_count < 512 * tile)
+        fail($sformatf("first record of screen tile %0d (prim_same) accepted with only %0d of %0d depth_st words accepted",
+                       tile, st_count, 512 * tile));
+      tiles_opened++;
+    end
+    rec_next++;
+  endfunction
+
+  function automatic void check_store_word();
+    int tile;
+    if (!case_live || st_count >= 512 * tile_count) begin
+      fail($sformatf("unexpected depth_st word %h", depth_st_data));
+      return;
+    end
+    tile = st_count / 512;
+    if (tile >= tiles_opened)
+      fail($sformatf("depth_st word of screen tile %0d sent before the screen tile opened", tile));
+    if (depth_st_data !== store_words[st_count][127:0])
+      fail($sformatf("depth_st screen tile %0d word %0d: got %h expected %h",
+                     tile, st_count % 512, depth_st_data, store_words[st_count][127:0]));
+    st_count++;
+  endfunction
+
+  function automatic void check_vis_beat();
+    int tile;
+    if (!case_live || vis_count >= 64 * tile_count) begin
+      fail($sformatf("unexpected visibility beat %h", vis_data));
+      return;
+    end
+    tile = vis_count / 64;
+    if (tile >= tiles_opened)
+      fail($sformatf("visibility beat of screen tile %0d sent before the screen tile opened", tile));
+    if (vis_data !== vis_beats[vis_count][263:0])
+      fail($sformatf("vis screen tile %0d beat %0d: got %h expected %h",
+                     tile, vis_count % 64, vis_data, vis_beats[vis_count][263:0]));
+    if (vis_count % 64 == 63)
+      vis_end_cycle[tile] = core_cycle;
+    vis_count++;
+  endfunction
+
+  // Core domain monitor and drivers
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit store_pending = 1'b0;
+  bit vis_pending = 1'b0;
+  logic [127:0] store_pending_data;
+  logic [263:0] vis_pending_data;
+
+  always @(posedge core_clk) begin
+    bit load_fire;
+    bit prim_fire;
+    bit store_fire;
+    bit vis_fire;
+    bit offer;
+    int tile;
+    int storing;
+
+    core_cycle++;
+    if (core_rst_n) begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end else begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+
+    // Ports idle in core reset
+    if (core_low_edges >= 3) begin
+      if (prim_ready)
+        fail("prim_ready high while the core reset is in effect");
+      if (depth_ld_ready)
+        fail("depth_ld_ready high while the core reset is in effect");
+      if (depth_st_valid)
+        fail("depth_st_valid high while the core reset is in effect");
+      if (vis_valid)
+        fail("vis_valid high while the core reset is in effect");
+    end
+
+    // Valid held with its data until taken
+    if (core_high_edges >= 5) begin
+      if (store_pending && (!depth_st_valid || depth_st_data !== store_pending_data))
+        fail("depth_st_valid dropped or depth_st_data changed before the word was taken");
+      if (vis_pending && (!vis_valid || vis_data !== vis_pending_data))
+        fail("vis_valid dropped or vis_data changed before the beat was taken");
+    end
+    store_pending = depth_st_valid && !depth_st_ready;
+    store_pending_data = depth_st_data;
+    vis_pending = vis_valid && !vis_ready;
+    vis_pending_data = vis_data;
+
+    // Transfers, loads first so that every rule sees the counts before this edge
+    load_fire = depth_ld_valid && depth_ld_ready;
+    prim_fire = prim_valid && prim_ready;
+    store_fire = depth_st_valid && depth_st_ready;
+    vis_fire = vis_valid && vis_ready;
+    if (load_fire)
+      take_load_word();
+    if (prim_fire)
+      take_record();
+    if (store_fire)
+      check_store_word();
+    if (vis_fire)
+      check_vis_beat();
+
+    // Watchdogs
+    if (load_fire || prim_fire || store_fire || vis_fire || !case_live)
+      last_progress = core_cycle;
+    if (core_cycle - last_progress > longint'(STALL_LIMIT)) begin
+      fail($sformatf("no transfer for %0d core cycles: %0d of %0d records, %0d of %0d depth_ld, %0d of %0d depth_st, %0d of %0d vis",
+                     STALL_LIMIT, rec_next, record_count, ld_count, 512 * loaded_count,
+                     st_count, 512 * tile_count, vis_count, 64 * tile_count));
+      finish_run();
+    end
+    if (core_cycle > CYCLE_LIMIT) begin
+      fail($sformatf("run longer than %0d core cycles", CYCLE_LIMIT));
+      finish_run();
+    end
+
+    // Core reset release, requested by the test sequence
+    if (core_release_request) begin
+      core_rst_n <= 1'b1;
+      core_release_request = 1'b0;
+    end
+
+    // Primitive driver
+    if (!prim_valid || prim_ready) begin
+      offer = 1'b0;
+      if (traffic_on && rec_next < record_count) begin
+        offer = 1'b1;
+        if (record_opens[rec_next]) begin
+          tile = record_tile[rec_next];
+          if (tile >= hold_before_tile || clear_busy || clear_frozen)
+            offer = 1'b0;
+          else if (clear_values[tile][31:0] != clear_shadow) begin
+            offer = 1'b0;
+            clear_wanted_value = clear_values[tile][31:0];
+            clear_wanted = 1'b1;
+          end
+        end
+        if (offer && chance(prim_gap_pct))
+          offer = 1'b0;
+      end
+      prim_valid <= offer;
+      if (offer) begin
+        prim_data <= records[rec_next][255:0];
+        prim_last <= records[rec_next][256];
+        prim_load <= records[rec_next][257];
+        prim_same <= records[rec_next][258];
+        if (record_opens[rec_next] && record_tile[rec_next] >= tiles_offered)
+          tiles_offered = record_tile[rec_next] + 1;
+      end
+    end
+
+    // Tile memory, load side
+    if (!depth_ld_valid || depth_ld_ready) begin
+      offer = traffic_on && ld_count < 512 * loaded_count && !chance(load_gap_pct);
+      depth_ld_valid <= offer;
+      if (offer)
+        depth_ld_data <= load_words[ld_count][127:0];
+    end
+
+    // Depth-store stall with three screen tiles queued
+    if (r2_stall_armed && !r2_stall_seen && case_live && depth_st_valid) begin
+      storing = st_count / 512;
+      if (tiles_offered >= storing + 3) begin
+        store_stall_left = 300 + random_below(200);
+        r2_stall_seen = 1'b1;
+        info($sformatf("depth_st_ready held low for %0d cycles while screen tile %0d drains and screen tile %0d waits",
+                 store_stall_left, storing, storing + 2));
+      end
+    end
+
+    // Tile memory, store side and pixel dispatcher
+    if (store_stall_left > 0) begin
+      store_stall_left--;
+      depth_st_ready <= 1'b0;
+    end else begin
+      depth_st_ready <= chance(store_ready_pct);
+    end
+    vis_ready <= chance(vis_ready_pct);
+  end
+
+  // APB reset monitor
+  int apb_low_edges = 0;
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n)
+      apb_low_edges = 0;
+    else
+      apb_low_edges++;
+    if (apb_low_edges >= 3 && apb_pready)
+      fail("apb_pready high while the APB reset is in effect");
+  end
+
+  // APB master
+  bit apb_busy = 1'b0;
+  bit apb_abort = 1'b0;
+
+  task automatic apb_acquire();
+    @(posedge apb_clk);
+    while (apb_busy)
+      @(posedge apb_clk);
+    apb_busy = 1'b1;
+  endtask
+
+  // Starts the setup phase in the cycle that begins at the current apb_clk edge. The
+  // master drives 1 ns after each edge, because Verilator lets a flop sample a value
+  // that a testbench process assigns at the same edge.
+  task automatic apb_transfer(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int cycles,
+                              output bit aborted);
+    rdata = '0;
+    error = 1'b0;
+    cycles = 0;
+    aborted = 1'b0;
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : 32'h0;
+    @(posedge apb_clk);
+    if (apb_abort) begin
+      aborted = 1'b1;
+    end else begin
+      #1;
+      apb_penable = 1'b1;
+      forever begin
+        @(posedge apb_clk);
+        if (apb_abort) begin
+          aborted = 1'b1;
+          break;
+        end
+        cycles++;
+        if (apb_pready) begin
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          break;
+        end
+        if (cycles >= APB_TIMEOUT) begin
+          fail($sformatf("APB %s of offset %h not complete after %0d cycles",
+                         write ? "write" : "read", address, APB_TIMEOUT));
+          aborted = 1'b1;
+          break;
+        end
+      end
+    end
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int cycles,
+                            output bit aborted);
+    apb_acquire();
+    apb_transfer(write, address, wdata, rdata, error, cycles, aborted);
+    apb_busy = 1'b0;
+  endtask
+
+  function automatic string register_name(input logic [7:0] address);
+    case (address & 8'hFC)
+      CONFIG: return "CONFIG";
+      CLEAR: return "CLEAR";
+      CONTROL: return "CONTROL";
+      STATUS: return "STATUS";
+      PAIRS: return "PAIRS";
+      TESTS: return "TESTS";
+      default: return $sformatf("offset %h", address);
+    endcase
+  endfunction
+
+  function automatic bit core_register(input logic [7:0] address);
+    logic [7:0] offset;
+    offset = address & 8'hFC;
+    return offset == CONTROL || offset == STATUS || offset == PAIRS || offset == TESTS;
+  endfunction
+
+  // A listed register accessed with the core running must answer without error,
+  // APB registers in exactly two access cycles and core registers within the crossing limit.
+  function automatic void check_access(input bit write, input logic [7:0] address, input bit error,
+                                       input int cycles);
+    bit crossing;
+    crossing = core_register(address) || (write && (address & 8'hFC) == CLEAR);
+    if (error)
+      fail($sformatf("APB %s of %s gave pslverr", write ? "write" : "read", register_name(address)));
+    if (!crossing && cycles != 2)
+      fail($sformatf("APB %s of %s took %0d access cycles, expected 2",
+                     write ? "write" : "read", register_name(address), cycles));
+    if (crossing && (cycles < 2 || cycles > CORE_ACCESS_LIMIT))
+      fail($sformatf("APB %s of %s took %0d access cycles, expected 2 to %0d",
+                     write ? "write" : "read", register_name(address), cycles, CORE_ACCESS_LIMIT));
+  endfunction
+
+  task automatic access_register(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                                 output logic [31:0] rdata);
+    bit error;
+    bit aborted;
+    int cycles;
+    apb_access(write, address, wdata, rdata, error, cycles, aborted);
+    if (!aborted)
+      check_access(write, address, error, cycles);
+  endtask
+
+  task automatic expect_read(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    access_register(1'b0, address, 32'h0, value);
+    if (value !== expected)
+      fail($sformatf("%s read %h, expected %h", register_name(address), value, expected));
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    access_register(1'b1, address, value, ignored);
+  endtask
+
+  // An access that must end with pslverr and read data 0 in the second access cycle
+  task automatic expect_error(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                              input string why);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int cycles;
+    apb_access(write, address, wdata, value, error, cycles, aborted);
+    if (aborted)
+      return;
+    if (!error)
+      fail($sformatf("APB %s of %s %s: no pslverr", write ? "write" : "read", register_name(address), why));
+    if (cycles != 2)
+      fail($sformatf("APB %s of %s %s took %0d access cycles, expected 2",
+                     write ? "write" : "read", register_name(address), why, cycles));
+    if (!write && value !== 32'h0)
+      fail($sformatf("APB read of %s %s returned %h, expected 0", register_name(address), why, value));
+  endtask
+
+  // The primitive driver opens no screen tile while a CLEAR write is in flight.
+  task automatic write_clear(input logic [31:0] value, input bit on_request);
+    logic [31:0] ignored;
+    bit error;
+    bit aborted;
+    int cycles;
+    apb_acquire();
+    if (on_request && (clear_frozen || value == clear_shadow)) begin
+      apb_busy = 1'b0;
+      return;
+    end
+    if (on_request)
+      info($sformatf("CLEAR written with %h before screen tile %0d opens", value, record_tile[rec_next]));
+    clear_busy = 1'b1;
+    apb_transfer(1'b1, CLEAR, value, ignored, error, cycles, aborted);
+    apb_busy = 1'b0;
+    if (!aborted)
+      check_access(1'b1, CLEAR, error, cycles);
+    clear_shadow = value;
+    clear_busy = 1'b0;
+  endtask
+
+  // CLEAR writes asked for by the primitive driver before it opens a screen tile
+  initial begin
+    forever begin
+      @(posedge apb_clk);
+      if (clear_wanted && !clear_frozen) begin
+        write_clear(clear_wanted_value, 1'b1);
+        clear_wanted = 1'b0;
+      end
+    end
+  end
+
+  // Sequence helpers
+  task automatic start_case(input string name, input int prim_gap, input int load_gap,
+                            input int store_ready, input int vis_ready_percent, input int hold);
+    @(negedge core_clk);
+    load_case(name);
+    reset_progress();
+    prim_gap_pct = prim_gap;
+    load_gap_pct = load_gap;
+    store_ready_pct = store_ready;
+    vis_ready_pct = vis_ready_percent;
+    hold_before_tile = hold;
+    case_live = 1'b1;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic wait_case_done();
+    while (!case_done())
+      @(posedge core_clk);
+    repeat (64)
+      @(posedge core_clk);
+    info($sformatf("case %s complete at core cycle %0d", case_name, core_cycle));
+  endtask
+
+  task automatic check_counters();
+    expect_read(PAIRS, expected_pairs);
+    expect_read(TESTS, expected_tests);
+  endtask
+
+  task automatic release_hold();
+    @(negedge core_clk);
+    hold_before_tile = MAX_TILES;
+  endtask
+
+  task automatic wait_tiles_opened(input int count);
+    while (tiles_opened < count)
+      @(posedge core_clk);
+  endtask
+
+  // Runs
+  task automatic run_throughput(input string name, input string figure);
+    longint cycles;
+    real percent;
+    start_case(name, 0, 0, 100, 100, MAX_TILES);
+    if (tile_count < 3 || tile_tests == 0)
+      case_error($sformatf("case %s: a throughput case needs 3 or more screen tiles and meta line 5", name));
+    wait_case_done();
+    check_counters();
+    cycles = vis_end_cycle[tile_count - 1] - vis_end_cycle[1];
+    if (cycles <= 0) begin
+      fail("throughput window is empty");
+      return;
+    end
+    percent = 100.0 * real'(tile_tests) * real'(tile_count - 2) / (32.0 * real'(cycles));
+    info($sformatf("%0d screen tiles of %0d sample tests in %0d core cycles", tile_count - 2, tile_tests, cycles));
+    $display("FIGURE %s %0.1f", figure, percent);
+  endtask
+
+  task automatic run_mix();
+    start_case("mix", 0, 0, 100, 100, MAX_TILES);
+    wait_case_done();
+    check_counters();
+    expect_read(STATUS, STATUS_IDLE);
+  endtask
+
+  task automatic run_backpressure();
+    int prim_gap;
+    int load_gap;
+    int store_ready;
+    int vis_ready_percent;
+    prim_gap = 10 + random_below(40);
+    load_gap = 10 + random_below(40);
+    store_ready = 50 + random_below(40);
+    vis_ready_percent = 50 + random_below(40);
+    info($sformatf("gaps: prim %0d%%, depth_ld %0d%%; ready: depth_st %0d%%, vis %0d%%",
+             prim_gap, load_gap, store_ready, vis_ready_percent));
+    r2_stall_armed = 1'b1;
+    start_case("mix", prim_gap, load_gap, store_ready, vis_ready_percent, MAX_TILES);
+    if (tile_count < 3)
+      case_error("case mix: the depth_st stall needs 3 or more screen tiles");
+    wait_case_done();
+    if (!r2_stall_seen)
+      fail("depth_st was never stalled with three screen tiles queued");
+    check_counters();
+    expect_read(STATUS, STATUS_IDLE);
+  endtask
+
+  task automatic run_reset_core();
+    logic [32:0] after_clear [MAX_TILES];
+    int delay;
+    for (int i = 0; i < MAX_TILES; i++)
+      after_clear[i] = {1'b1, 32'h0};
+    $readmemh("tests/cases/top/reset_core_after/clear.hex", after_clear);
+    if (after_clear[0][32] || after_clear[0][31:0] == CLEAR_RESET)
+      case_error("case reset_core_after: clear.hex must start with a CLEAR value other than ffffffff");
+
+    // Mix traffic up to a random point of the first drain
+    start_case("mix", 0, 0, 100, 100, MAX_TILES);
+    while (st_count == 0 && !case_done())
+      @(posedge core_clk);
+    delay = random_below(400);
+    repeat (delay)
+      @(posedge core_clk);
+    clear_frozen = 1'b1;
+    write_clear(after_clear[0][31:0], 1'b0);
+    if (case_done())
+      case_error("case mix ended before the core reset");
+
+    // Core reset in mid-traffic
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    traffic_on = 1'b0;
+    prim_valid = 1'b0;
+    depth_ld_valid = 1'b0;
+    info($sformatf("core_rst_n low at core cycle %0d after %0d records, %0d depth_ld, %0d depth_st, %0d vis",
+             core_cycle, rec_next, ld_count, st_count, vis_count));
+
+    // Core registers fail at once during the reset, APB registers still answer
+    repeat (6)
+      @(posedge apb_clk);
+    expect_error(1'b0, STATUS, 32'h0, "in core reset");
+    expect_error(1'b0, PAIRS, 32'h0, "in core reset");
+    expect_error(1'b1, CONTROL, 32'h1, "in core reset");
+    expect_error(1'b0, TESTS, 32'h0, "in core reset");
+    expect_read(CLEAR, after_clear[0][31:0]);
+    expect_read(CONFIG, LANES);
+
+    // Release with the first record of the next case already offered
+    @(negedge core_clk);
+    case_live = 1'b0;
+    load_case("reset_core_after");
+    if (tile_loaded[0])
+      case_error("case reset_core_after: screen tile 0 must be cleared to test the resent CLEAR value");
+    if (clear_values[0][31:0] != after_clear[0][31:0])
+      case_error("case reset_core_after: clear.hex changed while the bench ran");
+    reset_progress();
+    clear_wanted = 1'b0;
+    clear_frozen = 1'b0;
+    case_live = 1'b1;
+    traffic_on = 1'b1;
+    core_release_request = 1'b1;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (!prim_valid)
+      fail("bench did not offer the first record in the first cycle after the core reset");
+    wait_case_done();
+    check_counters();
+    expect_read(STATUS, STATUS_IDLE);
+  endtask
+
+  logic [31:0] cut_value;
+  bit cut_error;
+  bit cut_aborted;
+  bit cut_done = 1'b0;
+  int cut_cycles;
+
+  task automatic run_reset_apb();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int cycles;
+
+    start_case("reset_apb_after", 0, 0, 100, 100, 1);
+    if (tile_count < 2 || tile_loaded[1] || clear_values[1][31:0] != CLEAR_RESET || clear_values[0][31:0] != CLEAR_RESET)
+      case_error("case reset_apb_after: needs CLEAR ffffffff throughout and a cleared screen tile 1");
+
+    // A different CLEAR while screen tile 0 works
+    wait_tiles_opened(1);
+    write_clear(32'h3C40_0000, 1'b0);
+
+    // APB reset in the middle of a PAIRS read
+    cut_done = 1'b0;
+    fork
+      begin
+        apb_access(1'b0, PAIRS, 32'h0, cut_value, cut_error, cut_cycles, cut_aborted);
+        cut_done = 1'b1;
+      end
+    join_none
+    @(posedge apb_clk);
+    while (!(apb_psel && apb_penable))
+      @(posedge apb_clk);
+    if (cut_done)
+      case_error("PAIRS read completed before the APB reset could be applied");
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    apb_abort = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    info($sformatf("apb_rst_n low in the access phase of a PAIRS read at core cycle %0d", core_cycle));
+    repeat (6)
+      @(posedge apb_clk);
+    while (!cut_done)
+      @(posedge apb_clk);
+    if (!cut_aborted)
+      fail("bench saw the interrupted PAIRS read complete");
+
+    // Release with an access in the first cycle after it
+    apb_acquire();
+    apb_abort = 1'b0;
+    fork
+      #1 apb_rst_n = 1'b1;
+    join_none
+    apb_transfer(1'b0, CLEAR, 32'h0, value, error, cycles, aborted);
+    apb_busy = 1'b0;
+    clear_shadow = CLEAR_RESET;
+    if (!aborted) begin
+      if (error)
+        fail("first CLEAR read after the APB reset gave pslverr");
+      if (value !== CLEAR_RESET)
+        fail($sformatf("CLEAR read %h after the APB reset, expected %h", value, CLEAR_RESET));
+      if (cycles > 6)
+        fail($sformatf("first access after the APB reset took %0d access cycles", cycles));
+    end
+    access_register(1'b0, PAIRS, 32'h0, value);
+
+    // The resent reset value must reach the core before screen tile 1 opens
+    repeat (CORE_ACCESS_LIMIT)
+      @(posedge apb_clk);
+    access_register(1'b0, STATUS, 32'h0, value);
+    if (!value[5])
+      fail($sformatf("STATUS %h after the APB reset: the core does not hold the CLEAR value", value));
+    release_hold();
+    wait_case_done();
+    check_counters();
+    expect_read(STATUS, STATUS_IDLE);
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] value;
+
+    // Register map out of reset
+    repeat (CORE_ACCESS_LIMIT)
+      @(posedge apb_clk);
+    expect_read(CONFIG, LANES);
+    expect_read(8'h03, LANES);
+    expect_read(CLEAR, CLEAR_RESET);
+    expect_read(CONTROL, 32'h0);
+    expect_read(STATUS, STATUS_IDLE);
+    expect_read(PAIRS, 32'h0);
+    expect_read(TESTS, 32'h0);
+    expect_error(1'b0, 8'h18, 32'h0, "(unlisted)");
+    expect_error(1'b0, 8'h1C, 32'h0, "(unlisted)");
+    expect_error(1'b0, 8'h40, 32'h0, "(unlisted)");
+    expect_error(1'b0, 8'hFC, 32'h0, "(unlisted)");
+    expect_error(1'b1, 8'h18, 32'h1, "(unlisted)");
+    expect_error(1'b1, 8'h80, 32'hFFFF_FFFF, "(unlisted)");
+    write_clear(32'h1234_5678, 1'b0);
+    expect_read(CLEAR, 32'h1234_5678);
+    expect_read(8'h06, 32'h1234_5678);
+    expect_read(STATUS, STATUS_IDLE);
+
+    // CLEAR written during screen tile 0 applies from screen tile 1
+    start_case("apb", 0, 0, 100, 100, 1);
+    if (tile_count < 2 || tile_loaded[0] || tile_loaded[1] || clear_values[0][31:0] == clear_values[1][31:0])
+      case_error("case apb: screen tiles 0 and 1 must be cleared with different CLEAR values");
+    wait_tiles_opened(1);
+    access_register(1'b0, STATUS, 32'h0, value);
+    if (value[1:0] == 2'd0)
+      fail($sformatf("STATUS %h with screen tile 0 open: buffer 0 reads free", value));
+    write_clear(clear_values[1][31:0], 1'b0);
+    if (vis_count != 0)
+      case_error("the CLEAR write completed after screen tile 0 had drained");
+    release_hold();
+    wait_case_done();
+    check_counters();
+
+    // CONTROL zeroes the counters on bit 0 only
+    write_register(CONTROL, 32'h0);
+    check_counters();
+    write_register(CONTROL, 32'h1);
+    expect_read(PAIRS, 32'h0);
+    expect_read(TESTS, 32'h0);
+    expect_read(STATUS, STATUS_IDLE);
+  endtask
+
+  // Test sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    if (random_state == 0)
+      random_state = 64'h1;
+    info($sformatf("run %s, seed %0d, core_clk %0.4f ns", test_name, seed, period_ns));
+
+    // Both resets from time zero
+    repeat (6)
+      @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    case (test_name)
+      "workload": run_throughput("workload", "throughput_pct");
+      "split": run_throughput("split", "split_throughput_pct");
+      "mix": run_mix();
+      "backpressure": run_backpressure();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "apb": run_apb();
+      default: fail($sformatf("unknown run '%s': give +test=workload, split, mix, backpressure, reset_core, reset_apb or apb",
+                              test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
