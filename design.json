@@ -3,6 +3,7 @@
   "files": [
     "rtl/hsr_apb_core.v",
     "rtl/hsr_apb_regs.v",
+    "rtl/hsr_carry_save.v",
     "rtl/hsr_classify.v",
     "rtl/hsr_classify_seq.v",
     "rtl/hsr_classify_setup.v",
@@ -20,12 +21,13 @@
     "rtl/hsr_sync.v",
     "rtl/hsr_vis_out.v",
     "rtl/hsr_clock_gate.v",
-    "rtl/hsr_sample_regs.v",
     "rtl/hsr_lane.v",
     "rtl/hsr_pair_buffer.v",
-    "rtl/hsr_tile_setup.v",
-    "rtl/hsr_tile_issue.v",
+    "rtl/hsr_sample_regs.v",
+    "rtl/hsr_tile_csa.v",
     "rtl/hsr_tile_ctrl.v",
+    "rtl/hsr_tile_issue.v",
+    "rtl/hsr_tile_setup.v",
     "rtl/hsr_tile.v",
     "rtl/hsr_top.v"
   ],

@@ -2,12 +2,13 @@
   "top": "hsr_tile",
   "files": [
     "rtl/hsr_clock_gate.v",
-    "rtl/hsr_sample_regs.v",
     "rtl/hsr_lane.v",
     "rtl/hsr_pair_buffer.v",
-    "rtl/hsr_tile_setup.v",
-    "rtl/hsr_tile_issue.v",
+    "rtl/hsr_sample_regs.v",
+    "rtl/hsr_tile_csa.v",
     "rtl/hsr_tile_ctrl.v",
+    "rtl/hsr_tile_issue.v",
+    "rtl/hsr_tile_setup.v",
     "rtl/hsr_tile.v"
   ],
   "inc": [],

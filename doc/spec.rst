@@ -44,7 +44,8 @@ halves of a record at one address and are used as a ring of 256 records. Because
 the ring holds a full screen tile of 255 records, a large screen tile never waits
 for its own records to leave. The tag is the record's index in its screen tile.
 The first record of a screen tile asks the sample store to start it with a load
-or a clear, and is accepted only in the cycle in which the store takes the start.
+or a clear, and is accepted once the store has taken the start. That is one
+cycle later, because the port's ready comes from a flop.
 
 Classification
 ~~~~~~~~~~~~~~

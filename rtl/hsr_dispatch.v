@@ -73,11 +73,11 @@ module hsr_dispatch (
   wire       fetch_certain = (fetch_pairs & ~credit_held) == 8'd0;
 
   // Next read
-  // A read lands two cycles after the next one, and the entry then in the head
-  // must leave by the cycle after that. So we read only when the head is empty,
-  // leaves now on credits already held, or is the landing entry and holds its
-  // credits now. Credits arriving this cycle are left out to keep the spine off
-  // the store's address path.
+  // A record read now lands in the bus register at the end of the cycle after
+  // next, so the entry in the head by then must already have left. We read only
+  // when the head is empty or leaves now on credits it already holds, or when the
+  // entry landing now holds its credits and will leave next cycle. Credits that
+  // arrive this cycle are left out to keep the spine off the store's address path.
   wire read_now = entry_valid && !entry_end &&
                   (landing ? fetch_certain : (!fetch_valid && (!head_valid || head_certain)));
   wire end_now = entry_valid && entry_end && !fetch_valid && (!head_valid || send);

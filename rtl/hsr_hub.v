@@ -1,8 +1,8 @@
 // Hub of hsr_top: intake, classification, queue and dispatch.
 // Records from the primitive port go into the ring, are classified row by row
-// against the micro-tile bounds and leave for the tiles as queue entries, in the
-// order the requirements fix. The sample store answers the screen-tile starts and
-// writes the bounds, and the tiles' credits pace dispatch.
+// against the micro-tile bounds and leave for the tiles as queue entries in
+// submission order. The sample store answers the screen-tile starts and writes the
+// bounds, and the tiles' credits pace dispatch.
 
 module hsr_hub (
   input  wire         core_clk,

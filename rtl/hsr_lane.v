@@ -1,9 +1,8 @@
 // Depth-test lane.
-// E1 moves the edges and the depth from the word-0 sample of the same position
-// to the issued word, E2 turns them into coverage and a clamped depth, R reads
-// the stored sample and C compares, selects and writes. The C result of every
-// lane is forwarded to the R-stage register when it holds the same sample, so
-// a pair can hit a sample the cycle after the previous pair did.
+// E1 moves edges and depth from word 0 to the issued word, E2 gives coverage
+// and the clamped depth, R reads the stored depth and C compares and writes.
+// Every lane's C result is forwarded to any R stage that holds the same
+// sample, so a pair can hit a sample one cycle after the pair before it.
 module hsr_lane #(
     parameter LANES = 4
 ) (
@@ -36,7 +35,11 @@ module hsr_lane #(
     // E1: edges and depth at the sample, the word-0 value of this position
     // plus the step to the selected word
     wire [2:0] edge_pass;
-    wire [2:0] word = {|issue_select[7:4], issue_select[7] | issue_select[6] | issue_select[3] | issue_select[2], issue_select[7] | issue_select[5] | issue_select[3] | issue_select[1]};
+    wire [2:0] word;
+
+    assign word[2] = |issue_select[7:4];
+    assign word[1] = issue_select[7] || issue_select[6] || issue_select[3] || issue_select[2];
+    assign word[0] = issue_select[7] || issue_select[5] || issue_select[3] || issue_select[1];
 
     genvar g;
     generate

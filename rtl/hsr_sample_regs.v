@@ -28,10 +28,13 @@ module hsr_sample_regs #(
     //
     // The data select uses write_valid and the sample number only, so the
     // late compare result reaches the entry through its clock gate alone.
+    // Lane entry % LANES is the default source. At LANES = 4 it is the only
+    // lane that can write the entry, and the select folds away.
     genvar entry;
     generate
         for (entry = 0; entry < 32; entry = entry + 1) begin : g_entry
             localparam [4:0] SAMPLE = entry;
+            localparam DEFAULT_LANE = entry % LANES;
 
             reg  [LANES-1:0] lane_hit;
             reg  [31:0]      lane_value;
@@ -42,11 +45,11 @@ module hsr_sample_regs #(
             integer          lane;
 
             always @* begin
-                lane_value = 32'd0;
+                lane_value = write_data[DEFAULT_LANE*32 +: 32];
                 for (lane = 0; lane < LANES; lane = lane + 1) begin
                     lane_hit[lane] = write_valid[lane] && write_sample[lane*5 +: 5] == SAMPLE;
                     if (lane_hit[lane])
-                        lane_value = lane_value | write_data[lane*32 +: 32];
+                        lane_value = write_data[lane*32 +: 32];
                 end
             end
 

@@ -1,9 +1,8 @@
 // Sample issue to the lanes.
-// The samples of the words in the mask form one list in order of n, and we
-// hand LANES of them to the lanes every cycle, lane l taking list entry
-// LANES*cursor + l. A pair never shares a cycle with the next one, and an empty
-// mask still takes one cycle. The pair's setup values move to the lane
-// register on its first issue cycle, which frees the entry for the next pair.
+// The samples of the selected words form one list in order of n, and lane l
+// takes list entry LANES*cursor + l each cycle. A pair never shares a cycle
+// with the next, and an empty mask still takes one cycle. The pair's setup
+// values move to the lane register in its first cycle, which frees the entry.
 module hsr_tile_issue #(
     parameter LANES = 4
 ) (

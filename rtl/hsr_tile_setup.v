@@ -1,10 +1,8 @@
 // Per-pair setup of edges, depth plane and word mask.
-// We evaluate the three edges and the plane at the four samples of word 0 of
-// the micro-tile, and tabulate the step from word 0 to each word w, which is
-// 4A*(w%2) + 2B*(w/2) for edges and the same shifted by e+3 for depth. A lane
-// then needs one table lookup and one add. The word mask compares the largest
-// edge value of each word box with zero. Three stages hold one pair each and
-// move up whenever the stage after them is free.
+// We evaluate the edges and the plane at the four samples of word 0 and keep
+// the step from word 0 to every other word, so a lane needs one lookup and one
+// add. The word mask tests the largest edge value of each word box. Each of
+// the three stages holds one pair and moves up when the next one is free.
 module hsr_tile_setup (
     input  wire          clk,
     input  wire          rst_n,
@@ -131,43 +129,43 @@ module hsr_tile_setup (
             wire [24:0] b25 = {{8{b[16]}}, b};
             wire [24:0] a_pos = a[16] ? 25'd0 : a25;
             wire [24:0] b_pos = b[16] ? 25'd0 : b25;
-            wire [24:0] ax1 = mx[0] ? {a25[21:0], 3'd0} : 25'd0;
-            wire [24:0] ax2 = mx[1] ? {a25[20:0], 4'd0} : 25'd0;
-            wire [24:0] ax4 = mx[2] ? {a25[19:0], 5'd0} : 25'd0;
-            wire [24:0] by1 = my[0] ? {b25[21:0], 3'd0} : 25'd0;
-            wire [24:0] by2 = my[1] ? {b25[20:0], 4'd0} : 25'd0;
-            wire [24:0] by4 = my[2] ? {b25[19:0], 5'd0} : 25'd0;
+            wire [24:0] column1 = mx[0] ? {a25[21:0], 3'd0} : 25'd0;
+            wire [24:0] column2 = mx[1] ? {a25[20:0], 4'd0} : 25'd0;
+            wire [24:0] column4 = mx[2] ? {a25[19:0], 5'd0} : 25'd0;
+            wire [24:0] row1 = my[0] ? {b25[21:0], 3'd0} : 25'd0;
+            wire [24:0] row2 = my[1] ? {b25[20:0], 4'd0} : 25'd0;
+            wire [24:0] row4 = my[2] ? {b25[19:0], 5'd0} : 25'd0;
             wire [24:0] c25 = {c[23], c};
-            wire [24:0] x_sum;
-            wire [24:0] x_carry;
-            wire [24:0] y_sum;
-            wire [24:0] y_carry;
+            wire [24:0] column_sum;
+            wire [24:0] column_carry;
+            wire [24:0] row_sum;
+            wire [24:0] row_carry;
             wire [24:0] corner_sum;
             wire [24:0] corner_carry;
-            wire [24:0] xy_sum;
-            wire [24:0] xy_carry;
-            wire [24:0] xyy_sum;
-            wire [24:0] xyy_carry;
-            wire [24:0] cc_sum;
-            wire [24:0] cc_carry;
+            wire [24:0] partial_sum;
+            wire [24:0] partial_carry;
+            wire [24:0] position_sum;
+            wire [24:0] position_carry;
+            wire [24:0] offset_sum;
+            wire [24:0] offset_carry;
             wire [24:0] base_sum;
             wire [24:0] base_carry;
-            wire [24:0] top_sum;
-            wire [24:0] top_carry;
+            wire [24:0] largest_partial_sum;
+            wire [24:0] largest_partial_carry;
             wire [24:0] largest_sum;
             wire [24:0] largest_carry;
 
-            hsr_tile_csa #(.WIDTH(25)) u_x (.a(ax1), .b(ax2), .c(ax4), .sum(x_sum), .carry(x_carry));
-            hsr_tile_csa #(.WIDTH(25)) u_y (.a(by1), .b(by2), .c(by4), .sum(y_sum), .carry(y_carry));
+            hsr_tile_csa #(.WIDTH(25)) u_column (.a(column1), .b(column2), .c(column4), .sum(column_sum), .carry(column_carry));
+            hsr_tile_csa #(.WIDTH(25)) u_row (.a(row1), .b(row2), .c(row4), .sum(row_sum), .carry(row_carry));
             hsr_tile_csa #(.WIDTH(25)) u_corner (.a(a_pos), .b({a_pos[23:0], 1'b0}), .c(b_pos), .sum(corner_sum), .carry(corner_carry));
-            hsr_tile_csa #(.WIDTH(25)) u_xy (.a(x_sum), .b(x_carry), .c(y_sum), .sum(xy_sum), .carry(xy_carry));
-            hsr_tile_csa #(.WIDTH(25)) u_cc (.a(c25), .b(corner_sum), .c(corner_carry), .sum(cc_sum), .carry(cc_carry));
-            hsr_tile_csa #(.WIDTH(25)) u_xyy (.a(xy_sum), .b(xy_carry), .c(y_carry), .sum(xyy_sum), .carry(xyy_carry));
-            hsr_tile_csa #(.WIDTH(25)) u_base (.a(xyy_sum), .b(xyy_carry), .c(c25), .sum(base_sum), .carry(base_carry));
-            hsr_tile_csa #(.WIDTH(25)) u_top (.a(xyy_sum), .b(xyy_carry), .c(cc_sum), .sum(top_sum), .carry(top_carry));
-            hsr_tile_csa #(.WIDTH(25)) u_largest (.a(top_sum), .b(top_carry), .c(cc_carry), .sum(largest_sum), .carry(largest_carry));
+            hsr_tile_csa #(.WIDTH(25)) u_partial (.a(column_sum), .b(column_carry), .c(row_sum), .sum(partial_sum), .carry(partial_carry));
+            hsr_tile_csa #(.WIDTH(25)) u_offset (.a(c25), .b(corner_sum), .c(corner_carry), .sum(offset_sum), .carry(offset_carry));
+            hsr_tile_csa #(.WIDTH(25)) u_position (.a(partial_sum), .b(partial_carry), .c(row_carry), .sum(position_sum), .carry(position_carry));
+            hsr_tile_csa #(.WIDTH(25)) u_base (.a(position_sum), .b(position_carry), .c(c25), .sum(base_sum), .carry(base_carry));
+            hsr_tile_csa #(.WIDTH(25)) u_largest_partial (.a(position_sum), .b(position_carry), .c(offset_sum), .sum(largest_partial_sum), .carry(largest_partial_carry));
+            hsr_tile_csa #(.WIDTH(25)) u_largest (.a(largest_partial_sum), .b(largest_partial_carry), .c(offset_carry), .sum(largest_sum), .carry(largest_carry));
 
-            // Stage 1: slope combinations
+            // Stage 1: slope combinations (a3b is 3A + B, a4b6 is 4A + 6B)
             wire [19:0] a3b_sum;
             wire [19:0] a3b_carry;
             wire [20:0] a4b6_sum;
@@ -284,31 +282,31 @@ module hsr_tile_setup (
     wire [34:0] plane_c = head_record[252:218];
     wire [2:0]  plane_shift = head_record[255:253];
 
-    wire [31:0] plane_ax1 = mx[0] ? {{4{plane_a[21]}}, plane_a, 6'd0} : 32'd0;
-    wire [31:0] plane_ax2 = mx[1] ? {{3{plane_a[21]}}, plane_a, 7'd0} : 32'd0;
-    wire [31:0] plane_ax4 = mx[2] ? {{2{plane_a[21]}}, plane_a, 8'd0} : 32'd0;
-    wire [31:0] plane_by1 = my[0] ? {{4{plane_b[21]}}, plane_b, 6'd0} : 32'd0;
-    wire [31:0] plane_by2 = my[1] ? {{3{plane_b[21]}}, plane_b, 7'd0} : 32'd0;
-    wire [31:0] plane_by4 = my[2] ? {{2{plane_b[21]}}, plane_b, 8'd0} : 32'd0;
-    wire [31:0] plane_x_sum;
-    wire [31:0] plane_x_carry;
-    wire [31:0] plane_y_sum;
-    wire [31:0] plane_y_carry;
-    wire [31:0] plane_xa_sum;
-    wire [31:0] plane_xa_carry;
-    wire [31:0] plane_yb_sum;
-    wire [31:0] plane_yb_carry;
-    wire [31:0] plane_xy_sum;
-    wire [31:0] plane_xy_carry;
+    wire [31:0] plane_column1 = mx[0] ? {{4{plane_a[21]}}, plane_a, 6'd0} : 32'd0;
+    wire [31:0] plane_column2 = mx[1] ? {{3{plane_a[21]}}, plane_a, 7'd0} : 32'd0;
+    wire [31:0] plane_column4 = mx[2] ? {{2{plane_a[21]}}, plane_a, 8'd0} : 32'd0;
+    wire [31:0] plane_row1 = my[0] ? {{4{plane_b[21]}}, plane_b, 6'd0} : 32'd0;
+    wire [31:0] plane_row2 = my[1] ? {{3{plane_b[21]}}, plane_b, 7'd0} : 32'd0;
+    wire [31:0] plane_row4 = my[2] ? {{2{plane_b[21]}}, plane_b, 8'd0} : 32'd0;
+    wire [31:0] plane_column_sum;
+    wire [31:0] plane_column_carry;
+    wire [31:0] plane_row_sum;
+    wire [31:0] plane_row_carry;
+    wire [31:0] plane_column_a_sum;
+    wire [31:0] plane_column_a_carry;
+    wire [31:0] plane_row_b_sum;
+    wire [31:0] plane_row_b_carry;
+    wire [31:0] plane_partial_sum;
+    wire [31:0] plane_partial_carry;
     wire [31:0] plane_origin_sum;
     wire [31:0] plane_origin_carry;
 
-    hsr_tile_csa #(.WIDTH(32)) u_plane_x (.a(plane_ax1), .b(plane_ax2), .c(plane_ax4), .sum(plane_x_sum), .carry(plane_x_carry));
-    hsr_tile_csa #(.WIDTH(32)) u_plane_y (.a(plane_by1), .b(plane_by2), .c(plane_by4), .sum(plane_y_sum), .carry(plane_y_carry));
-    hsr_tile_csa #(.WIDTH(32)) u_plane_xa (.a(plane_x_sum), .b(plane_x_carry), .c({{8{plane_a[21]}}, plane_a, 2'd0}), .sum(plane_xa_sum), .carry(plane_xa_carry));
-    hsr_tile_csa #(.WIDTH(32)) u_plane_yb (.a(plane_y_sum), .b(plane_y_carry), .c({{8{plane_b[21]}}, plane_b, 2'd0}), .sum(plane_yb_sum), .carry(plane_yb_carry));
-    hsr_tile_csa #(.WIDTH(32)) u_plane_xy (.a(plane_xa_sum), .b(plane_xa_carry), .c(plane_yb_sum), .sum(plane_xy_sum), .carry(plane_xy_carry));
-    hsr_tile_csa #(.WIDTH(32)) u_plane_origin (.a(plane_xy_sum), .b(plane_xy_carry), .c(plane_yb_carry), .sum(plane_origin_sum), .carry(plane_origin_carry));
+    hsr_tile_csa #(.WIDTH(32)) u_plane_column (.a(plane_column1), .b(plane_column2), .c(plane_column4), .sum(plane_column_sum), .carry(plane_column_carry));
+    hsr_tile_csa #(.WIDTH(32)) u_plane_row (.a(plane_row1), .b(plane_row2), .c(plane_row4), .sum(plane_row_sum), .carry(plane_row_carry));
+    hsr_tile_csa #(.WIDTH(32)) u_plane_column_a (.a(plane_column_sum), .b(plane_column_carry), .c({{8{plane_a[21]}}, plane_a, 2'd0}), .sum(plane_column_a_sum), .carry(plane_column_a_carry));
+    hsr_tile_csa #(.WIDTH(32)) u_plane_row_b (.a(plane_row_sum), .b(plane_row_carry), .c({{8{plane_b[21]}}, plane_b, 2'd0}), .sum(plane_row_b_sum), .carry(plane_row_b_carry));
+    hsr_tile_csa #(.WIDTH(32)) u_plane_partial (.a(plane_column_a_sum), .b(plane_column_a_carry), .c(plane_row_b_sum), .sum(plane_partial_sum), .carry(plane_partial_carry));
+    hsr_tile_csa #(.WIDTH(32)) u_plane_origin (.a(plane_partial_sum), .b(plane_partial_carry), .c(plane_row_b_carry), .sum(plane_origin_sum), .carry(plane_origin_carry));
 
     // Depth plane, stage 1: slope combinations
     wire [24:0] plane_a25 = {{3{plane_a[21]}}, plane_a};
