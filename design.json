@@ -70,8 +70,11 @@
       "+test=workload",
       "+test=split",
       "+test=mix",
-      "+test=backpressure",
-      "+test=reset_core",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3 +case=mix",
+      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=2",
       "+test=reset_apb",
       "+test=apb"
     ]

@@ -145,7 +145,7 @@ module hsr_tile_tb;
   int end_count = 0;
   logic [2:0] column;
 
-  // Swaps that the entry stream must cause, in order
+  // Swap list
   int swap_count = 0;
   int fill_swap_count = 0;
   bit swap_fill [MAX_ENTRIES];
@@ -250,7 +250,7 @@ module hsr_tile_tb;
   // Entry side
   bit sending = 1'b0;
   bit monitor_on = 1'b0;
-  int entry_gap_pct = 0;
+  int entry_gap_percent = 0;
   int next_entry = 0;
   int end_sent = 0;
   int credits = 2;
@@ -341,9 +341,9 @@ module hsr_tile_tb;
       end
 
       // Issue
-      if (pair_issued > LANES)
+      if (int'(pair_issued) > LANES)
         fail($sformatf("pair_issued %0d exceeds the %0d lanes", pair_issued, LANES));
-      issued_sum += pair_issued;
+      issued_sum += longint'(pair_issued);
       if (pair_issued != 0) begin
         progress = 1'b1;
         // A micro-tile change idles the lanes by design, so only gaps without a swap count.
@@ -352,7 +352,7 @@ module hsr_tile_tb;
         else if (!swap_in_gap)
           idle_issue_cycles += zero_run;
         swap_in_gap = 1'b0;
-        if (pair_issued != LANES)
+        if (int'(pair_issued) != LANES)
           partial_issue_cycles++;
         last_issue_cycle = cycle;
         zero_run = 0;
@@ -360,7 +360,7 @@ module hsr_tile_tb;
         zero_run++;
       end
 
-      // Evict beats in the four cycles after grant plus two
+      // Evict beats
       expect_evict = swap_state == SWAP_GRANTED && request_resident &&
                      cycle >= grant_cycle + 3 && cycle <= grant_cycle + 6;
       if (evict_valid !== expect_evict) begin
@@ -380,7 +380,7 @@ module hsr_tile_tb;
         store[address + 1] = {1'b0, evict_data[255:128]};
       end
 
-      // Flushes, one per end entry, with the last evict beat when something was resident
+      // Flushes
       if (pair_flushed) begin
         progress = 1'b1;
         if (flush_count >= end_sent) begin
@@ -426,7 +426,7 @@ module hsr_tile_tb;
           swap_in_gap = 1'b1;
           swap_state = SWAP_GRANTED;
           beats_sent = 0;
-          next_beat_cycle = grant_cycle + 6 + (chance(50) ? random_below(4) : 0);
+          next_beat_cycle = grant_cycle + 6 + longint'(chance(50) ? random_below(4) : 0);
           if (request_fill)
             fill_swaps_seen++;
         end else begin
@@ -434,14 +434,14 @@ module hsr_tile_tb;
         end
       end else if (swap_state == SWAP_GRANTED) begin
         if (request_fill) begin
-          // Fill beats from edge t+6 on, with random gaps
+          // Fill beats
           if (cycle >= next_beat_cycle) begin
             address = word_address(request_buffer, request_mt, 2 * beats_sent);
             fill_valid <= 1'b1;
             fill_pair <= 2'(beats_sent);
             fill_data <= {store[address + 1][127:0], store[address][127:0]};
             beats_sent++;
-            next_beat_cycle = cycle + 1 + (chance(30) ? random_below(3) + 1 : 0);
+            next_beat_cycle = cycle + 1 + longint'(chance(30) ? random_below(3) + 1 : 0);
             if (beats_sent == 4) begin
               swap_state = SWAP_IDLE;
               swap_index++;
@@ -454,8 +454,8 @@ module hsr_tile_tb;
       end
     end
 
-    // Entries, one per cycle while a credit is held
-    if (sending && next_entry < entry_count && credits > 0 && !chance(entry_gap_pct)) begin
+    // Entries against credits
+    if (sending && next_entry < entry_count && credits > 0 && !chance(entry_gap_percent)) begin
       pair_valid <= 1'b1;
       pair_record <= entries[next_entry][255:0];
       pair_tag <= entries[next_entry][263:256];
@@ -483,7 +483,7 @@ module hsr_tile_tb;
     // Watchdogs
     if (progress || !sending)
       last_progress = cycle;
-    if (cycle - last_progress > STALL_LIMIT) begin
+    if (cycle - last_progress > longint'(STALL_LIMIT)) begin
       fail($sformatf("no progress for %0d cycles: %0d of %0d entries sent, %0d credits back, %0d of %0d flushes, swap %0d of %0d",
                      STALL_LIMIT, next_entry, entry_count, credits_returned, flush_count, end_count,
                      swap_index, swap_count));
@@ -512,7 +512,7 @@ module hsr_tile_tb;
       @(posedge core_clk);
     sending = 1'b1;
 
-    // Until every entry is applied, flushed and credited back
+    // Wait for the drain
     while (!(next_entry == entry_count && flush_count == end_count && swap_state == SWAP_IDLE && credits == 2))
       @(posedge core_clk);
     repeat (32)
@@ -555,7 +555,7 @@ module hsr_tile_tb;
     case (test_name)
       "forward", "roundclamp", "accept", "swaps": run_case(test_name);
       "random": begin
-        entry_gap_pct = 10 + random_below(40);
+        entry_gap_percent = 10 + random_below(40);
         run_case(test_name);
       end
       "backtoback": begin

@@ -128,7 +128,7 @@ module hsr_top_tb;
     if (finished)
       return;
     fail_count++;
-    $display("BENCH FAIL %s (core cycle %0d, %0t)", message, core_cycle, $realtime);
+    $display("BENCH FAIL %s (core cycle %0d, %0.3f ns)", message, core_cycle, $realtime);
     if (fail_count >= FAIL_LIMIT)
       finish_run();
   endfunction
@@ -176,6 +176,7 @@ module hsr_top_tb;
   longint tile_tests;
   int record_tile [MAX_RECORDS];
   bit record_opens [MAX_RECORDS];
+  int tile_last_record [MAX_TILES];
   bit tile_loaded [MAX_TILES];
   bit tile_same [MAX_TILES];
   int loaded_tile [MAX_TILES];
@@ -260,6 +261,7 @@ module hsr_top_tb;
       end
       record_tile[i] = tile;
       record_opens[i] = opening;
+      tile_last_record[tile] = i;
       opening = records[i][256] || tag == 254;
       tag++;
     end
@@ -278,30 +280,30 @@ module hsr_top_tb;
     info($sformatf("case %s: %0d records, %0d screen tiles, %0d loaded", name, record_count, tile_count, loaded_count));
   endtask
 
-  // Traffic controls, changed by the test sequence on falling core_clk edges
+  // Traffic controls
   bit case_live = 1'b0;
   bit traffic_on = 1'b0;
   int hold_before_tile = MAX_TILES;
-  int prim_gap_pct = 0;
-  int load_gap_pct = 0;
-  int store_ready_pct = 100;
-  int vis_ready_pct = 100;
-  bit r2_stall_armed = 1'b0;
-  bit r2_stall_seen = 1'b0;
+  int prim_gap_percent = 0;
+  int load_gap_percent = 0;
+  int store_ready_percent = 100;
+  int vis_ready_percent = 100;
+  bit queue_stall_armed = 1'b0;
+  bit queue_stall_seen = 1'b0;
   int store_stall_left = 0;
   bit core_release_request = 1'b0;
 
   // Progress through the case
-  int rec_next = 0;
+  int next_record = 0;
   int tiles_opened = 0;
   int tiles_offered = 0;
-  int ld_count = 0;
-  int st_count = 0;
+  int load_count = 0;
+  int store_count = 0;
   int vis_count = 0;
   longint last_progress = 0;
   longint vis_end_cycle [MAX_TILES];
 
-  // CLEAR as last written by the bench, and the hand-off to the APB side
+  // CLEAR bookkeeping
   logic [31:0] clear_shadow = CLEAR_RESET;
   bit clear_busy = 1'b0;
   bit clear_frozen = 1'b0;
@@ -309,13 +311,13 @@ module hsr_top_tb;
   logic [31:0] clear_wanted_value = CLEAR_RESET;
 
   function automatic void reset_progress();
-    rec_next = 0;
+    next_record = 0;
     tiles_opened = 0;
     tiles_offered = 0;
-    ld_count = 0;
-    st_count = 0;
+    load_count = 0;
+    store_count = 0;
     vis_count = 0;
-    r2_stall_seen = 1'b0;
+    queue_stall_seen = 1'b0;
     store_stall_left = 0;
     last_progress = core_cycle;
     for (int i = 0; i < MAX_TILES; i++)
@@ -323,56 +325,56 @@ module hsr_top_tb;
   endfunction
 
   function automatic bit case_done();
-    return rec_next == record_count && ld_count == 512 * loaded_count &&
-           st_count == 512 * tile_count && vis_count == 64 * tile_count;
+    return next_record == record_count && load_count == 512 * loaded_count &&
+           store_count == 512 * tile_count && vis_count == 64 * tile_count;
   endfunction
 
   // Port transfers
   function automatic void take_load_word();
     int tile;
-    if (!case_live || ld_count >= 512 * loaded_count) begin
+    if (!case_live || load_count >= 512 * loaded_count) begin
       fail($sformatf("depth_ld word taken beyond the %0d words of case %s", 512 * loaded_count, case_name));
       return;
     end
-    tile = loaded_tile[ld_count / 512];
+    tile = loaded_tile[load_count / 512];
     if (tile >= tiles_opened)
       fail($sformatf("depth_ld word %0d of screen tile %0d taken before its first record was accepted",
-                     ld_count % 512, tile));
-    if (ld_count % 512 == 0 && tile > 0 && tile_same[tile] && st_count < 512 * tile)
+                     load_count % 512, tile));
+    if (load_count % 512 == 0 && tile > 0 && tile_same[tile] && store_count < 512 * tile)
       fail($sformatf("first depth_ld word of screen tile %0d (prim_same) taken with only %0d of %0d depth_st words accepted",
-                     tile, st_count, 512 * tile));
-    ld_count++;
+                     tile, store_count, 512 * tile));
+    load_count++;
   endfunction
 
   function automatic void take_record();
     int tile;
-    if (!case_live || rec_next >= record_count) begin
+    if (!case_live || next_record >= record_count) begin
       fail("record accepted when the bench offered none");
       return;
     end
-    tile = record_tile[rec_next];
-    if (record_opens[rec_next]) begin
-      if (tile > 0 && tile_same[tile] && st_count < 512 * tile)
+    tile = record_tile[next_record];
+    if (record_opens[next_record]) begin
+      if (tile > 0 && tile_same[tile] && store_count < 512 * tile)
         fail($sformatf("first record of screen tile %0d (prim_same) accepted with only %0d of %0d depth_st words accepted",
-                       tile, st_count, 512 * tile));
+                       tile, store_count, 512 * tile));
       tiles_opened++;
     end
-    rec_next++;
+    next_record++;
   endfunction
 
   function automatic void check_store_word();
     int tile;
-    if (!case_live || st_count >= 512 * tile_count) begin
+    if (!case_live || store_count >= 512 * tile_count) begin
       fail($sformatf("unexpected depth_st word %h", depth_st_data));
       return;
     end
-    tile = st_count / 512;
-    if (tile >= tiles_opened)
-      fail($sformatf("depth_st word of screen tile %0d sent before the screen tile opened", tile));
-    if (depth_st_data !== store_words[st_count][127:0])
+    tile = store_count / 512;
+    if (next_record <= tile_last_record[tile])
+      fail($sformatf("depth_st word of screen tile %0d sent before its last record was accepted", tile));
+    if (depth_st_data !== store_words[store_count][127:0])
       fail($sformatf("depth_st screen tile %0d word %0d: got %h expected %h",
-                     tile, st_count % 512, depth_st_data, store_words[st_count][127:0]));
-    st_count++;
+                     tile, store_count % 512, depth_st_data, store_words[store_count][127:0]));
+    store_count++;
   endfunction
 
   function automatic void check_vis_beat();
@@ -382,8 +384,8 @@ module hsr_top_tb;
       return;
     end
     tile = vis_count / 64;
-    if (tile >= tiles_opened)
-      fail($sformatf("visibility beat of screen tile %0d sent before the screen tile opened", tile));
+    if (next_record <= tile_last_record[tile])
+      fail($sformatf("visibility beat of screen tile %0d sent before its last record was accepted", tile));
     if (vis_data !== vis_beats[vis_count][263:0])
       fail($sformatf("vis screen tile %0d beat %0d: got %h expected %h",
                      tile, vis_count % 64, vis_data, vis_beats[vis_count][263:0]));
@@ -393,6 +395,7 @@ module hsr_top_tb;
   endfunction
 
   // Core domain monitor and drivers
+  bit core_judged = 1'b0;
   int core_low_edges = 0;
   int core_high_edges = 0;
   bit store_pending = 1'b0;
@@ -418,6 +421,10 @@ module hsr_top_tb;
       core_high_edges = 0;
     end
 
+    // Outputs mean nothing until the first reset has acted.
+    if (core_low_edges >= 3)
+      core_judged = 1'b1;
+
     // Ports idle in core reset
     if (core_low_edges >= 3) begin
       if (prim_ready)
@@ -442,27 +449,29 @@ module hsr_top_tb;
     vis_pending = vis_valid && !vis_ready;
     vis_pending_data = vis_data;
 
-    // Transfers, loads first so that every rule sees the counts before this edge
+    // Loads go first so that every rule sees the counts from before this edge.
     load_fire = depth_ld_valid && depth_ld_ready;
     prim_fire = prim_valid && prim_ready;
     store_fire = depth_st_valid && depth_st_ready;
     vis_fire = vis_valid && vis_ready;
-    if (load_fire)
-      take_load_word();
-    if (prim_fire)
-      take_record();
-    if (store_fire)
-      check_store_word();
-    if (vis_fire)
-      check_vis_beat();
+    if (core_judged) begin
+      if (load_fire)
+        take_load_word();
+      if (prim_fire)
+        take_record();
+      if (store_fire)
+        check_store_word();
+      if (vis_fire)
+        check_vis_beat();
+    end
 
     // Watchdogs
     if (load_fire || prim_fire || store_fire || vis_fire || !case_live)
       last_progress = core_cycle;
     if (core_cycle - last_progress > longint'(STALL_LIMIT)) begin
       fail($sformatf("no transfer for %0d core cycles: %0d of %0d records, %0d of %0d depth_ld, %0d of %0d depth_st, %0d of %0d vis",
-                     STALL_LIMIT, rec_next, record_count, ld_count, 512 * loaded_count,
-                     st_count, 512 * tile_count, vis_count, 64 * tile_count));
+                     STALL_LIMIT, next_record, record_count, load_count, 512 * loaded_count,
+                     store_count, 512 * tile_count, vis_count, 64 * tile_count));
       finish_run();
     end
     if (core_cycle > CYCLE_LIMIT) begin
@@ -479,10 +488,10 @@ module hsr_top_tb;
     // Primitive driver
     if (!prim_valid || prim_ready) begin
       offer = 1'b0;
-      if (traffic_on && rec_next < record_count) begin
+      if (traffic_on && next_record < record_count) begin
         offer = 1'b1;
-        if (record_opens[rec_next]) begin
-          tile = record_tile[rec_next];
+        if (record_opens[next_record]) begin
+          tile = record_tile[next_record];
           if (tile >= hold_before_tile || clear_busy || clear_frozen)
             offer = 1'b0;
           else if (clear_values[tile][31:0] != clear_shadow) begin
@@ -491,34 +500,34 @@ module hsr_top_tb;
             clear_wanted = 1'b1;
           end
         end
-        if (offer && chance(prim_gap_pct))
+        if (offer && chance(prim_gap_percent))
           offer = 1'b0;
       end
       prim_valid <= offer;
       if (offer) begin
-        prim_data <= records[rec_next][255:0];
-        prim_last <= records[rec_next][256];
-        prim_load <= records[rec_next][257];
-        prim_same <= records[rec_next][258];
-        if (record_opens[rec_next] && record_tile[rec_next] >= tiles_offered)
-          tiles_offered = record_tile[rec_next] + 1;
+        prim_data <= records[next_record][255:0];
+        prim_last <= records[next_record][256];
+        prim_load <= records[next_record][257];
+        prim_same <= records[next_record][258];
+        if (record_opens[next_record] && record_tile[next_record] >= tiles_offered)
+          tiles_offered = record_tile[next_record] + 1;
       end
     end
 
     // Tile memory, load side
     if (!depth_ld_valid || depth_ld_ready) begin
-      offer = traffic_on && ld_count < 512 * loaded_count && !chance(load_gap_pct);
+      offer = traffic_on && load_count < 512 * loaded_count && !chance(load_gap_percent);
       depth_ld_valid <= offer;
       if (offer)
-        depth_ld_data <= load_words[ld_count][127:0];
+        depth_ld_data <= load_words[load_count][127:0];
     end
 
     // Depth-store stall with three screen tiles queued
-    if (r2_stall_armed && !r2_stall_seen && case_live && depth_st_valid) begin
-      storing = st_count / 512;
+    if (queue_stall_armed && !queue_stall_seen && case_live && depth_st_valid) begin
+      storing = store_count / 512;
       if (tiles_offered >= storing + 3) begin
         store_stall_left = 300 + random_below(200);
-        r2_stall_seen = 1'b1;
+        queue_stall_seen = 1'b1;
         info($sformatf("depth_st_ready held low for %0d cycles while screen tile %0d drains and screen tile %0d waits",
                  store_stall_left, storing, storing + 2));
       end
@@ -528,10 +537,13 @@ module hsr_top_tb;
     if (store_stall_left > 0) begin
       store_stall_left--;
       depth_st_ready <= 1'b0;
+      if (store_stall_left == 0 && vis_count / 64 == store_count / 512 && vis_count % 64 <= (store_count % 512) / 8)
+        fail($sformatf("visibility stayed at beat %0d while depth_st was stalled at word %0d of the same screen tile",
+                       vis_count % 64, store_count % 512));
     end else begin
-      depth_st_ready <= chance(store_ready_pct);
+      depth_st_ready <= core_judged && chance(store_ready_percent);
     end
-    vis_ready <= chance(vis_ready_pct);
+    vis_ready <= core_judged && chance(vis_ready_percent);
   end
 
   // APB reset monitor
@@ -593,7 +605,7 @@ module hsr_top_tb;
         end
         if (cycles >= APB_TIMEOUT) begin
           fail($sformatf("APB %s of offset %h not complete after %0d cycles",
-                         write ? "write" : "read", address, APB_TIMEOUT));
+                         access_kind(write), address, APB_TIMEOUT));
           aborted = 1'b1;
           break;
         end
@@ -611,6 +623,12 @@ module hsr_top_tb;
     apb_transfer(write, address, wdata, rdata, error, cycles, aborted);
     apb_busy = 1'b0;
   endtask
+
+  function automatic string access_kind(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
 
   function automatic string register_name(input logic [7:0] address);
     case (address & 8'hFC)
@@ -637,13 +655,13 @@ module hsr_top_tb;
     bit crossing;
     crossing = core_register(address) || (write && (address & 8'hFC) == CLEAR);
     if (error)
-      fail($sformatf("APB %s of %s gave pslverr", write ? "write" : "read", register_name(address)));
+      fail($sformatf("APB %s of %s gave pslverr", access_kind(write), register_name(address)));
     if (!crossing && cycles != 2)
       fail($sformatf("APB %s of %s took %0d access cycles, expected 2",
-                     write ? "write" : "read", register_name(address), cycles));
+                     access_kind(write), register_name(address), cycles));
     if (crossing && (cycles < 2 || cycles > CORE_ACCESS_LIMIT))
       fail($sformatf("APB %s of %s took %0d access cycles, expected 2 to %0d",
-                     write ? "write" : "read", register_name(address), cycles, CORE_ACCESS_LIMIT));
+                     access_kind(write), register_name(address), cycles, CORE_ACCESS_LIMIT));
   endfunction
 
   task automatic access_register(input bit write, input logic [7:0] address, input logic [31:0] wdata,
@@ -679,10 +697,10 @@ module hsr_top_tb;
     if (aborted)
       return;
     if (!error)
-      fail($sformatf("APB %s of %s %s: no pslverr", write ? "write" : "read", register_name(address), why));
+      fail($sformatf("APB %s of %s %s: no pslverr", access_kind(write), register_name(address), why));
     if (cycles != 2)
       fail($sformatf("APB %s of %s %s took %0d access cycles, expected 2",
-                     write ? "write" : "read", register_name(address), why, cycles));
+                     access_kind(write), register_name(address), why, cycles));
     if (!write && value !== 32'h0)
       fail($sformatf("APB read of %s %s returned %h, expected 0", register_name(address), why, value));
   endtask
@@ -699,7 +717,7 @@ module hsr_top_tb;
       return;
     end
     if (on_request)
-      info($sformatf("CLEAR written with %h before screen tile %0d opens", value, record_tile[rec_next]));
+      info($sformatf("CLEAR written with %h before screen tile %0d opens", value, record_tile[next_record]));
     clear_busy = 1'b1;
     apb_transfer(1'b1, CLEAR, value, ignored, error, cycles, aborted);
     apb_busy = 1'b0;
@@ -722,14 +740,14 @@ module hsr_top_tb;
 
   // Sequence helpers
   task automatic start_case(input string name, input int prim_gap, input int load_gap,
-                            input int store_ready, input int vis_ready_percent, input int hold);
+                            input int store_chance, input int vis_chance, input int hold);
     @(negedge core_clk);
     load_case(name);
     reset_progress();
-    prim_gap_pct = prim_gap;
-    load_gap_pct = load_gap;
-    store_ready_pct = store_ready;
-    vis_ready_pct = vis_ready_percent;
+    prim_gap_percent = prim_gap;
+    load_gap_percent = load_gap;
+    store_ready_percent = store_chance;
+    vis_ready_percent = vis_chance;
     hold_before_tile = hold;
     case_live = 1'b1;
     traffic_on = 1'b1;
@@ -784,26 +802,78 @@ module hsr_top_tb;
     expect_read(STATUS, STATUS_IDLE);
   endtask
 
+  // During the stall the draining screen tile cannot finish, and the next one must
+  // be filling or working in the other buffer.
+  task automatic check_status_in_stall();
+    logic [31:0] value;
+    int draining;
+    logic [1:0] draining_state;
+    logic [1:0] next_state;
+    while (!queue_stall_seen)
+      @(posedge core_clk);
+    draining = store_count / 512;
+    access_register(1'b0, STATUS, 32'h0, value);
+    if (store_stall_left == 0) begin
+      fail("STATUS read did not complete inside the depth_st stall");
+      return;
+    end
+    info($sformatf("STATUS %h with screen tile %0d draining into the stalled depth_st", value, draining));
+    draining_state = draining % 2 == 0 ? value[1:0] : value[3:2];
+    next_state = draining % 2 == 0 ? value[3:2] : value[1:0];
+    if (draining_state != 2'd3 || (next_state != 2'd1 && next_state != 2'd2))
+      fail($sformatf("STATUS %h while screen tile %0d drains into a stalled depth_st: expected draining and filling or working",
+                     value, draining));
+  endtask
+
   task automatic run_backpressure();
+    string name;
     int prim_gap;
     int load_gap;
-    int store_ready;
-    int vis_ready_percent;
+    int store_chance;
+    int vis_chance;
     prim_gap = 10 + random_below(40);
     load_gap = 10 + random_below(40);
-    store_ready = 50 + random_below(40);
-    vis_ready_percent = 50 + random_below(40);
+    store_chance = 50 + random_below(40);
+    vis_chance = 50 + random_below(40);
     info($sformatf("gaps: prim %0d%%, depth_ld %0d%%; ready: depth_st %0d%%, vis %0d%%",
-             prim_gap, load_gap, store_ready, vis_ready_percent));
-    r2_stall_armed = 1'b1;
-    start_case("mix", prim_gap, load_gap, store_ready, vis_ready_percent, MAX_TILES);
+                   prim_gap, load_gap, store_chance, vis_chance));
+    if (!$value$plusargs("case=%s", name))
+      name = "backpressure";
+    queue_stall_armed = 1'b1;
+    start_case(name, prim_gap, load_gap, store_chance, vis_chance, MAX_TILES);
     if (tile_count < 3)
-      case_error("case mix: the depth_st stall needs 3 or more screen tiles");
+      case_error($sformatf("case %s: the depth_st stall needs 3 or more screen tiles", name));
+    fork
+      check_status_in_stall();
+    join_none
     wait_case_done();
-    if (!r2_stall_seen)
+    if (!queue_stall_seen)
       fail("depth_st was never stalled with three screen tiles queued");
     check_counters();
     expect_read(STATUS, STATUS_IDLE);
+  endtask
+
+  // A core register read in the first APB cycle after the core reset may still end
+  // with pslverr, but it must end within the crossing limit.
+  task automatic read_after_core_release();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int cycles;
+    apb_access(1'b0, PAIRS, 32'h0, value, error, cycles, aborted);
+    if (aborted)
+      return;
+    if (cycles < 2 || cycles > CORE_ACCESS_LIMIT)
+      fail($sformatf("PAIRS read right after the core reset took %0d access cycles", cycles));
+    if (error && value !== 32'h0)
+      fail($sformatf("PAIRS read right after the core reset gave pslverr with data %h", value));
+    if (!error && value > expected_pairs)
+      fail($sformatf("PAIRS read %h right after the core reset, more than the %h of the whole case",
+                     value, expected_pairs));
+    if (error)
+      info($sformatf("PAIRS read right after the core reset: pslverr in %0d access cycles", cycles));
+    else
+      info($sformatf("PAIRS read right after the core reset: %h in %0d access cycles", value, cycles));
   endtask
 
   task automatic run_reset_core();
@@ -815,9 +885,9 @@ module hsr_top_tb;
     if (after_clear[0][32] || after_clear[0][31:0] == CLEAR_RESET)
       case_error("case reset_core_after: clear.hex must start with a CLEAR value other than ffffffff");
 
-    // Mix traffic up to a random point of the first drain
+    // Mix traffic into the first drain
     start_case("mix", 0, 0, 100, 100, MAX_TILES);
-    while (st_count == 0 && !case_done())
+    while (store_count == 0 && !case_done())
       @(posedge core_clk);
     delay = random_below(400);
     repeat (delay)
@@ -834,9 +904,9 @@ module hsr_top_tb;
     prim_valid = 1'b0;
     depth_ld_valid = 1'b0;
     info($sformatf("core_rst_n low at core cycle %0d after %0d records, %0d depth_ld, %0d depth_st, %0d vis",
-             core_cycle, rec_next, ld_count, st_count, vis_count));
+             core_cycle, next_record, load_count, store_count, vis_count));
 
-    // Core registers fail at once during the reset, APB registers still answer
+    // Register accesses in core reset
     repeat (6)
       @(posedge apb_clk);
     expect_error(1'b0, STATUS, 32'h0, "in core reset");
@@ -846,7 +916,7 @@ module hsr_top_tb;
     expect_read(CLEAR, after_clear[0][31:0]);
     expect_read(CONFIG, LANES);
 
-    // Release with the first record of the next case already offered
+    // Release with a record waiting
     @(negedge core_clk);
     case_live = 1'b0;
     load_case("reset_core_after");
@@ -861,6 +931,9 @@ module hsr_top_tb;
     traffic_on = 1'b1;
     core_release_request = 1'b1;
     @(posedge core_clk);
+    fork
+      read_after_core_release();
+    join_none
     @(negedge core_clk);
     if (!prim_valid)
       fail("bench did not offer the first record in the first cycle after the core reset");
@@ -869,11 +942,11 @@ module hsr_top_tb;
     expect_read(STATUS, STATUS_IDLE);
   endtask
 
-  logic [31:0] cut_value;
-  bit cut_error;
-  bit cut_aborted;
-  bit cut_done = 1'b0;
-  int cut_cycles;
+  logic [31:0] interrupted_value;
+  bit interrupted_error;
+  bit interrupted_aborted;
+  bit interrupted_done = 1'b0;
+  int interrupted_cycles;
 
   task automatic run_reset_apb();
     logic [31:0] value;
@@ -885,22 +958,22 @@ module hsr_top_tb;
     if (tile_count < 2 || tile_loaded[1] || clear_values[1][31:0] != CLEAR_RESET || clear_values[0][31:0] != CLEAR_RESET)
       case_error("case reset_apb_after: needs CLEAR ffffffff throughout and a cleared screen tile 1");
 
-    // A different CLEAR while screen tile 0 works
+    // Other CLEAR during screen tile 0
     wait_tiles_opened(1);
     write_clear(32'h3C40_0000, 1'b0);
 
     // APB reset in the middle of a PAIRS read
-    cut_done = 1'b0;
+    interrupted_done = 1'b0;
     fork
       begin
-        apb_access(1'b0, PAIRS, 32'h0, cut_value, cut_error, cut_cycles, cut_aborted);
-        cut_done = 1'b1;
+        apb_access(1'b0, PAIRS, 32'h0, interrupted_value, interrupted_error, interrupted_cycles, interrupted_aborted);
+        interrupted_done = 1'b1;
       end
     join_none
     @(posedge apb_clk);
     while (!(apb_psel && apb_penable))
       @(posedge apb_clk);
-    if (cut_done)
+    if (interrupted_done)
       case_error("PAIRS read completed before the APB reset could be applied");
     @(negedge apb_clk);
     apb_rst_n = 1'b0;
@@ -910,12 +983,12 @@ module hsr_top_tb;
     info($sformatf("apb_rst_n low in the access phase of a PAIRS read at core cycle %0d", core_cycle));
     repeat (6)
       @(posedge apb_clk);
-    while (!cut_done)
+    while (!interrupted_done)
       @(posedge apb_clk);
-    if (!cut_aborted)
+    if (!interrupted_aborted)
       fail("bench saw the interrupted PAIRS read complete");
 
-    // Release with an access in the first cycle after it
+    // Release with an access waiting
     apb_acquire();
     apb_abort = 1'b0;
     fork
@@ -934,7 +1007,8 @@ module hsr_top_tb;
     end
     access_register(1'b0, PAIRS, 32'h0, value);
 
-    // The resent reset value must reach the core before screen tile 1 opens
+    // Screen tile 1 opens only after the crossing limit, so the resent value
+    // must be in the core by then.
     repeat (CORE_ACCESS_LIMIT)
       @(posedge apb_clk);
     access_register(1'b0, STATUS, 32'h0, value);
@@ -970,7 +1044,7 @@ module hsr_top_tb;
     expect_read(8'h06, 32'h1234_5678);
     expect_read(STATUS, STATUS_IDLE);
 
-    // CLEAR written during screen tile 0 applies from screen tile 1
+    // CLEAR change during screen tile 0
     start_case("apb", 0, 0, 100, 100, 1);
     if (tile_count < 2 || tile_loaded[0] || tile_loaded[1] || clear_values[0][31:0] == clear_values[1][31:0])
       case_error("case apb: screen tiles 0 and 1 must be cleared with different CLEAR values");
@@ -979,13 +1053,15 @@ module hsr_top_tb;
     if (value[1:0] == 2'd0)
       fail($sformatf("STATUS %h with screen tile 0 open: buffer 0 reads free", value));
     write_clear(clear_values[1][31:0], 1'b0);
+    info($sformatf("CLEAR written with %h during screen tile 0, %0d records and %0d vis beats in",
+                   clear_values[1][31:0], next_record, vis_count));
     if (vis_count != 0)
       case_error("the CLEAR write completed after screen tile 0 had drained");
     release_hold();
     wait_case_done();
     check_counters();
 
-    // CONTROL zeroes the counters on bit 0 only
+    // Counter clear
     write_register(CONTROL, 32'h0);
     check_counters();
     write_register(CONTROL, 32'h1);
