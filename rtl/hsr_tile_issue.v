@@ -36,17 +36,29 @@ module hsr_tile_issue #(
     reg  [3:0] pair_count;
     wire       issuing = entry_valid && entry_go;
 
-    // Rank of every selected word among them
-    reg [23:0] rank;
-    reg [3:0]  count;
-    integer    w;
+    // Rank of every selected word among them, each a balanced bit count
+    function [3:0] ones;
+        input [7:0] bits;
+        reg [1:0] pair0;
+        reg [1:0] pair1;
+        reg [1:0] pair2;
+        reg [1:0] pair3;
+        begin
+            pair0 = {1'b0, bits[0]} + {1'b0, bits[1]};
+            pair1 = {1'b0, bits[2]} + {1'b0, bits[3]};
+            pair2 = {1'b0, bits[4]} + {1'b0, bits[5]};
+            pair3 = {1'b0, bits[6]} + {1'b0, bits[7]};
+            ones = ({2'b00, pair0} + {2'b00, pair1}) + ({2'b00, pair2} + {2'b00, pair3});
+        end
+    endfunction
+
+    wire [3:0] count = ones(entry_mask);
+    reg  [31:0] rank;
+    integer     w;
 
     always @* begin
-        count = 4'd0;
-        for (w = 0; w < 8; w = w + 1) begin
-            rank[3*w +: 3] = count[2:0];
-            count = count + {3'd0, entry_mask[w]};
-        end
+        for (w = 0; w < 8; w = w + 1)
+            rank[4*w +: 4] = ones(entry_mask & ~(8'hff << w));
     end
 
     // Lane assignment, one-hot select of words 1 to 7 per lane
@@ -65,7 +77,7 @@ module hsr_tile_issue #(
             next_valid[lane] = issuing && position[6:2] < {1'b0, count};
             next_position[lane*2 +: 2] = position[1:0];
             for (word = 1; word < 8; word = word + 1)
-                next_select[lane*7+word-1] = entry_mask[word] && rank[3*word +: 3] == position[4:2] && position[6:5] == 2'd0;
+                next_select[lane*7+word-1] = entry_mask[word] && {1'b0, rank[4*word +: 4]} == position[6:2];
         end
     end
 
