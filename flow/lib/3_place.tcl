@@ -1,0 +1,44 @@
+# Placement stage: port buffers, timing-driven global placement, electrical
+# repair and legal placement
+
+source flow/lib/session.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+
+open_stage 2_floorplan
+dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+
+# Port buffers
+buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_stage 3_1_global
+save_stage 3_1_global
+
+# Electrical repair
+repair_design
+estimate_parasitics -placement
+
+# Setup repair, for a block whose setup asks for it
+if {[info exists place_repair_timing] && $place_repair_timing} {
+    repair_timing -setup -skip_pin_swap
+    estimate_parasitics -placement
+}
+
+# Legal placement
+claim_region_cells
+detailed_placement
+optimize_mirroring
+global_connect
+check_legal
+check_supplies
+estimate_parasitics -placement
+check_constraints
+report_stage 3_place
+write_def $block_dir/3_place.def
+save_stage 3_place

@@ -1,0 +1,55 @@
+# Abstract views of a hardened block: its LEF, or its Liberty at one corner
+#
+# Each Liberty is written in a session that holds that corner alone, because
+# with several corners loaded every view gets the slow clock-to-output.
+
+set block $::env(BLOCK)
+set stage $::env(VIEW_STAGE)
+set view $::env(VIEW)
+set block_dir $::env(BUILD_DIR)/$block
+set view_dir $block_dir/views
+source flow/lib/kit.tcl
+source flow/$block/setup.tcl
+file mkdir $view_dir
+set_thread_count 4
+
+read_db $block_dir/$stage.odb
+
+# Abstract
+if {$view eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef.part
+    file rename -force $view_dir/$design.lef.part $view_dir/$design.lef
+    exit
+}
+
+# One corner
+if {$view ni {SS TT FF}} { error "unknown view $view" }
+suppress_message STA 1212
+suppress_message STA 1111
+foreach lib [kit_corner_libs $view] { read_liberty $lib }
+
+# The block's constraints less its driving cells, because write_timing_model
+# would add the driver's delay to every arc and the top would read hold from
+# the block that much better than flat timing does.
+set handle [open $sdc_file]
+set text [read $handle]
+close $handle
+set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}]
+if {[llength $kept] != [llength [split $text \n]] - 1} {
+    error "$sdc_file: expected one set_driving_cell line"
+}
+set view_sdc $view_dir/$design.view.sdc
+set handle [open $view_sdc w]
+puts $handle [join $kept \n]
+close $handle
+read_sdc $view_sdc
+source $kit_setrc
+
+# Wires are estimated from placement. A floorplan stage has no placement, so
+# its arcs leave the wires out.
+if {[regexp {^[3-9]_} $stage]} {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib.part
+file rename -force $view_dir/${design}_$view.lib.part $view_dir/${design}_$view.lib

@@ -1,0 +1,40 @@
+Implementation runs
+===================
+
+Every run of the flow that decided something is listed here, failed ones too,
+with a record of its own where there is one. Timing is at SS (0.63 V, 100 C)
+with 5% derates early and late and the 27 ps setup uncertainty, with ideal
+clocks until the clock tree is built. Hold is the worst hold slack at FF with
+8 ps of uncertainty. WNS is the worst setup slack, positive where the clock is
+met. Overflow is the share of routing tiles that global placement's congestion
+estimate finds overflowed, since no run has been routed yet. Area is the
+standard-cell area without taps.
+
+The first runs used a stand-in netlist with the tile's ports while the tile RTL
+was written. Its figures describe the flow, not the tile.
+
+===  ===============  ================  ========  ========  =========  ========  ===  ==========  ========================
+run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
+===  ===============  ================  ========  ========  =========  ========  ===  ==========  ========================
+1    stand-in, flat   floorplan         -320.9    -35,078   -15.2      n/a       n/a  3,957       `tile_unit_names`_
+2    stand-in, units  global placement  -414.4    -48,763   -5.2       0.36%     n/a  4,482       `tile_region_fence`_
+3    tile, rev. 1     global placement  -43.2     -1,540    -5.2       n/r       n/a  5,247       `tile_supply_check`_
+4    tile, rev. 2     placement         -72.8     -4,029    -5.1       n/r       n/a  5,257       `tile_placement_timing`_
+5    tile, rev. 3     synthesis         +39.5     0         n/a        n/a       n/a  5,596       `tile_adder_map`_
+6    tile, rev. 3     placement         +17.9     0         -5.1       0.18%     n/a  5,650       `tile_placement_timing`_
+7    tile, rev. 4     placement         -15.7     -50       -5.2       0.17%     n/a  5,582       `tile_region_place`_
+8    tile, rev. 5     placement         -39.3     -163      -5.2       0.19%     n/a  5,604       `tile_region_place`_
+9    tile, rev. 6, A  placement         -1.8      -2.6      -5.2       0.17%     n/a  5,569       `tile_region_place`_
+10   tile, rev. 6, B  placement         -49.7     -1,230    -5.1       0.09%     n/a  5,593       `tile_region_place`_
+11   tile, rev. 6, C  placement         +0.2      0         -5.2       0.17%     n/a  5,584       `tile_region_place`_
+===  ===============  ================  ========  ========  =========  ========  ===  ==========  ========================
+
+n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
+by the next run.
+
+.. _tile_unit_names: tile_unit_names.rst
+.. _tile_region_fence: tile_region_fence.rst
+.. _tile_supply_check: tile_supply_check.rst
+.. _tile_placement_timing: tile_placement_timing.rst
+.. _tile_adder_map: tile_adder_map.rst
+.. _tile_region_place: tile_region_place.rst
