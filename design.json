@@ -76,7 +76,8 @@
       "+test=reset_core +seed=1",
       "+test=reset_core +seed=2",
       "+test=reset_apb",
-      "+test=apb"
+      "+test=apb",
+      "+test=bounds"
     ]
   },
   "spec": "doc/spec.rst",

@@ -207,9 +207,10 @@ Pair buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every input is registered at the tile's pins, and every output comes from a
-flop. A pair moves from the pin registers into a free slot. The issuing pair
-keeps its slot until its last issue cycle, and the slot's credit goes back in
-the next cycle. At LANES = 4 the credit loop runs as follows:
+flop. A pair moves from the pin registers into a free slot, and leaves the head
+slot when setup takes it. The slot's credit goes back then, not at the pair's
+last issue cycle, so a tile can hold up to five pairs: two slots, two setup
+stages and the pair that issues. At LANES = 4 the credit loop runs as follows:
 
 =================================================  ======
 step                                               cycles

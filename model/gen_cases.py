@@ -596,6 +596,86 @@ def case_apb():
     return case
 
 
+def running_bounds(records, mt, bounds):
+    """Bounds of micro-tile mt after the records, from its load or clear bounds."""
+    zmin, zmax = bounds
+    for raw in records:
+        _, zmin, zmax, _ = model.classify(model.Record(raw), mt, zmin, zmax)
+    return zmin, zmax
+
+
+def threshold_record(rng, records, bounds, edges, full):
+    """A record whose zlo or zhi lands on or next to a bound of one micro-tile it reaches.
+
+    Returns the record and its verdict on that micro-tile, or None when the plane
+    cannot be placed without clamping there."""
+    probe = model.Record(model.encode_record(edges, 0, 0, 0, 0))
+    reached = [mt for mt in range(model.MICRO_TILES) if min(model.corner_bounds(probe, mt)[0]) >= 0]
+    covered = [mt for mt in reached if min(model.corner_bounds(probe, mt)[1]) >= 0]
+    if not reached or (full and not covered):
+        return None
+    mt = rng.choice(covered if full else reached)
+    zmin, zmax = running_bounds(records, mt, bounds[mt])
+    shift = rng.choice([0, 0, 1, 2, 3, 4, 5, 6, 7])
+    if rng.random() < 0.25:
+        a, b = 0, 0
+    else:
+        limit = rng.choice([4, 300, 4000])
+        a, b = rng.randint(-limit, limit), rng.randint(-limit, limit)
+    if full and rng.random() < 0.5:
+        target, low_side = zmin - rng.choice([0, 1]), False
+    else:
+        target, low_side = zmax - rng.choice([0, 1]), True
+    plane = (a, b, 64 * target, shift)
+    _, _, zlo, zhi = model.corner_bounds(model.Record(model.encode_record(edges, *plane)), mt)
+    offset = target - (zlo if low_side else zhi)
+    plane = (a, b, 64 * (target + offset), shift)
+    if not model.fits(plane[2], 35) or not 0 < target < model.DEPTH_MAX:
+        return None
+    raw = model.encode_record(edges, *plane)
+    _, _, zlo, zhi = model.corner_bounds(model.Record(raw), mt)
+    if (zlo if low_side else zhi) != target:
+        return None
+    verdict, _, _, _ = model.classify(model.Record(raw), mt, zmin, zmax)
+    return raw, verdict
+
+
+def case_bounds():
+    rng = random.Random(1008)
+    case = TopCase("bounds")
+    verdicts = {}
+    starts = [("clear", 0x30800000), ("load", 0x30800000), ("clear", 0x31F80000)]
+    for start, clear in starts:
+        image = random_image(rng, 0.45, 0.6, tags="random") if start == "load" else None
+        if image:
+            words = image
+            bounds = []
+            for mt in range(model.MICRO_TILES):
+                depths = [(words[8 * mt + w] >> (32 * k)) & model.DEPTH_MAX for w in range(8) for k in range(4)]
+                bounds.append((min(depths), max(depths)))
+        else:
+            bounds = [(clear & model.DEPTH_MAX,) * 2] * model.MICRO_TILES
+        records = []
+        while len(records) < 40:
+            full = rng.random() < 0.6
+            if full:
+                vertices = covering_vertices(rng, 40, 300)
+            else:
+                vertices = random_vertices(rng, rng.choice(["medium", "large", "sliver"]))
+            edges = setup_edges(vertices)
+            if edges is None:
+                continue
+            placed = threshold_record(rng, records, bounds, edges, full)
+            if placed is None:
+                continue
+            records.append(placed[0])
+            verdicts[placed[1]] = verdicts.get(placed[1], 0) + 1
+        case.screen_tile(records, load=int(start == "load"), image=image, clear=clear)
+    require(min(verdicts.get(v, 0) for v in (model.REJECT, model.AMBIGUOUS, model.ACCEPT)) >= 10,
+            "bounds: verdicts on the placed micro-tiles unbalanced %r" % verdicts)
+    return case
+
+
 def clear_samples(tile, rows):
     tag = tile.clear >> 24
     count = 0
@@ -1002,6 +1082,7 @@ def main():
         (lambda: case_small("reset_core_after", 1005, (0, 1), (0x11F00000, 0x11F00000), 12), None),
         (lambda: case_small("reset_apb_after", 1006, (1, 0), (model.CLEAR_RESET,) * 2, 12), None),
         (case_apb, check_apb),
+        (case_bounds, None),
     ]
     tile_builders = [case_forward, case_backtoback, case_roundclamp, case_accept, case_swaps, case_random]
 

@@ -9,6 +9,7 @@ module hsr_tile_tb;
   localparam int FAIL_LIMIT = 50;
   localparam int STALL_LIMIT = 5000;
   localparam longint CYCLE_LIMIT = 1000000;
+  localparam int READY_MARGIN = 12;
 
   // Clock and reset
   real period_ns;
@@ -156,6 +157,12 @@ module hsr_tile_tb;
   bit swap_evict_buffer [MAX_ENTRIES];
   bit end_evicts [MAX_ENTRIES];
 
+  // Issue plan of every entry
+  int entry_words [MAX_ENTRIES];
+  int entry_cycles [MAX_ENTRIES];
+  bit entry_reports [MAX_ENTRIES];
+  longint entry_sent [MAX_ENTRIES];
+
   function automatic void add_swap(input bit fill, input logic [5:0] mt, input bit buffer,
                                    input bit resident, input logic [5:0] evicted_mt, input bit evicted_buffer);
     swap_fill[swap_count] = fill;
@@ -167,6 +174,29 @@ module hsr_tile_tb;
     swap_count++;
     if (fill)
       fill_swap_count++;
+  endfunction
+
+  // Word w is selected when every edge is zero or positive somewhere on the word's box.
+  function automatic logic [7:0] word_mask(input logic [255:0] record, input logic [5:0] mt);
+    longint a;
+    longint b;
+    longint c;
+    longint i0;
+    longint j0;
+    logic [7:0] mask;
+    mask = '1;
+    for (int w = 0; w < 8; w++) begin
+      i0 = 8 * longint'(mt[2:0]) + 4 * (w % 2);
+      j0 = 8 * longint'(mt[5:3]) + 2 * (w / 2);
+      for (int k = 0; k < 3; k++) begin
+        a = longint'($signed(record[58 * k +: 17]));
+        b = longint'($signed(record[58 * k + 17 +: 17]));
+        c = longint'($signed(record[58 * k + 34 +: 24]));
+        if (c + (a > 0 ? a * (i0 + 3) : a * i0) + (b > 0 ? b * (j0 + 1) : b * j0) < 0)
+          mask[w] = 1'b0;
+      end
+    end
+    return mask;
   endfunction
 
   task automatic load_case(input string name);
@@ -223,6 +253,10 @@ module hsr_tile_tb;
     resident_mt = '0;
     resident_buffer = 1'b0;
     for (int i = 0; i < entry_count; i++) begin
+      entry_words[i] = 0;
+      entry_cycles[i] = 0;
+      entry_reports[i] = 1'b0;
+      entry_sent[i] = -1;
       if (entries[i][269]) begin
         end_evicts[end_count] = resident;
         end_count++;
@@ -232,6 +266,12 @@ module hsr_tile_tb;
       end else begin
         mt = {entries[i][266:264], column};
         buffer = entries[i][267];
+        entry_words[i] = $countones(word_mask(entries[i][255:0], mt));
+        entry_reports[i] = !entries[i][268] && entry_words[i] > 0;
+        if (entries[i][268])
+          entry_cycles[i] = 32 / LANES;
+        else
+          entry_cycles[i] = entry_words[i] == 0 ? 1 : (4 * entry_words[i] + LANES - 1) / LANES;
         if (!resident || mt != resident_mt || buffer != resident_buffer) begin
           add_swap(1'b1, mt, buffer, resident, resident_mt, resident_buffer);
           resident = 1'b1;
@@ -266,6 +306,13 @@ module hsr_tile_tb;
   int idle_issue_cycles = 0;
   int partial_issue_cycles = 0;
 
+  // Pair boundaries in pair_issued
+  int report_entry = 0;
+  int report_left = 0;
+  int last_reported = -1;
+  longint last_report_end = -1;
+  int start_checks = 0;
+
   // Store side
   typedef enum int {SWAP_IDLE, SWAP_WAIT, SWAP_GRANTED} swap_state_t;
   swap_state_t swap_state = SWAP_IDLE;
@@ -296,6 +343,69 @@ module hsr_tile_tb;
       5: return 3;
       default: return 2;
     endcase
+  endfunction
+
+  function automatic bit same_micro_tile(input int first, input int second);
+    return !entries[second][269] && entries[second][267:264] == entries[first][267:264];
+  endfunction
+
+  // A pair that has waited in the tile for READY_MARGIN cycles before the pairs
+  // ahead of it end must issue in the next cycle. Only runs of pairs on one
+  // resident micro-tile are judged, since a swap or an end entry idles the lanes.
+  function automatic void check_start(input int pair, input longint start);
+    longint expected;
+    if (last_reported < 0)
+      return;
+    expected = last_report_end + 1;
+    for (int e = last_reported + 1; e <= pair; e++) begin
+      if (!same_micro_tile(last_reported, e) || entry_sent[e] < 0 || entry_sent[e] + READY_MARGIN > expected)
+        return;
+      if (e < pair)
+        expected += entry_cycles[e];
+    end
+    start_checks++;
+    if (start != expected)
+      fail($sformatf("pair %0d began issuing at cycle %0d, expected %0d after pair %0d ended at cycle %0d",
+                     pair, start, expected, last_reported, last_report_end));
+  endfunction
+
+  function automatic void next_reporting_entry();
+    while (report_entry < entry_count && !entry_reports[report_entry])
+      report_entry++;
+  endfunction
+
+  // Every ambiguous pair with a selected word issues one word a cycle, with no pause.
+  function automatic void follow_issue();
+    if (pair_issued != 0 && int'(pair_issued) != LANES)
+      fail($sformatf("pair_issued %0d, expected %0d, one word a cycle", pair_issued, LANES));
+    if (pair_issued == 0) begin
+      if (report_left > 0) begin
+        fail($sformatf("pair %0d paused with %0d of its %0d issue cycles left",
+                       report_entry, report_left, entry_cycles[report_entry]));
+        report_left = 0;
+        report_entry++;
+      end
+      return;
+    end
+    if (report_left == 0) begin
+      next_reporting_entry();
+      if (report_entry >= entry_count) begin
+        fail("pair_issued with no ambiguous pair left to issue");
+        return;
+      end
+      if (entry_sent[report_entry] < 0) begin
+        fail($sformatf("pair_issued for pair %0d before it was sent", report_entry));
+        return;
+      end
+      check_start(report_entry, cycle);
+      report_left = entry_cycles[report_entry];
+    end
+    report_left--;
+    if (report_left == 0) begin
+      last_reported = report_entry;
+      last_report_end = cycle;
+      report_entry++;
+    end
   endfunction
 
   function automatic void take_request();
@@ -344,6 +454,7 @@ module hsr_tile_tb;
       if (int'(pair_issued) > LANES)
         fail($sformatf("pair_issued %0d exceeds the %0d lanes", pair_issued, LANES));
       issued_sum += longint'(pair_issued);
+      follow_issue();
       if (pair_issued != 0) begin
         progress = 1'b1;
         // A micro-tile change idles the lanes by design, so only gaps without a swap count.
@@ -467,6 +578,7 @@ module hsr_tile_tb;
         end_sent++;
       if (first_entry_cycle < 0)
         first_entry_cycle = cycle + 1;
+      entry_sent[next_entry] = cycle + 1;
       credits--;
       next_entry++;
       progress = 1'b1;
@@ -537,8 +649,13 @@ module hsr_tile_tb;
       fail($sformatf("%0d credits returned for %0d entries", credits_returned, entry_count));
     if (flush_count != end_count)
       fail($sformatf("%0d flushes for %0d end entries", flush_count, end_count));
-    info($sformatf("case %s: %0d samples issued, %0d filling swaps, %0d store words differ",
-             name, issued_sum, fill_swaps_seen, mismatches));
+    next_reporting_entry();
+    if (report_entry < entry_count || report_left != 0)
+      fail($sformatf("pair %0d never finished issuing", report_entry));
+    if (start_checks == 0)
+      fail("no pair waited long enough to judge when it began issuing");
+    info($sformatf("case %s: %0d samples issued, %0d filling swaps, %0d store words differ, %0d pair starts judged",
+             name, issued_sum, fill_swaps_seen, mismatches, start_checks));
   endtask
 
   // Test sequence

@@ -13,6 +13,8 @@ module hsr_top_tb;
   localparam int APB_TIMEOUT = 40;
   localparam int CORE_ACCESS_LIMIT = 12;
   localparam int LANES = 4;
+  localparam int PAIRS_PER_CYCLE = 8;
+  localparam int TESTS_PER_CYCLE = 8 * LANES;
 
   localparam logic [7:0] CONFIG = 8'h00;
   localparam logic [7:0] CLEAR = 8'h04;
@@ -776,6 +778,23 @@ module hsr_top_tb;
       @(posedge core_clk);
   endtask
 
+  // Once screen tile 1 has drained at full rate, the classifiers are far ahead of
+  // the tiles, so entries wait in the queue while STATUS is read.
+  bit queue_read_done = 1'b0;
+
+  task automatic check_queue_busy();
+    logic [31:0] value;
+    while (vis_count < 128)
+      @(posedge core_clk);
+    access_register(1'b0, STATUS, 32'h0, value);
+    info($sformatf("STATUS %h after screen tile 1 drained, with %0d of %0d vis beats sent", value, vis_count, 64 * tile_count));
+    if (vis_count >= 64 * tile_count)
+      fail("STATUS read with entries queued completed only after the last screen tile drained");
+    else if (value[4])
+      fail($sformatf("STATUS %h reads the pair queue empty while screen tile %0d still has entries to send", value, vis_count / 64));
+    queue_read_done = 1'b1;
+  endtask
+
   // Runs
   task automatic run_throughput(input string name, input string figure);
     longint cycles;
@@ -783,7 +802,12 @@ module hsr_top_tb;
     start_case(name, 0, 0, 100, 100, MAX_TILES);
     if (tile_count < 3 || tile_tests == 0)
       case_error($sformatf("case %s: a throughput case needs 3 or more screen tiles and meta line 5", name));
+    fork
+      check_queue_busy();
+    join_none
     wait_case_done();
+    if (!queue_read_done)
+      fail("STATUS was not read while entries waited in the queue");
     check_counters();
     cycles = vis_end_cycle[tile_count - 1] - vis_end_cycle[1];
     if (cycles <= 0) begin
@@ -1070,6 +1094,85 @@ module hsr_top_tb;
     expect_read(STATUS, STATUS_IDLE);
   endtask
 
+  // The zeroing cycle of a CONTROL write cannot be seen at the ports. Whichever
+  // cycle of the write it takes, it drops every pair counted before the read that
+  // preceded the write and keeps every pair sent after the write completed.
+  task automatic run_bounds();
+    logic [31:0] pairs_before;
+    logic [31:0] tests_before;
+    logic [31:0] pairs_after;
+    logic [31:0] tests_after;
+    logic [31:0] pairs_end;
+    logic [31:0] tests_end;
+    longint read_start;
+    longint write_start;
+    longint write_end;
+    longint pairs_read_end;
+    longint tests_read_end;
+    longint window;
+    longint highest;
+    longint lowest;
+
+    // Verdicts at the bounds, counted exactly
+    start_case("bounds", 0, 0, 100, 100, MAX_TILES);
+    wait_case_done();
+    check_counters();
+    expect_read(STATUS, STATUS_IDLE);
+
+    // The same case again, with CONTROL written in screen tile 0
+    write_register(CONTROL, 32'h1);
+    expect_read(PAIRS, 32'h0);
+    start_case("bounds", 0, 0, 100, 100, MAX_TILES);
+    pairs_before = 0;
+    for (int attempt = 0; attempt < 100 && pairs_before == 0; attempt++) begin
+      read_start = core_cycle;
+      access_register(1'b0, PAIRS, 32'h0, pairs_before);
+    end
+    access_register(1'b0, TESTS, 32'h0, tests_before);
+    write_start = core_cycle;
+    write_register(CONTROL, 32'h1);
+    write_end = core_cycle;
+    access_register(1'b0, PAIRS, 32'h0, pairs_after);
+    pairs_read_end = core_cycle;
+    access_register(1'b0, TESTS, 32'h0, tests_after);
+    tests_read_end = core_cycle;
+    info($sformatf("CONTROL written in core cycles %0d to %0d: PAIRS %0d and TESTS %0d before, %0d and %0d after",
+                   write_start, write_end, pairs_before, tests_before, pairs_after, tests_after));
+    if (pairs_before == 0 || pairs_after == 0 || tests_before == 0 || tests_after == 0)
+      case_error("case bounds: the CONTROL write did not fall inside the pair stream");
+    if (case_done())
+      case_error("case bounds ended before the CONTROL write completed");
+    wait_case_done();
+    access_register(1'b0, PAIRS, 32'h0, pairs_end);
+    access_register(1'b0, TESTS, 32'h0, tests_end);
+    info($sformatf("PAIRS %0d and TESTS %0d at the end, of %0d and %0d in the whole case",
+                   pairs_end, tests_end, expected_pairs, expected_tests));
+
+    // Right after the write, only what the core could send since its start
+    window = pairs_read_end - write_start;
+    if (longint'(pairs_after) > PAIRS_PER_CYCLE * window)
+      fail($sformatf("PAIRS read %0d within %0d core cycles of the CONTROL write, at most %0d pairs a cycle",
+                     pairs_after, window, PAIRS_PER_CYCLE));
+    window = tests_read_end - write_start;
+    if (longint'(tests_after) > TESTS_PER_CYCLE * window)
+      fail($sformatf("TESTS read %0d within %0d core cycles of the CONTROL write, at most %0d tests a cycle",
+                     tests_after, window, TESTS_PER_CYCLE));
+
+    // At the end, the case less what was counted before the zeroing
+    window = write_end - read_start;
+    highest = longint'(expected_pairs) - longint'(pairs_before);
+    lowest = highest - PAIRS_PER_CYCLE * window;
+    if (pairs_end < pairs_after || longint'(pairs_end) > highest || longint'(pairs_end) < lowest)
+      fail($sformatf("PAIRS %0d at the end, expected %0d to %0d, with %0d read before the CONTROL write and %0d after",
+                     pairs_end, lowest, highest, pairs_before, pairs_after));
+    highest = longint'(expected_tests) - longint'(tests_before);
+    lowest = highest - TESTS_PER_CYCLE * window;
+    if (tests_end < tests_after || longint'(tests_end) > highest || longint'(tests_end) < lowest)
+      fail($sformatf("TESTS %0d at the end, expected %0d to %0d, with %0d read before the CONTROL write and %0d after",
+                     tests_end, lowest, highest, tests_before, tests_after));
+    expect_read(STATUS, STATUS_IDLE);
+  endtask
+
   // Test sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1097,7 +1200,8 @@ module hsr_top_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "apb": run_apb();
-      default: fail($sformatf("unknown run '%s': give +test=workload, split, mix, backpressure, reset_core, reset_apb or apb",
+      "bounds": run_bounds();
+      default: fail($sformatf("unknown run '%s': give +test=workload, split, mix, backpressure, reset_core, reset_apb, apb or bounds",
                               test_name));
     endcase
     finish_run();

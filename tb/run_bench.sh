@@ -15,7 +15,7 @@ bench=${1:-}
 run=${2:-}
 seed=${3:-1}
 case "$bench" in
-  top) runs=(workload split mix "backpressure +seed=1" "backpressure +seed=2" "backpressure +seed=3 +case=mix"
+  top) runs=(workload split mix bounds "backpressure +seed=1" "backpressure +seed=2" "backpressure +seed=3 +case=mix"
              "reset_core +seed=1" "reset_core +seed=2" reset_apb apb) ;;
   tile) runs=(forward backtoback roundclamp accept swaps random) ;;
   *) usage ;;
