@@ -88,3 +88,4 @@ clean-block:
 	rm -rf $(B)
 
 -include flow/hsr_top/rules.mk
+include ci.mk

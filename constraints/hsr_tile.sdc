@@ -14,11 +14,15 @@ if {$mode eq "shift"} {
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Scan enable held by mode, because the tile has no capture mode of its own
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-} else {
-    set_case_analysis 0 [get_ports scan_en]
+# Scan enable, held in each sign-off mode. The flow names no mode and leaves it
+# free, so that its net gets port buffers and repair like any other, and shift
+# paths are timed at the functional clock.
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+    if {$mode eq "shift"} {
+        set_case_analysis 1 [get_ports scan_en]
+    } else {
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # Drive and load
@@ -40,8 +44,19 @@ set_timing_derate -late 1.05 -net_delay
 # rest, 861.8 - 160 = 701.8 ps, rounded down to 700 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set inputs [all_inputs -no_clocks]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} { lappend inputs $port }
+}
 set_input_delay {*}$outside -max 700 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 700 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan enable port
+#
+# It changes only between shift and capture, and it fans out to every clock
+# gate and, once scan is in, to every flop, so it gets the whole cycle inside
+# the tile.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

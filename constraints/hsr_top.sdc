@@ -19,17 +19,24 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
-# Test mode pins held by mode: shift drives scan_en and scan_mode high, and
-# func holds both low, so each mode times only its own paths.
+# Test mode pins, held in each sign-off mode: shift drives scan_en and
+# scan_mode high, and func holds both low. The flow names no mode and leaves
+# them free, because repair skips a net that case analysis holds constant and
+# would leave scan_en, which reaches every clock gate and tile, unbuffered.
 if {$mode eq "shift"} {
     set test_value 1
 } else {
     set test_value 0
 }
-# scan_en selects the chains' shift path and opens every clock gate
-set_case_analysis $test_value [get_ports scan_en]
-# scan_mode lets the reset pins bypass their synchronisers
-set_case_analysis $test_value [get_ports scan_mode]
+set test_pins {}
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+    # scan_en selects the chains' shift path and opens every clock gate
+    set_case_analysis $test_value [get_ports scan_en]
+    # scan_mode lets the reset pins bypass their synchronisers
+    set_case_analysis $test_value [get_ports scan_mode]
+} else {
+    set test_pins [get_ports {scan_en scan_mode}]
+}
 
 # The tile issues zero or four tests a cycle, so its pair_issued[1:0] stay low,
 # and its Liberty gives these pins no arcs
@@ -107,6 +114,13 @@ set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 set_input_delay {*}$core_outside -max $reset_delay [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+
+# Test pins that the flow leaves free come straight from the tester, like
+# the resets
+if {[llength $test_pins]} {
+    set_input_delay {*}$core_outside -max 0 $test_pins
+    set_input_delay {*}$core_outside -min 0 $test_pins
+}
 
 # apb_clk ports
 set apb_outside [at_mean_arrival apb_clk]

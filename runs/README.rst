@@ -32,6 +32,11 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
 by the next run.
 
+Run 11 is the flow as it stands. ``make ci`` rebuilt it in an empty build
+folder with the same figures, and the floorplan check passed on it. No run has
+a clock tree yet, so hold is not judged, and no run has been routed, so there
+is no DRC count.
+
 .. _tile_unit_names: tile_unit_names.rst
 .. _tile_region_fence: tile_region_fence.rst
 .. _tile_supply_check: tile_supply_check.rst

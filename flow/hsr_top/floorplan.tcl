@@ -5,12 +5,13 @@
 #
 #     L area = (q - 2m) (3q - 2m)
 #
-# Utilisation counts standard cells, taps and every macro, tiles included. At
-# the first full synthesis (39,803 cells, 5,331 um2), eight tiles of
-# 91.152 x 91.8 um (66,942 um2), six 256x128 SRAMs (8,427 um2) and three
-# register files (749 um2) come to about 81,450 um2, and with some 120 um2 of
-# taps 54% gives an L of 151,050 um2, so q = 225.8 um. On the 2.16 um grid that
-# is q = 226.8 um, a box of 453.6 um and 53.5% used.
+# Utilisation counts standard cells, taps and every macro, tiles included. In
+# the current netlist the top has 5,350 um2 of cells (39,348), the
+# eight tiles of 105.84 x 106.38 um take 90,075 um2, the six 256x128 SRAMs
+# 8,427 um2 and the three register files 749 um2. With up to 19,900 taps of
+# 0.029 um2 that is 105,180 um2, and at 54% the L needs 194,800 um2, so
+# q = 256.2 um. On the 2.16 um grid q = 257.04 um, the box is 514.08 um and
+# the L of 195,993 um2 is 53.7% used. The script repeats this sum on every run.
 
 set top [ord::get_db_block]
 set dbu [$top getDbUnitsPerMicron]
@@ -60,7 +61,7 @@ foreach inst [concat $tiles $memories] {
 }
 set tap_area [master_area [[ord::get_db] findMaster $kit_tap_cell]]
 
-set q [round_up [expr {(2 * $m + sqrt(3.0 * ($cell_area + $macro_area) / $core_utilisation)) / 3 + $m}] $grid]
+set q [round_up [expr {(4 * $m + sqrt(4 * $m * $m + 3 * ($cell_area + $macro_area) / $core_utilisation)) / 3}] $grid]
 while 1 {
     set lower_rows [expr {round(($q - 2 * $m) / $kit_row_height)}]
     set upper_rows [expr {round($q / $kit_row_height)}]

@@ -9,7 +9,6 @@ source flow/lib/report.tcl
 open_stage 2_floorplan
 dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 # Port buffers
 buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer

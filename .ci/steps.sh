@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# The project's test steps. Every step runs even when an earlier one failed; the
+# last line counts them, and the exit code is non-zero if any failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out/logs" "$out/status"
+mkdir -p "$out/logs" "$out/status"
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/logs/$name.log" 2>&1; then
+        echo "pass $((SECONDS - start))" > "$out/status/$name"
+    else
+        echo "fail $((SECONDS - start))" > "$out/status/$name"
+    fi
+}
+
+# Sign-off's function checks, beside the flow
+function_checks() {
+    step tile_function signoff run signoff/hsr_tile.toml --only lock,design,bench,mutants --out "$out/signoff/hsr_tile"
+    step top_function signoff run signoff/hsr_top.toml --only lock,design,bench,mutants --out "$out/signoff/hsr_top"
+}
+
+# The tile through placement, its floorplan check and both early runs
+flow_checks() {
+    step tile_placement make ci-flow
+    step floorplan_check make floorplan-check
+    step tile_early signoff run signoff/hsr_tile.toml --early "$out/hsr_tile/3_place.odb" --out "$out/signoff/hsr_tile.early"
+    step top_synthesis make hsr_top-synth
+    step top_early signoff run signoff/hsr_top.toml --early build/hsr_top/1_synth.v --out "$out/signoff/hsr_top.early"
+}
+
+step lock signoff lock
+step model_selftest python3 model/hsr_model.py --selftest
+step cases_current bash -c "rm -rf $out/cases && python3 model/gen_cases.py --out $out/cases && diff -r -q $out/cases tests/cases"
+
+function_checks &
+flow_checks &
+wait
+
+passed=0
+failed=0
+for name in lock model_selftest cases_current tile_function top_function tile_placement floorplan_check \
+            tile_early top_synthesis top_early; do
+    read -r verdict seconds < "$out/status/$name" || verdict=missing
+    if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name (${seconds} s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name (${seconds:-?} s), last lines of $out/logs/$name.log:"
+        tail -n 25 "$out/logs/$name.log" | sed 's/^/      /'
+    fi
+done
+
+echo
+for name in tile_function top_function tile_early top_early; do
+    echo "== $name"
+    grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF |^figures:|survivor" "$out/logs/$name.log" 2>/dev/null | sed 's/^/   /'
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
