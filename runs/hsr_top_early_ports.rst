@@ -1,5 +1,5 @@
 Top constraints: port limits in shift and for the scan pins
-==========================================================
+===========================================================
 
 The early sign-off check reads the top's SDC in both modes on the placed
 database and holds every port delay to a ``[[timing.port]]`` limit. The locked

@@ -7,6 +7,21 @@ synth = "build/hsr_tile/1_synth.v"
 odb = "build/hsr_tile/6_final.odb"
 gds = "build/hsr_tile/6_final.gds"
 
+# Port budgets of the hardened tile. Every input is registered at the pins and
+# every output comes from a flop, so the top keeps 700 ps of each cycle and the
+# tile 160 ps (constraints/hsr_tile.sdc derives the split). scan_en is a test
+# pin held by case analysis in func; in shift the tester drives it at the edge.
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hsr_tile.sdc"]

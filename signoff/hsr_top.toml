@@ -8,6 +8,21 @@ synth = "build/hsr_top/1_synth.v"
 odb = "build/hsr_top/6_final.odb"
 gds = "build/hsr_top/6_final.gds"
 
+# Port budgets that the specification leaves to the project: the scan pins in
+# func, and every port in shift, where the tester drives and samples with 40%
+# of the cycle (constraints/hsr_top.sdc).
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hsr_top.sdc"]
