@@ -572,42 +572,59 @@ Sizes
 Cells
 ~~~~~
 
-The planned counts below are estimates at LANES = 4, before synthesis.
+The planned counts below were estimates at LANES = 4, before synthesis. The
+measured counts come from the flow's synthesis (Yosys and ABC against the SS
+libraries, mapped for delay at 888.8 ps), in which each unit stays a module so
+that the floorplan can find it. Buffers that placement adds are not counted.
 
 ==================================  =======  ============================
 tile unit                           planned  measured at first synthesis
 ==================================  =======  ============================
-``hsr_pair_buffer``                 1,300
-fill and evict pin registers        700
-``hsr_tile_setup``                  4,500
-``hsr_tile_issue``                  600
-``hsr_lane`` x 4                    10,000
-``hsr_sample_regs``                 7,500
-``hsr_tile_ctrl``                   800
-buffering and hold                  600
-tile                                26,000   not yet measured
+``hsr_pair_buffer``                 1,300    1,097
+fill and evict pin registers        700      in ``hsr_sample_regs``
+``hsr_tile_setup``                  4,500    18,205
+``hsr_tile_issue``                  600      2,228
+``hsr_lane`` x 4                    10,000   8,952
+``hsr_sample_regs``                 7,500    13,846
+``hsr_tile_ctrl``                   800      1,173
+buffering and hold                  600      not yet (no clock tree)
+tile                                26,000   45,607 (5,562 um²)
 ==================================  =======  ============================
+
+Two units are far over plan. The setup computes the word mask from exact
+per-word edge sums and keeps word-0 values and per-word steps for the lanes,
+which costs wide carry-save adders in three stages. The register file is a
+unit of its own, so its 32-to-1 read multiplexers are not reduced for LANES =
+4, where each lane only ever reads eight entries. Synthesised flat, the same
+RTL gives 26,404 cells at LANES = 4, 34,096 at LANES = 3 and 40,757 at LANES =
+5. LANES = 4 comes nearest the 26,000 cells of the plan and stays the default.
+LANES = 3 and 5 lose the fixed mapping of samples to lanes, so the read and
+forward paths become general.
 
 ==================================  =======  ============================
 top unit                            planned  measured at first synthesis
 ==================================  =======  ============================
-``hsr_prim_in``                     1,000
-``hsr_classify`` x 2                4,800
-``hsr_summary``                     300
-``hsr_queue``                       500
-``hsr_dispatch``                    1,000
-``hsr_spine``                       2,400
-``hsr_sample_store``                2,900
-``hsr_vis_out``                     1,000
-``hsr_apb_regs``                    900
-reset synchronisers, clock gates    100
-hold buffers                        1,100
-top, without tiles                  16,000   not yet measured
+``hsr_prim_in``                     1,000    in ``hsr_hub``
+``hsr_classify`` x 2                4,800    in ``hsr_hub``
+``hsr_summary``                     300      in ``hsr_hub``
+``hsr_queue``                       500      in ``hsr_hub``
+``hsr_dispatch``                    1,000    in ``hsr_hub``
+``hsr_hub``, all of the above       7,600    20,198
+``hsr_spine`` x 2                   2,400    4,754
+``hsr_sample_store``                2,900    8,314
+``hsr_vis_out``                     1,000    4,796
+``hsr_apb_regs`` and its core side  900      1,248
+reset synchronisers, clock gates    100      in the units
+hold buffers                        1,100    not yet (no clock tree)
+top, without tiles                  16,000   39,365 (5,350 um²)
 ==================================  =======  ============================
 
-The design has not been synthesised yet, and neither table has a measured
-figure. The first synthesis results go in their last column, and the outline is
-set from them at RTL freeze.
+The hub is synthesised as one unit, because paths between its units were
+mapped in pieces when each stayed a module. Kept apart in a trial synthesis,
+its per-record classification setup took 9,452 cells, each classifier about
+4,300, intake 1,755, dispatch 762, the queue 496, the sequencer 636 and the
+summary 101. The setup evaluates every record exactly at the corners of each
+row's micro-tiles, which is where a smaller top would have to come from.
 
 Outline
 ~~~~~~~
@@ -633,8 +650,10 @@ The top at 54% over its L-shaped core, which counts cells, macros and tiles:
 * total 69,364 um², and a core of 69,364 / 0.54 = 128,450 um²
 * the box is four thirds of the core, 171,270 um², about 414 x 414 um
 
-The notch is one quadrant, about 207 x 207 um. Both the tile and the box are
-estimates until the first synthesis.
+The notch is one quadrant, about 207 x 207 um. These were the estimates before
+synthesis. With the measured cells (an average of 0.122 um² in the tile) the
+flow sizes the tile's core at 103.7 x 104.2 um for 52%, and the top's L-shaped
+core at 262,062 um² for 54% (placed figures in runs/README.rst).
 
 Floorplan
 ---------
