@@ -45,7 +45,7 @@ $(call forget,$(B)/1_synth.v,1_synth)
 $(call forget,$(B)/2_floorplan.odb,2_floorplan)
 $(call forget,$(B)/3_place.odb,3_place)
 
-.PHONY: synth floorplan place ci ci-flow floorplan-check clean-block
+.PHONY: synth floorplan place ci ci-flow floorplan-check clean-block picture
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -89,3 +89,9 @@ clean-block:
 
 -include flow/hsr_top/rules.mk
 include ci.mk
+include flow/backend.mk
+
+# README picture of the placed top
+picture:
+	PICTURE_DB=build/hsr_top/3_place.odb PICTURE_PNG=runs/hsr_top_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash flow/lib/picture.tcl
