@@ -27,15 +27,22 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 9    tile, rev. 6, A  placement         -1.8      -2.6      -5.2       0.17%     n/a  5,569       `tile_region_place`_
 10   tile, rev. 6, B  placement         -49.7     -1,230    -5.1       0.09%     n/a  5,593       `tile_region_place`_
 11   tile, rev. 6, C  placement         +0.2      0         -5.2       0.17%     n/a  5,584       `tile_region_place`_
+12   tile, rev. 6, C  placement         -1.7      -1.7      -5.3       0.23%     n/a  5,576       `tile_scan_enable`_
+13   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a  n/r         `tile_cts_insertion`_
+14   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a  n/r         `tile_cts_insertion`_
+15   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a  n/r         `tile_cts_insertion`_
 ===  ===============  ================  ========  ========  =========  ========  ===  ==========  ========================
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
 by the next run.
 
-Run 11 is the flow as it stands. ``make ci`` rebuilt it in an empty build
-folder with the same figures, and the floorplan check passed on it. No run has
+Run 12 is the flow as it stands. ``make ci`` built it in an empty build
+folder in 10 minutes with 4 threads, and the floorplan check passed on it. No run has
 a clock tree yet, so hold is not judged, and no run has been routed, so there
 is no DRC count.
+
+Runs 13 to 15 built the clock tree on it and stopped at the insertion delay
+check, so they have no figures after the tree and no database.
 
 .. _tile_unit_names: tile_unit_names.rst
 .. _tile_region_fence: tile_region_fence.rst
@@ -43,3 +50,5 @@ is no DRC count.
 .. _tile_placement_timing: tile_placement_timing.rst
 .. _tile_adder_map: tile_adder_map.rst
 .. _tile_region_place: tile_region_place.rst
+.. _tile_scan_enable: tile_scan_enable.rst
+.. _tile_cts_insertion: tile_cts_insertion.rst

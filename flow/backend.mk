@@ -1,0 +1,49 @@
+# Tile back end: clock tree, routing, and the final database with its GDS
+#
+# Stamped like the stages in the Makefile, by a hash of each stage's inputs
+# and of the stage before it.
+
+CTS_INPUTS := $(SESSION) flow/lib/clock_tree.tcl flow/lib/4_cts.tcl flow/$(BLOCK)/clock.tcl
+ROUTE_INPUTS := $(SESSION) flow/lib/clock_tree.tcl flow/lib/5_route.tcl
+FINAL_INPUTS := $(SESSION) flow/lib/clock_tree.tcl flow/lib/6_final.tcl flow/lib/6_stream.py
+
+CTS_KEY := $(call key,$(PLACE_KEY),$(CTS_INPUTS))
+ROUTE_KEY := $(call key,$(CTS_KEY),$(ROUTE_INPUTS))
+FINAL_KEY := $(call key,$(ROUTE_KEY),$(FINAL_INPUTS))
+
+CTS_STAMP := $(B)/.4_cts.$(CTS_KEY)
+ROUTE_STAMP := $(B)/.5_route.$(ROUTE_KEY)
+FINAL_STAMP := $(B)/.6_final.$(FINAL_KEY)
+
+$(call forget,$(B)/4_cts.odb,4_cts)
+$(call forget,$(B)/5_route.odb,5_route)
+$(call forget,$(B)/6_final.gds,6_final)
+
+PYTHON_EXE ?= python3
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route final
+
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(B)/.4_cts.*
+	$(OPENROAD) -log $(B)/4_cts.log flow/lib/4_cts.tcl > /dev/null || { tail -n 40 $(B)/4_cts.log; exit 1; }
+	touch $@
+
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -f $(B)/.5_route.*
+	$(OPENROAD) -log $(B)/5_route.log flow/lib/5_route.tcl > /dev/null || { tail -n 40 $(B)/5_route.log; exit 1; }
+	touch $@
+
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	rm -f $(B)/.6_final.*
+	$(OPENROAD) -log $(B)/6_final.log flow/lib/6_final.tcl > /dev/null || { tail -n 40 $(B)/6_final.log; exit 1; }
+	$(PYTHON_EXE) flow/lib/6_stream.py --def $(B)/6_final.def --design $(BLOCK) \
+		--lef $(KIT_LEFS) --gds-in $(KIT_GDS) --out $(B)/6_final.gds > $(B)/6_stream.log \
+		|| { tail -n 20 $(B)/6_stream.log; exit 1; }
+	touch $@

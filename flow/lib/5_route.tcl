@@ -1,0 +1,51 @@
+# Routing stage: global route, antenna check and repair, detailed route
+
+source flow/lib/session.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+
+set ::clock_tree_built 1
+open_stage 4_cts
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route. It stops with an error on any overflow that its congestion
+# iterations cannot remove.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $block_dir/reports/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+save_stage 5_1_grt
+
+# Antennas
+if {[check_antennas -report_file $block_dir/reports/5_1_grt_antennas.txt]} {
+    repair_antennas -iterations 3
+    check_legal
+    if {[check_antennas -report_file $block_dir/reports/5_1_grt_antennas.txt]} {
+        error "antenna violations remain after repair"
+    }
+}
+
+# Detailed route
+set drc_file $block_dir/reports/5_route_drc.rpt
+detailed_route -output_drc $drc_file -output_maze $block_dir/reports/5_route_maze.log \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -drc_report_iter_step 5 -verbose 1
+save_stage 5_route
+
+# Results
+set markers 0
+if {[file exists $drc_file]} {
+    set handle [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+if {![grt::have_routes]} { error "the design has no global routes" }
+set unrouted [llength [lsearch -all -inline -not [lmap net [[ord::get_db_block] getNets] {
+    expr {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2}
+}] 1]]
+puts "detailed route: $markers DRC markers, $unrouted signal nets without wires"
+check_antennas -report_file $block_dir/reports/5_route_antennas.txt
+report_stage 5_route
+if {$markers || $unrouted} { error "routing is not clean: $markers DRC markers, $unrouted unrouted nets" }
