@@ -95,3 +95,4 @@ include flow/backend.mk
 picture:
 	PICTURE_DB=build/hsr_top/3_place.odb PICTURE_PNG=runs/hsr_top_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash flow/lib/picture.tcl
+include flow/scan.mk

@@ -31,6 +31,9 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 13   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a  n/r         `tile_cts_insertion`_
 14   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a  n/r         `tile_cts_insertion`_
 15   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a  n/r         `tile_cts_insertion`_
+16   tile, rev. 6, C  scan              -381.6    -277,681  -0.2       n/a       n/a  6,103       `tile_scan`_
+17   tile, rev. 6, C  scan              -111.2    -264      -0.1       n/a       n/a  6,089       `tile_scan`_
+18   tile, rev. 6, C  scan              -24.9     -63.8     -0.1       n/a       n/a  6,089       `tile_scan`_
 ===  ===============  ================  ========  ========  =========  ========  ===  ==========  ========================
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
@@ -52,3 +55,4 @@ check, so they have no figures after the tree and no database.
 .. _tile_region_place: tile_region_place.rst
 .. _tile_scan_enable: tile_scan_enable.rst
 .. _tile_cts_insertion: tile_cts_insertion.rst
+.. _tile_scan: tile_scan.rst
