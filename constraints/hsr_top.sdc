@@ -20,23 +20,24 @@ set_clock_uncertainty -setup 300 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
 # Test mode pins, held in each sign-off mode: shift drives scan_en and
-# scan_mode high, and func holds both low. The flow names no mode and leaves
-# them free, because repair skips a net that case analysis holds constant and
-# would leave scan_en, which reaches every clock gate and tile, unbuffered.
+# scan_mode high, and func holds both low. The flow names no mode. It holds
+# scan_mode as in func but leaves scan_en free, because repair skips a net
+# that case analysis holds constant, and scan_en reaches every clock gate and
+# tile across the die.
 if {$mode eq "shift"} {
     set test_value 1
 } else {
     set test_value 0
 }
-set test_pins {}
+set free_test_pins {}
 if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
     # scan_en selects the chains' shift path and opens every clock gate
     set_case_analysis $test_value [get_ports scan_en]
-    # scan_mode lets the reset pins bypass their synchronisers
-    set_case_analysis $test_value [get_ports scan_mode]
 } else {
-    set test_pins [get_ports {scan_en scan_mode}]
+    set free_test_pins [get_ports scan_en]
 }
+# scan_mode lets the reset pins bypass their synchronisers
+set_case_analysis $test_value [get_ports scan_mode]
 
 # The tile issues zero or four tests a cycle, so its pair_issued[1:0] stay low,
 # and its Liberty gives these pins no arcs
@@ -101,6 +102,7 @@ set_input_delay {*}$core_outside -min 0 [get_ports vis_ready]
 set_output_delay {*}$core_outside -max $vis_delay $vis_outputs
 set_output_delay {*}$core_outside -min 0 $vis_outputs
 
+# Scan chains 0 to 17 shift on core_clk
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
     scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
@@ -115,11 +117,10 @@ set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$core_outside -max $reset_delay [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
-# Test pins that the flow leaves free come straight from the tester, like
-# the resets
-if {[llength $test_pins]} {
-    set_input_delay {*}$core_outside -max 0 $test_pins
-    set_input_delay {*}$core_outside -min 0 $test_pins
+# A scan enable that the flow leaves free comes straight from the tester
+if {[llength $free_test_pins]} {
+    set_input_delay {*}$core_outside -max 0 $free_test_pins
+    set_input_delay {*}$core_outside -min 0 $free_test_pins
 }
 
 # apb_clk ports
@@ -131,6 +132,7 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max $apb_delay $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
+# Scan chain 18 shifts on apb_clk
 set_input_delay {*}$apb_outside -max $apb_scan_delay [get_ports {scan_in[18]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$apb_outside -max $apb_scan_delay [get_ports {scan_out[18]}]
@@ -144,7 +146,7 @@ set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
 # Both reset pins are asynchronous and enter a two-flop synchroniser in their
 # own domain. In shift, scan_mode takes the pins past the synchronisers and
 # the reset network is timed as an ordinary input.
-#
+
 # Register data pins that a port reaches through buffers and inverters alone,
 # which for a reset pin is its synchroniser's first stage
 proc first_registers {port_name} {
@@ -172,8 +174,8 @@ set core_reset_stage [first_registers core_rst_n]
 set apb_reset_stage [first_registers apb_rst_n]
 
 # core_rst_n may change at any time, and its synchroniser resolves it. The
-# wire to the first stage is bounded by one core_clk period, and hold on it
-# means nothing.
+# wire to the first stage is bounded by one core_clk period, and a hold
+# check on it has no meaning.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to $core_reset_stage
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_stage
 

@@ -50,6 +50,8 @@ set seq_lib [lindex [kit_libs SS [lindex $kit_vts 0]] end]
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt -purge
 
+# ABC sees every output loaded with four buffer inputs (3.898 fF), as the
+# platform sets it.
 set constraints $out/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell [lindex $kit_port_buffer 0]"
