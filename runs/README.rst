@@ -34,6 +34,16 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 16   tile, rev. 6, C  scan              -381.6    -277,681  -0.2       n/a       n/a  6,103       `tile_scan`_
 17   tile, rev. 6, C  scan              -111.2    -264      -0.1       n/a       n/a  6,089       `tile_scan`_
 18   tile, rev. 6, C  scan              -24.9     -63.8     -0.1       n/a       n/a  6,089       `tile_scan`_
+19   top, hub split   synthesis         -142.7    -7,894    n/a        n/a       n/a  5,443       `hsr_top_hub_hierarchy`_
+20   top              floorplan         -77.8     -219      -17.3      n/a       n/a  5,329       `hsr_top_hub_hierarchy`_
+21   top              floorplan         n/a       n/a       n/a        n/a       n/a  n/a         `hsr_top_spine_regions`_
+22   top              placement         -139.2    -16,374   -13.0      n/r       n/a  6,068       `hsr_top_place`_
+23   top              placement         +5.5      0         -13.6      n/r       n/a  5,915       `hsr_top_place`_
+24   top              floorplan         n/a       n/a       n/a        n/a       n/a  n/a         `hsr_top_place`_
+25   top              placement         -3,284.9  -3,433    -13.2      n/r       n/a  5,934       `hsr_top_place`_
+26   top              placement         -104.9    -619      -13.4      14.26%    n/a  6,049       `hsr_top_spine_regions`_
+27   top              placement         -0.6      -0.8      -13.1      14.73%    n/a  5,898       `hsr_top_spine_regions`_
+28   top              placement         -0.8      -1.0      -13.0      13.16%    n/a  5,908       `hsr_top_place`_
 ===  ===============  ================  ========  ========  =========  ========  ===  ==========  ========================
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
@@ -47,6 +57,12 @@ is no DRC count.
 Runs 13 to 15 built the clock tree on it and stopped at the insertion delay
 check, so they have no figures after the tree and no database.
 
+Runs 19 to 28 are the top, placed against abstract views of the placed
+tile. Runs 21 and 24 stopped in global placement and have no figures. Run
+28 is the top's flow as it stands. Its overflow is the placer's congestion
+estimate, in which the worst 5% of the bins sit at about 1.02 of capacity. The
+top has not been routed.
+
 .. _tile_unit_names: tile_unit_names.rst
 .. _tile_region_fence: tile_region_fence.rst
 .. _tile_supply_check: tile_supply_check.rst
@@ -56,3 +72,7 @@ check, so they have no figures after the tree and no database.
 .. _tile_scan_enable: tile_scan_enable.rst
 .. _tile_cts_insertion: tile_cts_insertion.rst
 .. _tile_scan: tile_scan.rst
+.. _hsr_top_hub_hierarchy: hsr_top_hub_hierarchy.rst
+.. _hsr_top_spine_regions: hsr_top_spine_regions.rst
+.. _hsr_top_place: hsr_top_place.rst
+.. _hsr_top_early_ports: hsr_top_early_ports.rst

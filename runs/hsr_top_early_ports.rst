@@ -25,8 +25,8 @@ The SDC now gives every port in shift the tester's 40% of the 10 ns cycle
 (4 ns), and the scan pins 40% of their own clock in func too (355.5 ps on
 ``core_clk``, 4 ns on ``apb_clk``). The reset pins keep an outside delay of 0
 in func, where their only paths are the bounded ones into the synchronisers,
-and the check accepts that. The project configuration of the top needs two
-more port entries, which belong to its owner:
+and the check accepts that. The top's configuration now has two more port
+entries:
 
 .. code-block:: toml
 
@@ -42,8 +42,8 @@ more port entries, which belong to its owner:
     input_ns = [0.0, 4.0]
     output_ns = [0.0, 4.0]
 
-A copy of the configuration with these entries, run outside the repository on
-the same database, passed every early group.
+A copy of the configuration with these entries, kept in the build folder and
+run on the same database, passed every early group.
 
 ==================  ==========================  ==========================
 early run           SDC and limits as locked    revised SDC, two entries

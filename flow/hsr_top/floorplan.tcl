@@ -117,6 +117,7 @@ set tile_channel [expr {$tile_pitch - $tile_height}]
 set spine_width [expr {$q - 2 * $m - 2 * $tile_width}]
 set spine_stage [expr {$q - $m - 2 * $tile_height - $tile_channel}]
 if {$tile_channel > 12} { error "channel between tiles of $tile_channel um" }
+if {$tile_channel > 12} { error "channel between tiles of $tile_channel um" }
 if {$spine_width < 20 || $spine_stage < 20} {
     error [format "tiles of %.2f x %.2f um leave %.1f um for a spine and %.1f um for its stage" \
         $tile_width $tile_height $spine_width $spine_stage]
@@ -258,3 +259,88 @@ puts "notch bottom edge: $step tracks a pin"
 # Taps, with rows cut back two rows' height around every macro
 tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
     -halo_width_x 0.54 -halo_width_y 0.54
+
+# Tie cells
+#
+# Synthesis leaves one tie cell of each kind in every kept unit, and their
+# nets would run across the die unbuffered, because repair skips constant
+# nets. Each constant pin gets a tie cell of its own. The new cells land on
+# their pins, some of them on a tile's edge, so they are left to the placer,
+# which puts each beside its pin.
+foreach tie [list $kit_tie_low $kit_tie_high] {
+    repair_tie_fanout -separation 0.5 [join $tie /]
+    foreach inst [$top getInsts] {
+        if {[[$inst getMaster] getName] eq [lindex $tie 0]} { $inst setPlacementStatus NONE }
+    }
+}
+
+# Spine register stages
+#
+# Each spine's registers are placed here, in the mouth of their arm, and
+# fixed. Left to the placer they drift towards the tiles, and the store's
+# logic behind them then runs to both arms and back within one cycle. At the
+# mouth the long wire to the tiles has a cycle of its own. The registers go in
+# name order, so a bus stays together, at half density, so a register that
+# repair upsizes still fits its slot.
+proc place_registers {cells box} {
+    global dbu
+    set block [ord::get_db_block]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= $y1 && [$row_box yMax] <= $y2 && [$row_box xMax] > $x1 && [$row_box xMin] < $x2} {
+            lappend rows [list [$row_box yMin] $row]
+        }
+    }
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore] || ![$inst isPlaced]} continue
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMax] > $x1 && [$inst_box xMin] < $x2 && [$inst_box yMax] > $y1 && [$inst_box yMin] < $y2} {
+            dict lappend taken [$inst_box yMin] [list [$inst_box xMin] [$inst_box xMax]]
+        }
+    }
+
+    set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
+    foreach entry [lsort -integer -index 0 $rows] {
+        lassign $entry y row
+        set site [[$row getSite] getWidth]
+        set origin [[$row getBBox] xMin]
+        set x [expr {$origin + $site * int(ceil(double(max($x1, $origin) - $origin) / $site))}]
+        set end [expr {min($x2, [[$row getBBox] xMax])}]
+        set blocked [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+        while {[llength $cells]} {
+            set width [[[lindex $cells 0] getMaster] getWidth]
+            set slot [expr {2 * $width}]
+            if {$x + $slot > $end} break
+            set clear 1
+            foreach span $blocked {
+                if {[lindex $span 1] > $x && [lindex $span 0] < $x + $slot} { set clear 0 }
+            }
+            if {$clear} {
+                set cells [lassign $cells inst]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+            }
+            incr x $slot
+        }
+    }
+    if {[llength $cells]} { error "[llength $cells] registers do not fit in [lmap value $box {format %.2f $value}]" }
+}
+
+set spine_mouths [list \
+    u_spine_upper [list [expr {$left_column + $tile_width}] $q $right_column $upper_bottom] \
+    u_spine_right [list $q [expr {$lower_top + $tile_height}] [expr {$q + $spine_width}] $inner]]
+foreach {unit box} $spine_mouths {
+    set registers {}
+    foreach inst [instances_under [list $unit]] {
+        if {[string match DFF* [[$inst getMaster] getName]]} { lappend registers $inst }
+    }
+    if {![llength $registers]} { error "no registers under $unit" }
+    place_registers $registers $box
+    puts [format "%s: %d registers fixed in %.1f x %.1f um" $unit [llength $registers] \
+        [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
+}
