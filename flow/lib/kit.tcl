@@ -34,8 +34,8 @@ proc kit_unzipped {gz} {
     set out [file join $dir [file rootname [file tail $gz]]]
     if {![file exists $out]} {
         file mkdir $dir
-        exec gzip -dc $gz > $out.part
-        file rename -force $out.part $out
+        exec gzip -dc $gz > $out.[pid]
+        file rename -force $out.[pid] $out
     }
     return $out
 }
