@@ -21,8 +21,8 @@ step() {
 
 # Sign-off's function checks, beside the flow
 function_checks() {
-    step tile_function signoff run signoff/hsr_tile.toml --only lock,design,bench,mutants --out "$out/signoff/hsr_tile"
-    step top_function signoff run signoff/hsr_top.toml --only lock,design,bench,mutants --out "$out/signoff/hsr_top"
+    step tile_function signoff run signoff/hsr_tile.toml --only lock,design,bench,mutants,coverage --out "$out/signoff/hsr_tile"
+    step top_function signoff run signoff/hsr_top.toml --only lock,design,bench,mutants,coverage --out "$out/signoff/hsr_top"
 }
 
 # The tile through placement, its floorplan check and both early runs
