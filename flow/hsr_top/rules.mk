@@ -1,5 +1,5 @@
 # hsr_top: synthesis with the tile as a hardened block, the tile's abstract
-# views, floorplan and placement, and the early sign-off check
+# views, floorplan, placement and scan, and the early sign-off check
 #
 # Stages follow the Makefile's scheme, a stamp named after a hash of the
 # stage's inputs and of the stage before it. The tile is built by its own
@@ -21,17 +21,20 @@ TILE_VIEW_INPUTS := flow/lib/views.tcl flow/lib/kit.tcl flow/hsr_tile/setup.tcl 
 TOP_FLOORPLAN_INPUTS := $(TOP_SESSION) flow/lib/2_floorplan.tcl flow/hsr_top/floorplan.tcl \
 	flow/hsr_top/pdn.tcl $(sort $(wildcard flow/hsr_top/pins_*.txt))
 TOP_PLACE_INPUTS := $(TOP_SESSION) flow/lib/3_place.tcl
+TOP_SCAN_INPUTS := $(TOP_SESSION) flow/lib/scan.tcl flow/lib/3_scan.tcl flow/hsr_top/scan.tcl
 
 # Content keys and stamps
 TOP_SYNTH_KEY := $(call key,$(TOOLS_KEY),$(TOP_SYNTH_INPUTS))
 TILE_VIEW_KEY := $(call key,$(TOOLS_KEY) $(TILE_VIEW_STAGE),$(TILE_VIEW_INPUTS))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY) $(TILE_VIEW_KEY),$(TOP_FLOORPLAN_INPUTS))
 TOP_PLACE_KEY := $(call key,$(TOP_FLOORPLAN_KEY),$(TOP_PLACE_INPUTS))
+TOP_SCAN_KEY := $(call key,$(TOP_PLACE_KEY),$(TOP_SCAN_INPUTS))
 
 TOP_SYNTH_STAMP := $(TOP_B)/.1_synth.$(TOP_SYNTH_KEY)
 TILE_VIEW_STAMP := $(TILE_VIEWS)/.views.$(TILE_VIEW_KEY)
 TOP_FLOORPLAN_STAMP := $(TOP_B)/.2_floorplan.$(TOP_FLOORPLAN_KEY)
 TOP_PLACE_STAMP := $(TOP_B)/.3_place.$(TOP_PLACE_KEY)
+TOP_SCAN_STAMP := $(TOP_B)/.3_scan.$(TOP_SCAN_KEY)
 
 # A stamp whose products were removed no longer counts
 TILE_VIEW_FILES := $(TILE_VIEWS)/hsr_tile.lef $(TILE_VIEWS)/hsr_tile_SS.lib \
@@ -40,9 +43,12 @@ $(if $(wildcard $(TOP_B)/1_synth.v),,$(shell rm -f $(TOP_B)/.1_synth.*))
 $(if $(filter-out $(wildcard $(TILE_VIEW_FILES)),$(TILE_VIEW_FILES)),$(shell rm -f $(TILE_VIEWS)/.views.*))
 $(if $(wildcard $(TOP_B)/2_floorplan.odb),,$(shell rm -f $(TOP_B)/.2_floorplan.*))
 $(if $(wildcard $(TOP_B)/3_place.odb),,$(shell rm -f $(TOP_B)/.3_place.*))
+TOP_SCAN_FILES := $(TOP_B)/3_scan.odb $(TOP_B)/3_scan.v $(TOP_B)/reports/3_scan_chains.txt
+$(if $(filter-out $(wildcard $(TOP_SCAN_FILES)),$(TOP_SCAN_FILES)),$(shell rm -f $(TOP_B)/.3_scan.*))
 
 .PHONY: hsr_top-synth hsr_top-views hsr_top-floorplan hsr_top-place hsr_top-early \
-	hsr_top-views-stage hsr_top-floorplan-stage hsr_top-place-stage
+	hsr_top-views-stage hsr_top-floorplan-stage hsr_top-place-stage \
+	hsr_top-scan hsr_top-scan-stage hsr_top-scan-shift hsr_top-scan-shift-selftest
 
 hsr_top-synth: $(TOP_SYNTH_STAMP)
 
@@ -56,6 +62,20 @@ hsr_top-floorplan: hsr_top-views
 hsr_top-place: hsr_top-views
 	$(MAKE) hsr_top-place-stage
 
+hsr_top-scan: hsr_top-place
+	$(MAKE) hsr_top-scan-stage
+
+# Shift simulation through the top's chains and, with a model of the tile,
+# through the port-to-tile links of the tiles' chains. The self-test runs the
+# same check on copies of the netlist with a chain cut, each of which must fail.
+hsr_top-scan-shift: hsr_top-scan
+	$(PYTHON) flow/checks/scan_shift.py $(TOP_B)/3_scan.v $(TOP_B)/reports/3_scan_chains.txt \
+		--work $(TOP_B)/shift
+
+hsr_top-scan-shift-selftest: hsr_top-scan
+	$(PYTHON) flow/checks/scan_shift.py $(TOP_B)/3_scan.v $(TOP_B)/reports/3_scan_chains.txt \
+		--work $(TOP_B)/shift_selftest --selftest
+
 # Early sign-off of the placed top: constraints, exceptions and taps
 hsr_top-early: hsr_top-place
 	signoff run signoff/hsr_top.toml -j 4 --early $(TOP_B)/3_place.odb --out build/signoff/hsr_top.early
@@ -63,6 +83,7 @@ hsr_top-early: hsr_top-place
 hsr_top-views-stage: $(TILE_VIEW_STAMP)
 hsr_top-floorplan-stage: $(TOP_FLOORPLAN_STAMP)
 hsr_top-place-stage: $(TOP_PLACE_STAMP)
+hsr_top-scan-stage: $(TOP_SCAN_STAMP)
 
 $(TOP_SYNTH_STAMP):
 	@mkdir -p $(TOP_B)/reports
@@ -91,4 +112,10 @@ $(TOP_PLACE_STAMP): $(TOP_FLOORPLAN_STAMP)
 	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/3_place.log flow/lib/3_place.tcl > /dev/null \
 		|| { tail -n 40 $(TOP_B)/3_place.log; exit 1; }
 	$(PYTHON) flow/checks/vt_share.py $(TOP_B)/3_place.def | tee $(TOP_B)/reports/3_place_vt.txt
+	touch $@
+
+$(TOP_SCAN_STAMP): $(TOP_PLACE_STAMP)
+	rm -f $(TOP_B)/.3_scan.*
+	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/3_scan.log flow/lib/3_scan.tcl > /dev/null \
+		|| { tail -n 40 $(TOP_B)/3_scan.log; exit 1; }
 	touch $@

@@ -13,11 +13,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set area_before [std_cell_area]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
-# Scan flops and chains, one for each scan_in bit
-set chain_count [llength [lsearch -all -glob [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }] {scan_in\[*}]]
-set chains [insert_scan $chain_count]
-write_chains $chains $block_dir/reports/3_scan_chains.txt
-puts "chains: [lmap flops $chains { llength $flops }] flops"
+# Scan flops and chains, by the block's own plan where it has one, else one
+# chain for each scan_in bit
+set scan_chains {}
+set scan_synchronisers {}
+set scan_band 0
+set scan_repair_timing 0
+if {[file exists flow/$block/scan.tcl]} { source flow/$block/scan.tcl }
+set skipped {}
+foreach instance $scan_synchronisers { lappend skipped {*}[synchroniser_flops $instance] }
+set chains [insert_scan $scan_chains $skipped $scan_band]
+write_chains $chains $skipped $block_dir/reports/3_scan_chains.txt
+foreach chain $chains {
+    lassign $chain bit clock flops
+    puts "chain $bit: [llength $flops] flops on $clock"
+}
+if {[llength $skipped]} { puts "off the chains: [llength $skipped] synchroniser flops" }
 
 # Scan enable and chain repair
 #
@@ -26,6 +37,12 @@ puts "chains: [lmap flops $chains { llength $flops }] flops"
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
+
+# Setup repair, for a block whose scan settings ask for it
+if {$scan_repair_timing} {
+    repair_timing -setup -skip_pin_swap
+    estimate_parasitics -placement
+}
 
 # Legal placement
 claim_region_cells
