@@ -1,13 +1,13 @@
-# Tile back end: clock tree, routing, and the final database with its GDS
+# Tile back end after scan: clock tree, routing, and the final database with its GDS
 #
 # Stamped like the stages in the Makefile, by a hash of each stage's inputs
 # and of the stage before it.
 
-CTS_INPUTS := $(SESSION) flow/lib/clock_tree.tcl flow/lib/4_cts.tcl flow/$(BLOCK)/clock.tcl
+CTS_INPUTS := $(SESSION) flow/lib/clock_tree.tcl flow/lib/clock_gates.tcl flow/lib/4_cts.tcl flow/$(BLOCK)/clock.tcl
 ROUTE_INPUTS := $(SESSION) flow/lib/clock_tree.tcl flow/lib/5_route.tcl
 FINAL_INPUTS := $(SESSION) flow/lib/clock_tree.tcl flow/lib/6_final.tcl flow/lib/6_stream.py
 
-CTS_KEY := $(call key,$(PLACE_KEY),$(CTS_INPUTS))
+CTS_KEY := $(call key,$(SCAN_KEY),$(CTS_INPUTS))
 ROUTE_KEY := $(call key,$(CTS_KEY),$(ROUTE_INPUTS))
 FINAL_KEY := $(call key,$(ROUTE_KEY),$(FINAL_INPUTS))
 
@@ -30,7 +30,7 @@ cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 final: $(FINAL_STAMP)
 
-$(CTS_STAMP): $(PLACE_STAMP)
+$(CTS_STAMP): $(SCAN_STAMP)
 	rm -f $(B)/.4_cts.*
 	$(OPENROAD) -log $(B)/4_cts.log flow/lib/4_cts.tcl > /dev/null || { tail -n 40 $(B)/4_cts.log; exit 1; }
 	touch $@
@@ -44,6 +44,6 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	rm -f $(B)/.6_final.*
 	$(OPENROAD) -log $(B)/6_final.log flow/lib/6_final.tcl > /dev/null || { tail -n 40 $(B)/6_final.log; exit 1; }
 	$(PYTHON_EXE) flow/lib/6_stream.py --def $(B)/6_final.def --design $(BLOCK) \
-		--lef $(KIT_LEFS) --gds-in $(KIT_GDS) --out $(B)/6_final.gds > $(B)/6_stream.log \
+		--lef $(KIT_LEFS) --gds-in $(KIT_GDS) --top-layer M5 --out $(B)/6_final.gds > $(B)/6_stream.log \
 		|| { tail -n 20 $(B)/6_stream.log; exit 1; }
 	touch $@

@@ -44,6 +44,13 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 26   top              placement         -104.9    -619      -13.4      14.26%    n/a  6,049       `hsr_top_spine_regions`_
 27   top              placement         -0.6      -0.8      -13.1      14.73%    n/a  5,898       `hsr_top_spine_regions`_
 28   top              placement         -0.8      -1.0      -13.0      13.16%    n/a  5,908       `hsr_top_place`_
+29   tile, rev. 6, C  clock tree        -116.9    -1,914    -28.3      n/a       n/a  6,747       `tile_cts_insertion`_
+30   tile, rev. 6, C  clock tree        -48.4     -2,031    -12.8      n/a       n/a  6,480       `tile_cts_insertion`_
+31   tile, rev. 6, C  clock tree        -44.4     -2,000    -16.2      n/a       n/a  6,548       `tile_cts_insertion`_
+32   tile, rev. 6, C  clock tree        -33.5     -1,472    -16.1      n/a       n/a  6,450       `tile_cts_insertion`_
+33   top              scan              -115.3    -4,159    -8.6       n/a       n/a  6,642       `hsr_top_scan`_
+34   top              scan              -23.5     -1,250    -7.7       n/a       n/a  6,628       `hsr_top_scan`_
+35   top              scan              -3.4      -25.8     -7.7       n/a       n/a  6,628       `hsr_top_scan`_
 ===  ===============  ================  ========  ========  =========  ========  ===  ==========  ========================
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
@@ -59,9 +66,12 @@ check, so they have no figures after the tree and no database.
 
 Runs 19 to 28 are the top, placed against abstract views of the placed
 tile. Runs 21 and 24 stopped in global placement and have no figures. Run
-28 is the top's flow as it stands. Its overflow is the placer's congestion
-estimate, in which the worst 5% of the bins sit at about 1.02 of capacity. The
-top has not been routed.
+28 is the top's placement as it stands. Its overflow is the placer's congestion
+estimate, in which the worst 5% of the bins sit at about 1.02 of capacity.
+
+Runs 29 to 32 built the tile's clock tree on the scan database of run 18,
+with the clock gates split from run 30 on. Runs 33 to 35 are the top's scan
+stage on run 28's database, and run 35 is the stage as it stands.
 
 .. _tile_unit_names: tile_unit_names.rst
 .. _tile_region_fence: tile_region_fence.rst
@@ -76,3 +86,4 @@ top has not been routed.
 .. _hsr_top_spine_regions: hsr_top_spine_regions.rst
 .. _hsr_top_place: hsr_top_place.rst
 .. _hsr_top_early_ports: hsr_top_early_ports.rst
+.. _hsr_top_scan: hsr_top_scan.rst

@@ -4,11 +4,22 @@
 # layers. The tree is routed on M4 and M5, so we estimate it on M5.
 set_wire_rc -clock -layer M5
 
-# Tree. Its buffers are SLVT, because with LVT buffers alone the tree took
-# 390 ps at SS against a budget of 200.
+# Clock gates, one copy for every 16 registers, each beside its group. With
+# 32, a register-file entry's gate saw 37 fF and a slew of 100 ps.
+source flow/lib/clock_gates.tcl
+split_clock_gates 16 ICGx4_ASAP7_75t_SL
+claim_region_cells
+detailed_placement
+
+# Tree on the port's net alone. The gates' copies drive their registers
+# directly, so the gated nets get no buffers of their own, and the ungated
+# registers get one level more to stand level with the gates. Its buffers are
+# SLVT, because with LVT buffers alone the tree took 390 ps at SS against a
+# budget of 200.
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+    -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -sink_clustering_enable -balance_levels -repair_clock_nets -clk_nets core_clk
 
 # The top balances its own registers against this latency, so it must stay
 # within the budget at SS.

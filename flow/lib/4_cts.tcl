@@ -7,7 +7,7 @@ source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/clock_tree.tcl
 
-open_stage 3_place
+open_stage 3_scan
 dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
@@ -25,9 +25,12 @@ set ::clock_tree_built 1
 strict read_sdc $sdc_file
 check_clock_tree core_clk SS $clock_insertion_limit $block_dir/reports/4_cts_tree.txt
 
-# Timing repair. The hold margin covers the few picoseconds that flat timing
-# at the top finds worse than the block alone.
-set hold_margin 10
+# Timing repair. The gates' copies share their enable nets, which electrical
+# repair buffers first. Nets over 150 um get repeaters, because a macro's pin
+# has no slew limit of its own, and a scan input once crossed the top to a tile
+# at a slew of 1.75 ns.
+repair_design -max_wire_length 150
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 claim_region_cells

@@ -12,7 +12,8 @@ from def2stream import merge_gds  # noqa: E402
 from generate_klayout_tech import generate_klayout_tech  # noqa: E402
 
 VIA_LAYERS = {"V1": (21, 0), "V2": (25, 0), "V3": (35, 0), "V4": (45, 0)}
-UPPER_LAYERS = {"M6": (60, 0), "V5": (55, 0), "M7": (70, 0), "V6": (65, 0)}
+METAL_LAYERS = {f"M{level}": (10 * level, 0) for level in range(2, 10)}
+CUT_LAYERS = {f"V{level}": (10 * level + 5, 0) for level in range(2, 9)}
 
 
 def def_components(def_file):
@@ -42,6 +43,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds-in", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-layer", default="M9", help="highest metal the block may draw")
+    parser.add_argument("--allow-empty", default="", help="regex of macros that have no layout")
     args = parser.parse_args()
 
     # The .lyt names its LEFs relative to the DEF's folder, where KLayout
@@ -54,7 +57,7 @@ def main():
                           args.lef, def_dir, [], True)
 
     errors = merge_gds(pya, tech_file, "", args.def_file, args.design,
-                       " ".join(args.gds_in), "", args.out + ".part")
+                       " ".join(args.gds_in), "", args.out + ".part", args.allow_empty)
     if errors:
         raise SystemExit(f"streaming stopped with {errors} errors")
     os.replace(args.out + ".part", args.out)
@@ -75,9 +78,12 @@ def main():
         print(f"{name}: {count} shapes")
         if count == 0:
             failures.append(f"no {name} shapes")
-    for name, layer in UPPER_LAYERS.items():
+    top_level = int(args.top_layer[1:])
+    upper = {name: layer for name, layer in METAL_LAYERS.items() if int(name[1:]) > top_level}
+    upper.update({name: layer for name, layer in CUT_LAYERS.items() if int(name[1:]) >= top_level})
+    for name, layer in upper.items():
         if shape_count(layout, top, layer):
-            failures.append(f"shapes on {name}, above the tile's top layer")
+            failures.append(f"shapes on {name}, above the top layer {args.top_layer}")
     if failures:
         raise SystemExit(f"{args.out}: " + "; ".join(failures))
     print(f"{args.out}: {placed} instances")

@@ -28,6 +28,16 @@ suppress_message STA 1212
 suppress_message STA 1111
 foreach lib [kit_corner_libs $view] { read_liberty $lib }
 
+# Macros. The memories have a typical view only, and a block's setup names
+# its macros' slow and fast views, so the typical one follows the slow list.
+if {[info exists macro_libs(SS)]} {
+    set libs [expr {[info exists macro_libs($view)] ? $macro_libs($view) : [string map {_SS.lib _TT.lib} $macro_libs(SS)]}]
+    foreach lib $libs {
+        if {![file exists $lib]} { error "macro view $lib is missing" }
+        read_liberty $lib
+    }
+}
+
 # The block's constraints less its driving cells, because write_timing_model
 # would add the driver's delay to every arc and the top would read hold from
 # the block that much better than flat timing does.
@@ -42,14 +52,21 @@ set view_sdc $view_dir/$design.view.sdc
 set handle [open $view_sdc w]
 puts $handle [join $kept \n]
 close $handle
+if {[regexp {^[4-6]_} $stage]} { set ::clock_tree_built 1 }
 read_sdc $view_sdc
 source $kit_setrc
 
-# Wires are estimated from placement. A floorplan stage has no placement, so
-# its arcs leave the wires out.
-if {[regexp {^[3-9]_} $stage]} {
+# Parasitics: extracted for the routed block, estimated from placement before
+# it. A floorplan stage has no placement, so its arcs leave the wires out.
+if {$stage eq "6_final"} {
+    read_spef $block_dir/6_final.spef
+} elseif {[regexp {^[3-5]_} $stage]} {
     estimate_parasitics -placement
 }
+
+# The constraints as the timer holds them, every port budget in figures, for
+# integration
+if {$view eq "SS"} { write_sdc -no_timestamp $view_dir/$design.sdc }
 
 write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib.part
 file rename -force $view_dir/${design}_$view.lib.part $view_dir/${design}_$view.lib
