@@ -89,10 +89,14 @@ clean-block:
 
 -include flow/hsr_top/rules.mk
 include ci.mk
+include flow/scan.mk
 include flow/backend.mk
 
 # README picture of the placed top
 picture:
 	PICTURE_DB=build/hsr_top/3_place.odb PICTURE_PNG=runs/hsr_top_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash flow/lib/picture.tcl
-include flow/scan.mk
+include flow/signoff.mk
+include flow/flat_timing.mk
+include flow/hsr_top/backend.mk
+include flow/handoff.mk

@@ -1,0 +1,62 @@
+# hsr_top back end after scan: clock trees, routing, and the final database
+# with its GDS, against the tile's routed views
+#
+# Stamped like the other top stages, by a hash of each stage's inputs and of
+# the stage before it.
+
+TOP_CTS_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/clock_gates.tcl flow/lib/4_cts.tcl \
+	flow/hsr_top/clock.tcl
+TOP_ROUTE_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_route.tcl
+TOP_FINAL_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/6_final.tcl flow/lib/6_stream.py \
+	$(wildcard build/hsr_tile/6_final.gds)
+
+TOP_CTS_KEY := $(call key,$(TOP_SCAN_KEY),$(TOP_CTS_INPUTS))
+TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_ROUTE_INPUTS))
+TOP_FINAL_KEY := $(call key,$(TOP_ROUTE_KEY),$(TOP_FINAL_INPUTS))
+
+TOP_CTS_STAMP := $(TOP_B)/.4_cts.$(TOP_CTS_KEY)
+TOP_ROUTE_STAMP := $(TOP_B)/.5_route.$(TOP_ROUTE_KEY)
+TOP_FINAL_STAMP := $(TOP_B)/.6_final.$(TOP_FINAL_KEY)
+
+$(if $(wildcard $(TOP_B)/4_cts.odb),,$(shell rm -f $(TOP_B)/.4_cts.*))
+$(if $(wildcard $(TOP_B)/5_route.odb),,$(shell rm -f $(TOP_B)/.5_route.*))
+$(if $(wildcard $(TOP_B)/6_final.gds),,$(shell rm -f $(TOP_B)/.6_final.*))
+
+TOP_MACRO_LEFS := $(TILE_VIEWS)/hsr_tile.lef \
+	$(foreach memory,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(KIT_DIR)/lef/$(memory).lef)
+
+.PHONY: hsr_top-cts hsr_top-route hsr_top-final hsr_top-cts-stage hsr_top-route-stage hsr_top-final-stage
+
+hsr_top-cts: hsr_top-scan
+	$(MAKE) hsr_top-cts-stage
+hsr_top-route: hsr_top-cts
+	$(MAKE) hsr_top-route-stage
+hsr_top-final: hsr_top-route
+	$(MAKE) hsr_top-final-stage
+
+hsr_top-cts-stage: $(TOP_CTS_STAMP)
+hsr_top-route-stage: $(TOP_ROUTE_STAMP)
+hsr_top-final-stage: $(TOP_FINAL_STAMP)
+
+$(TOP_CTS_STAMP): $(TOP_SCAN_STAMP)
+	rm -f $(TOP_B)/.4_cts.*
+	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/4_cts.log flow/lib/4_cts.tcl > /dev/null \
+		|| { tail -n 40 $(TOP_B)/4_cts.log; exit 1; }
+	touch $@
+
+$(TOP_ROUTE_STAMP): $(TOP_CTS_STAMP)
+	rm -f $(TOP_B)/.5_route.*
+	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/5_route.log flow/lib/5_route.tcl > /dev/null \
+		|| { tail -n 40 $(TOP_B)/5_route.log; exit 1; }
+	touch $@
+
+# The memories have no layout in the kit, so the GDS holds their outlines only
+$(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP)
+	rm -f $(TOP_B)/.6_final.*
+	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/6_final.log flow/lib/6_final.tcl > /dev/null \
+		|| { tail -n 40 $(TOP_B)/6_final.log; exit 1; }
+	$(PYTHON_EXE) flow/lib/6_stream.py --def $(TOP_B)/6_final.def --design hsr_top \
+		--lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --gds-in $(KIT_GDS) build/hsr_tile/6_final.gds \
+		--allow-empty 'fake.*' --top-layer M9 --out $(TOP_B)/6_final.gds > $(TOP_B)/6_stream.log \
+		|| { tail -n 20 $(TOP_B)/6_stream.log; exit 1; }
+	touch $@

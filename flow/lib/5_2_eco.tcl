@@ -1,0 +1,71 @@
+# Routed repair: timing repair on the routed database with extracted
+# parasitics, then the changed nets routed again
+
+source flow/lib/session.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/lib/clock_tree.tcl
+
+set ::clock_tree_built 1
+open_stage 5_route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_stage 5_2_routed
+
+# Cells as routed
+set db_block [ord::get_db_block]
+set before [dict create]
+foreach inst [$db_block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair
+global_route -start_incremental
+repair_design -max_wire_length 150
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+claim_region_cells
+detailed_placement
+global_connect
+check_legal
+
+# Wires of every net with a new, resized or moved cell go, and those nets are
+# routed again
+set dirty [dict create]
+foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set dirty [$net getName] $net
+    }
+}
+set rerouted 0
+dict for {name net} $dirty {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "routed repair: [dict size $dirty] nets touched, $rerouted wires removed"
+global_route -end_incremental
+set drc_file $block_dir/reports/5_2_eco_drc.rpt
+detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+save_stage 5_2_eco
+
+# Results on the new wires
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+set markers 0
+if {[file exists $drc_file]} {
+    set handle [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "routed repair: $markers DRC markers"
+check_antennas -report_file $block_dir/reports/5_2_eco_antennas.txt
+report_stage 5_2_eco
+if {$markers} { error "routing after repair is not clean: $markers DRC markers" }
