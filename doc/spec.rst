@@ -652,8 +652,10 @@ The top at 54% over its L-shaped core, which counts cells, macros and tiles:
 
 The notch is one quadrant, about 207 x 207 um. These were the estimates before
 synthesis. With the measured cells (an average of 0.122 um² in the tile) the
-flow sizes the tile's core at 103.7 x 104.2 um for 52%, and the top's L-shaped
-core at 262,062 um² for 54% (placed figures in runs/README.rst).
+flow sizes the tile's core at 103.7 x 104.2 um for 52%, and the top's core box
+at 262,062 um² with the notch, whose L holds the cells, macros and tiles at 54%.
+On the placed top, flow/checks/layout_targets.tcl reads 53.4%, because it also
+counts the core margin along the notch (placed figures in runs/README.rst).
 
 Floorplan
 ---------

@@ -7,51 +7,56 @@ with 5% derates early and late and the 27 ps setup uncertainty, with ideal
 clocks until the clock tree is built. Hold is the worst hold slack at FF with
 8 ps of uncertainty. WNS is the worst setup slack, positive where the clock is
 met. Overflow is the share of routing tiles that global placement's congestion
-estimate finds overflowed, since no run has been routed yet. Area is the
+estimate finds overflowed, and from run 39 on global routing's overflow. Area is the
 standard-cell area without taps.
 
 The first runs used a stand-in netlist with the tile's ports while the tile RTL
 was written. Its figures describe the flow, not the tile.
 
-===  ===============  ================  ========  ========  =========  ========  ===  ==========  ========================
-run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
-===  ===============  ================  ========  ========  =========  ========  ===  ==========  ========================
-1    stand-in, flat   floorplan         -320.9    -35,078   -15.2      n/a       n/a  3,957       `tile_unit_names`_
-2    stand-in, units  global placement  -414.4    -48,763   -5.2       0.36%     n/a  4,482       `tile_region_fence`_
-3    tile, rev. 1     global placement  -43.2     -1,540    -5.2       n/r       n/a  5,247       `tile_supply_check`_
-4    tile, rev. 2     placement         -72.8     -4,029    -5.1       n/r       n/a  5,257       `tile_placement_timing`_
-5    tile, rev. 3     synthesis         +39.5     0         n/a        n/a       n/a  5,596       `tile_adder_map`_
-6    tile, rev. 3     placement         +17.9     0         -5.1       0.18%     n/a  5,650       `tile_placement_timing`_
-7    tile, rev. 4     placement         -15.7     -50       -5.2       0.17%     n/a  5,582       `tile_region_place`_
-8    tile, rev. 5     placement         -39.3     -163      -5.2       0.19%     n/a  5,604       `tile_region_place`_
-9    tile, rev. 6, A  placement         -1.8      -2.6      -5.2       0.17%     n/a  5,569       `tile_region_place`_
-10   tile, rev. 6, B  placement         -49.7     -1,230    -5.1       0.09%     n/a  5,593       `tile_region_place`_
-11   tile, rev. 6, C  placement         +0.2      0         -5.2       0.17%     n/a  5,584       `tile_region_place`_
-12   tile, rev. 6, C  placement         -1.7      -1.7      -5.3       0.23%     n/a  5,576       `tile_scan_enable`_
-13   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a  n/r         `tile_cts_insertion`_
-14   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a  n/r         `tile_cts_insertion`_
-15   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a  n/r         `tile_cts_insertion`_
-16   tile, rev. 6, C  scan              -381.6    -277,681  -0.2       n/a       n/a  6,103       `tile_scan`_
-17   tile, rev. 6, C  scan              -111.2    -264      -0.1       n/a       n/a  6,089       `tile_scan`_
-18   tile, rev. 6, C  scan              -24.9     -63.8     -0.1       n/a       n/a  6,089       `tile_scan`_
-19   top, hub split   synthesis         -142.7    -7,894    n/a        n/a       n/a  5,443       `hsr_top_hub_hierarchy`_
-20   top              floorplan         -77.8     -219      -17.3      n/a       n/a  5,329       `hsr_top_hub_hierarchy`_
-21   top              floorplan         n/a       n/a       n/a        n/a       n/a  n/a         `hsr_top_spine_regions`_
-22   top              placement         -139.2    -16,374   -13.0      n/r       n/a  6,068       `hsr_top_place`_
-23   top              placement         +5.5      0         -13.6      n/r       n/a  5,915       `hsr_top_place`_
-24   top              floorplan         n/a       n/a       n/a        n/a       n/a  n/a         `hsr_top_place`_
-25   top              placement         -3,284.9  -3,433    -13.2      n/r       n/a  5,934       `hsr_top_place`_
-26   top              placement         -104.9    -619      -13.4      14.26%    n/a  6,049       `hsr_top_spine_regions`_
-27   top              placement         -0.6      -0.8      -13.1      14.73%    n/a  5,898       `hsr_top_spine_regions`_
-28   top              placement         -0.8      -1.0      -13.0      13.16%    n/a  5,908       `hsr_top_place`_
-29   tile, rev. 6, C  clock tree        -116.9    -1,914    -28.3      n/a       n/a  6,747       `tile_cts_insertion`_
-30   tile, rev. 6, C  clock tree        -48.4     -2,031    -12.8      n/a       n/a  6,480       `tile_cts_insertion`_
-31   tile, rev. 6, C  clock tree        -44.4     -2,000    -16.2      n/a       n/a  6,548       `tile_cts_insertion`_
-32   tile, rev. 6, C  clock tree        -33.5     -1,472    -16.1      n/a       n/a  6,450       `tile_cts_insertion`_
-33   top              scan              -115.3    -4,159    -8.6       n/a       n/a  6,642       `hsr_top_scan`_
-34   top              scan              -23.5     -1,250    -7.7       n/a       n/a  6,628       `hsr_top_scan`_
-35   top              scan              -3.4      -25.8     -7.7       n/a       n/a  6,628       `hsr_top_scan`_
-===  ===============  ================  ========  ========  =========  ========  ===  ==========  ========================
+===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
+run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC     area (um2)  record
+===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
+1    stand-in, flat   floorplan         -320.9    -35,078   -15.2      n/a       n/a     3,957       `tile_unit_names`_
+2    stand-in, units  global placement  -414.4    -48,763   -5.2       0.36%     n/a     4,482       `tile_region_fence`_
+3    tile, rev. 1     global placement  -43.2     -1,540    -5.2       n/r       n/a     5,247       `tile_supply_check`_
+4    tile, rev. 2     placement         -72.8     -4,029    -5.1       n/r       n/a     5,257       `tile_placement_timing`_
+5    tile, rev. 3     synthesis         +39.5     0         n/a        n/a       n/a     5,596       `tile_adder_map`_
+6    tile, rev. 3     placement         +17.9     0         -5.1       0.18%     n/a     5,650       `tile_placement_timing`_
+7    tile, rev. 4     placement         -15.7     -50       -5.2       0.17%     n/a     5,582       `tile_region_place`_
+8    tile, rev. 5     placement         -39.3     -163      -5.2       0.19%     n/a     5,604       `tile_region_place`_
+9    tile, rev. 6, A  placement         -1.8      -2.6      -5.2       0.17%     n/a     5,569       `tile_region_place`_
+10   tile, rev. 6, B  placement         -49.7     -1,230    -5.1       0.09%     n/a     5,593       `tile_region_place`_
+11   tile, rev. 6, C  placement         +0.2      0         -5.2       0.17%     n/a     5,584       `tile_region_place`_
+12   tile, rev. 6, C  placement         -1.7      -1.7      -5.3       0.23%     n/a     5,576       `tile_scan_enable`_
+13   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a     n/r         `tile_cts_insertion`_
+14   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a     n/r         `tile_cts_insertion`_
+15   tile, rev. 6, C  clock tree        n/r       n/r       n/r        n/a       n/a     n/r         `tile_cts_insertion`_
+16   tile, rev. 6, C  scan              -381.6    -277,681  -0.2       n/a       n/a     6,103       `tile_scan`_
+17   tile, rev. 6, C  scan              -111.2    -264      -0.1       n/a       n/a     6,089       `tile_scan`_
+18   tile, rev. 6, C  scan              -24.9     -63.8     -0.1       n/a       n/a     6,089       `tile_scan`_
+19   top, hub split   synthesis         -142.7    -7,894    n/a        n/a       n/a     5,443       `hsr_top_hub_hierarchy`_
+20   top              floorplan         -77.8     -219      -17.3      n/a       n/a     5,329       `hsr_top_hub_hierarchy`_
+21   top              floorplan         n/a       n/a       n/a        n/a       n/a     n/a         `hsr_top_spine_regions`_
+22   top              placement         -139.2    -16,374   -13.0      n/r       n/a     6,068       `hsr_top_place`_
+23   top              placement         +5.5      0         -13.6      n/r       n/a     5,915       `hsr_top_place`_
+24   top              floorplan         n/a       n/a       n/a        n/a       n/a     n/a         `hsr_top_place`_
+25   top              placement         -3,284.9  -3,433    -13.2      n/r       n/a     5,934       `hsr_top_place`_
+26   top              placement         -104.9    -619      -13.4      14.26%    n/a     6,049       `hsr_top_spine_regions`_
+27   top              placement         -0.6      -0.8      -13.1      14.73%    n/a     5,898       `hsr_top_spine_regions`_
+28   top              placement         -0.8      -1.0      -13.0      13.16%    n/a     5,908       `hsr_top_place`_
+29   tile, rev. 6, C  clock tree        -116.9    -1,914    -28.3      n/a       n/a     6,747       `tile_cts_insertion`_
+30   tile, rev. 6, C  clock tree        -48.4     -2,031    -12.8      n/a       n/a     6,480       `tile_cts_insertion`_
+31   tile, rev. 6, C  clock tree        -44.4     -2,000    -16.2      n/a       n/a     6,548       `tile_cts_insertion`_
+32   tile, rev. 6, C  clock tree        -33.5     -1,472    -16.1      n/a       n/a     6,450       `tile_cts_insertion`_
+33   top              scan              -115.3    -4,159    -8.6       n/a       n/a     6,642       `hsr_top_scan`_
+34   top              scan              -23.5     -1,250    -7.7       n/a       n/a     6,628       `hsr_top_scan`_
+35   top              scan              -3.4      -25.8     -7.7       n/a       n/a     6,628       `hsr_top_scan`_
+36   top              clock tree        n/r       n/r       n/r        n/a       n/a     n/r         `hsr_top_cts`_
+37   top              clock tree        n/r       n/r       n/r        n/a       n/a     n/r         `hsr_top_cts`_
+38   top              clock tree        -344.4    -10,849   -3.4       n/a       n/a     7,882       `hsr_top_cts`_
+39   tile, rev. 6, C  global route      -287.3    -6,680    -43.5      0         n/a     6,558       `tile_route`_
+40   tile, rev. 6, C  final (2 rounds)  -316.9    -13,209   -43.9      0         11,547  6,558       `tile_route`_
+===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
 by the next run.
@@ -71,7 +76,10 @@ estimate, in which the worst 5% of the bins sit at about 1.02 of capacity.
 
 Runs 29 to 32 built the tile's clock tree on the scan database of run 18,
 with the clock gates split from run 30 on. Runs 33 to 35 are the top's scan
-stage on run 28's database, and run 35 is the stage as it stands.
+stage on run 28's database, and run 35 is the stage as it stands. Runs 36 to
+38 built the top's clock trees on run 35, against the tile's views of run 32.
+Runs 39 and 40 routed the tile of run 32. Run 40's DRC count is the router's
+after two rounds.
 
 .. _tile_unit_names: tile_unit_names.rst
 .. _tile_region_fence: tile_region_fence.rst
@@ -87,3 +95,5 @@ stage on run 28's database, and run 35 is the stage as it stands.
 .. _hsr_top_place: hsr_top_place.rst
 .. _hsr_top_early_ports: hsr_top_early_ports.rst
 .. _hsr_top_scan: hsr_top_scan.rst
+.. _hsr_top_cts: hsr_top_cts.rst
+.. _tile_route: tile_route.rst

@@ -35,3 +35,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# pair_issued counts the samples issued in a cycle. With four lanes every issue
+# cycle takes a whole group of four samples, so its two low bits stay 0. The
+# port keeps three bits so that the interface holds for three to five lanes.
+[[allow]]
+what = "constant_output"
+names = ["pair_issued[0]", "pair_issued[1]"]
+reason = "with four lanes the issued count is 0 or 4, so its two low bits are constant; the port is sized for three to five lanes"

@@ -10,9 +10,13 @@ source flow/lib/clock_tree.tcl
 set ::clock_tree_built 1
 open_stage 5_route
 
-# Filler. Decap cells stay out, because placed after routing they can break
-# spacing to the wires over them.
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Filler of every flavour, since each row keeps the implant of its cells.
+# Decap cells stay out, because placed after routing they can break spacing to
+# the wires over them.
+set filler_cells {}
+foreach vt $kit_vts {
+    lappend filler_cells FILLERxp5_ASAP7_75t_$kit_vt_tag($vt) FILLER_ASAP7_75t_$kit_vt_tag($vt)
+}
 filler_placement $filler_cells
 global_connect
 check_legal

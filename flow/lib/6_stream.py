@@ -56,11 +56,13 @@ def main():
     generate_klayout_tech(os.path.join(kit, "KLayout", "asap7.lyt"), tech_file,
                           args.lef, def_dir, [], True)
 
+    # KLayout takes the format from the name, so the partial file keeps .gds
+    partial = os.path.splitext(args.out)[0] + ".part.gds"
     errors = merge_gds(pya, tech_file, "", args.def_file, args.design,
-                       " ".join(args.gds_in), "", args.out + ".part", args.allow_empty)
+                       " ".join(args.gds_in), "", partial, args.allow_empty)
     if errors:
         raise SystemExit(f"streaming stopped with {errors} errors")
-    os.replace(args.out + ".part", args.out)
+    os.replace(partial, args.out)
 
     # Checks
     layout = pya.Layout()
