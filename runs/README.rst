@@ -56,6 +56,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 38   top              clock tree        -344.4    -10,849   -3.4       n/a       n/a     7,882       `hsr_top_cts`_
 39   tile, rev. 6, C  global route      -287.3    -6,680    -43.5      0         n/a     6,558       `tile_route`_
 40   tile, rev. 6, C  final (2 rounds)  -316.9    -13,209   -43.9      0         11,547  6,558       `tile_route`_
+41   top              global route      -263.2    -120,822  -18.8      0         n/a     8,391       `hsr_top_route`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
@@ -79,7 +80,7 @@ with the clock gates split from run 30 on. Runs 33 to 35 are the top's scan
 stage on run 28's database, and run 35 is the stage as it stands. Runs 36 to
 38 built the top's clock trees on run 35, against the tile's views of run 32.
 Runs 39 and 40 routed the tile of run 32. Run 40's DRC count is the router's
-after two rounds.
+after two rounds. Run 41 routed the top of run 38 globally.
 
 .. _tile_unit_names: tile_unit_names.rst
 .. _tile_region_fence: tile_region_fence.rst
@@ -97,3 +98,4 @@ after two rounds.
 .. _hsr_top_scan: hsr_top_scan.rst
 .. _hsr_top_cts: hsr_top_cts.rst
 .. _tile_route: tile_route.rst
+.. _hsr_top_route: hsr_top_route.rst

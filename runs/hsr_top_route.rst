@@ -1,0 +1,27 @@
+Top routing: first pass
+=======================
+
+The top's routing started from the clock stage of run 38, against the tile's
+views of run 32 (its clock stage). Global routing found no overflow and used
+12.5% of the capacity of M2 to M7 (M3 22%, M7 2%), with 1,391 mm of wire.
+
+On the global routes the top read -503.7 ps of setup and -291,885 ps in all.
+The routing stage's repair on global routes (electrical repair, then setup and
+hold repair) stopped in its incremental global route::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (414, 314) usage=65535 limit=3300
+
+The run that went on (run 41) took the stage without timing repair on the
+global routes: electrical repair put 2,198 buffers on 1,824 nets, which took
+setup to -263.2 ps and -120,822 ps in all, and hold to -18.8 ps.
+
+=================================  ==========  ============  =========
+top at SS                          WNS (ps)    TNS (ps)      hold (ps)
+=================================  ==========  ============  =========
+clock stage, placement RC          -344.4      -10,849       -3.4
+global routes, before repair       -503.7      -291,885      -75.2
+global routes, electrical repair   -263.2      -120,822      -18.8
+=================================  ==========  ============  =========
+
+The cause of the GRT-0228 stop was not looked into. Timing repair on the top's
+global routes is open until it is.
