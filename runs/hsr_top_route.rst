@@ -25,3 +25,21 @@ global routes, electrical repair   -263.2      -120,822      -18.8
 
 The cause of the GRT-0228 stop was not looked into. Timing repair on the top's
 global routes is open until it is.
+
+The globally routed database of run 41 passes an early sign-off run (taps,
+constraints, exceptions and SDC)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 17 s
+    PASS  constrained  19 of 19 items passed, 99 s
+    PASS  exceptions   3 of 3 items passed, 99 s
+    PASS  sdc          21 of 21 items passed, 100 s
+    SIGNOFF PARTIAL hsr_top (not signed off): 5 passed; ...
+
+Detailed routing
+----------------
+
+The router ran on four threads, capped at two rounds as on the tile. Its pin
+access took 6 minutes. Its first round had not reported after 50 minutes,
+when this pass ended, so the top has no routed database, GDS or sign-off run
+yet.

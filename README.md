@@ -9,11 +9,12 @@ nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![hsr_top after placement: the L-shaped core with the notch at the top right, tiles 0-3 in the upper arm and 4-7 in the right arm, sample SRAMs on the left edge and the hub's SRAMs at the inner corner](runs/hsr_top_place.png)
 
-The design is **not signed off**. Both levels have been taken through scan,
-clock trees and routing to GDS once, and the tile has had a whole sign-off run.
-That pass is dirty: the tile's router was stopped after two rounds with
-thousands of violations, and the tile misses setup and its clock insertion
-budget (see "Open" below). The RTL is not frozen yet.
+The design is **not signed off**. The tile has been taken through scan, its
+clock tree and routing to GDS once, and has had a whole sign-off run. The top
+has scan, clock trees and global routing, and its detailed routing has not
+finished yet. The pass is dirty: the tile's router was stopped after two rounds
+with thousands of violations, and the tile misses setup and its clock
+insertion budget (see "Open" below). The RTL is not frozen yet.
 
 ## Targets and measured results
 
