@@ -465,6 +465,19 @@ insertion delay in the tile's Liberty. ``apb_clk`` has a small tree beside the
 APB pins. Clock gates are the wrapper ``hsr_clock_gate`` around the kit's ICG
 cells, with their scan enable on ``scan_en``.
 
+The flow splits each clock gate before the tree into copies of at most 16
+registers, placed by location, which share the original's clock, enable and
+test enable. A gate over a thousand registers would otherwise need three levels
+of buffers below it, which put its own clock pin 150 ps ahead of the registers
+that launch its enable. The tile's tree is built on the port's net alone, so
+every copy drives its registers directly. At the top, the tree builder would
+hang the tiles and memories on a tree of their own, so their clock pins come
+off before the tree. The memories go back on the nearest register leaf, and
+the tiles get a branch from the root, one buffer for each arm and one beside
+each tile. Delay buffers then go on the early side until the tiles' flops,
+one Liberty insertion delay after their pins, stand within 20 ps of the mean
+arrival at the top's registers, as the run record on the top's clock trees shows.
+
 Each reset pin goes through a two-flop synchroniser (``hsr_reset_sync``) in its
 own domain. Both assertion and release therefore take effect two to three
 cycles after the pin changes. In ``scan_mode`` the synchroniser is bypassed and
