@@ -59,6 +59,10 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 41   top              global route      -263.2    -120,822  -18.8      0         n/a     8,391       `hsr_top_route`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
+runs/signoff.csv holds the main figures of the tile's second whole sign-off
+run (run 40), written by ``signoff run --record``; sign-off's record check
+compares later runs with it.
+
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
 by the next run.
 

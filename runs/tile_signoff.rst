@@ -1,5 +1,5 @@
-Tile sign-off: first whole run
-==============================
+Tile sign-off: first whole runs
+===============================
 
 ``signoff run signoff/hsr_tile.toml -j 4`` ran in full on the tile of run 40
 (routed with the router stopped after two rounds, then the final stage), in
@@ -71,8 +71,52 @@ electrical     957 pins over 320 ps of slew, 2 over capacitance
 clocks         clock-pin slew at TT up to 85.3 ps against 60 ps on 49 pins
 rtl            1 output (``pair_issued[2]``) and 3,801 of 4,780 registers differ
                from the RTL over random cycles
-record         no runs/signoff.csv row yet
+record         no runs/signoff.csv row yet (recorded by the second run)
 =============  ===================================================================
+
+Second run
+----------
+
+The same tile was run again with the pending list and the ``[[allow]]`` entry
+of commit 4b76a8c and with ``--record``, which wrote the tile's figures to
+runs/signoff.csv. Every failure that remains is on the pending list but the
+record row, which that run's own recording made pass, and which is removed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  design       14 of 14 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  crossings    2 of 2 items passed, 117 s
+    PASS  equiv        5 of 5 items passed, 156 s
+    OPEN  lvs          6 of 7 items passed, 232 s
+    PASS  grid         7 of 7 items passed, 279 s
+    PASS  bench        9 of 9 items passed, 416 s
+    PASS  power        3 of 3 items passed, 455 s
+    PASS  coverage     3 of 3 items passed, 482 s
+    PASS  parasitics   3 of 3 items passed, 495 s
+    OPEN  electrical   1 of 13 items passed, 495 s
+    OPEN  slack        19 of 30 items passed, 496 s
+    PASS  corners      11 of 11 items passed, 497 s
+    PASS  ir           2 of 2 items passed, 679 s
+    PASS  exceptions   3 of 3 items passed, 1061 s
+    PASS  constrained  19 of 19 items passed, 1062 s
+    OPEN  clocks       8 of 10 items passed, 1062 s
+    PASS  sdc          20 of 20 items passed, 1064 s
+    PASS  gatesim      12 of 12 items passed, 1090 s
+    OPEN  routing      4 of 27 items passed, 1257 s
+    OPEN  drc          3 of 11 items passed, 1306 s
+    PASS  mutants      2 of 2 items passed, 1373 s
+    OPEN  rtl          3 of 5 items passed, 1388 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL hsr_tile (not signed off): 19 passed; failed: record; open: rtl, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 The ``rtl`` result is not understood. Equivalence of the final netlist with the
 synthesised one passes, and the bench passes on both netlists, so the
