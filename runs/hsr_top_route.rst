@@ -40,6 +40,11 @@ Detailed routing
 ----------------
 
 The router ran on four threads, capped at two rounds as on the tile. Its pin
-access took 6 minutes. Its first round had not reported after 50 minutes,
-when this pass ended, so the top has no routed database, GDS or sign-off run
-yet.
+access took 6 minutes, and its first round 64 minutes, after which 16,081
+violations were left::
+
+    [INFO DRT-0199]   Number of violations = 16081.
+    [INFO DRT-0267] cpu time = 04:08:44, elapsed time = 01:04:19, memory = 23735.05 (MB), peak = 24816.12 (MB)
+
+The second round had not ended when this pass ended, so the top has no
+routed database, GDS or sign-off run yet.
