@@ -20,7 +20,8 @@ insertion budget (see "Open" below). The RTL is not frozen yet.
 
 Bench, mutant, coverage and early figures come from `make check`; flow and
 sign-off figures name their run in runs/README.rst. The flow scripts that made
-them are those of commit 2eaa9cf.
+them are those of commit 2eaa9cf, with the router's rounds capped as the run
+records say.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,9 +53,10 @@ testbenches, mutants and coverage above the bars at both levels, the
 constraints of both levels in both modes, placement and scan of both levels,
 and the project's own checks (four-state reset, layout and clock targets, scan
 shift at both levels, flat timing), each with a self-test that fails on a bad
-input. On the routed tile, sign-off passes equivalence, gate-level simulation,
-crossings, placement, grid, IR drop, power, corners, parasitics and all the
-constraint checks.
+input. On the routed tile, sign-off's second whole run passes 19 checks, among
+them equivalence, gate-level simulation, crossings, placement, grid, IR drop,
+power, corners, parasitics and all the constraint checks, and every check that
+fails is on the pending list (runs/tile_signoff.rst).
 
 Open, each listed in signoff/pending with its figure:
 
