@@ -45,6 +45,12 @@ foreach unit $keep_units {
 # slow full adders cost more than they save in area at this clock.
 synth -top $design -flatten -noabc
 
+# Flops take the names of the registers they hold, so that the netlist's
+# registers pair with the RTL's by name. Without this, a flop whose output
+# inverter ABC absorbs keeps only a generated name.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
 # Flops, then logic mapped for delay at the clock
 set seq_lib [lindex [kit_libs SS [lindex $kit_vts 0]] end]
 dfflibmap -liberty $seq_lib {*}$dont_use_args
