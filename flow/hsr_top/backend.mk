@@ -6,19 +6,23 @@
 
 TOP_CTS_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/clock_gates.tcl flow/lib/4_cts.tcl \
 	flow/hsr_top/clock.tcl
-TOP_ROUTE_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_route.tcl
-TOP_FINAL_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/6_final.tcl flow/lib/6_stream.py \
+TOP_GRT_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_1_grt.tcl flow/hsr_top/route.tcl
+TOP_ROUTE_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_route.tcl flow/hsr_top/route.tcl
+TOP_FINAL_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/6_final.tcl flow/lib/6_stream.py flow/hsr_top/repair.tcl \
 	$(wildcard build/hsr_tile/6_final.gds)
 
 TOP_CTS_KEY := $(call key,$(TOP_SCAN_KEY),$(TOP_CTS_INPUTS))
-TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_ROUTE_INPUTS))
+TOP_GRT_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_GRT_INPUTS))
+TOP_ROUTE_KEY := $(call key,$(TOP_GRT_KEY),$(TOP_ROUTE_INPUTS))
 TOP_FINAL_KEY := $(call key,$(TOP_ROUTE_KEY),$(TOP_FINAL_INPUTS))
 
 TOP_CTS_STAMP := $(TOP_B)/.4_cts.$(TOP_CTS_KEY)
+TOP_GRT_STAMP := $(TOP_B)/.5_1_grt.$(TOP_GRT_KEY)
 TOP_ROUTE_STAMP := $(TOP_B)/.5_route.$(TOP_ROUTE_KEY)
 TOP_FINAL_STAMP := $(TOP_B)/.6_final.$(TOP_FINAL_KEY)
 
 $(if $(wildcard $(TOP_B)/4_cts.odb),,$(shell rm -f $(TOP_B)/.4_cts.*))
+$(if $(wildcard $(TOP_B)/5_1_grt.odb),,$(shell rm -f $(TOP_B)/.5_1_grt.*))
 $(if $(wildcard $(TOP_B)/5_route.odb),,$(shell rm -f $(TOP_B)/.5_route.*))
 $(if $(wildcard $(TOP_B)/6_final.gds),,$(shell rm -f $(TOP_B)/.6_final.*))
 
@@ -44,7 +48,13 @@ $(TOP_CTS_STAMP): $(TOP_SCAN_STAMP)
 		|| { tail -n 40 $(TOP_B)/4_cts.log; exit 1; }
 	touch $@
 
-$(TOP_ROUTE_STAMP): $(TOP_CTS_STAMP)
+$(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
+	rm -f $(TOP_B)/.5_1_grt.*
+	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/5_1_grt.log flow/lib/5_1_grt.tcl > /dev/null \
+		|| { tail -n 40 $(TOP_B)/5_1_grt.log; exit 1; }
+	touch $@
+
+$(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	rm -f $(TOP_B)/.5_route.*
 	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/5_route.log flow/lib/5_route.tcl > /dev/null \
 		|| { tail -n 40 $(TOP_B)/5_route.log; exit 1; }

@@ -7,8 +7,11 @@ source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/clock_tree.tcl
 
+source flow/$block/repair.tcl
+
+# The routed repair's database where the block has that stage
 set ::clock_tree_built 1
-open_stage 5_route
+open_stage [expr {$routed_repair ? "5_2_eco" : "5_route"}]
 
 # Filler of every flavour, since each row keeps the implant of its cells.
 # Decap cells stay out, because placed after routing they can break spacing to

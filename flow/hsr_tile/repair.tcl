@@ -1,0 +1,9 @@
+# hsr_tile: whether the routed repair stage runs, read by it and by the final stage
+
+# Timing and electrical repair on the routed database (5_2_eco), ahead of
+# the final stage
+set routed_repair 1
+# The router's last round after the repair (the first is round 0), as in the
+# routing stage. On the first pass the routing stage's rounds 0 to 3 left
+# 28,548, 11,128, 10,233 and 1,768 markers on the tile.
+set repair_last_round 4

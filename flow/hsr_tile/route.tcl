@@ -1,0 +1,10 @@
+# hsr_tile routing settings, read by the global and detailed routing stages
+
+# Routing: the same cut on every layer. Cuts of 0.4, 0.3, 0.2 and 0.1 on M2
+# to M5 (the first routed tile had filled M2 to 68% and M5 to 33%) left global
+# routing still overflowed after 35 of its extra iterations, and 0.5, 0.35,
+# 0.3 and 0.1 after 23, when each was stopped. The router stops after its
+# round 4.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+set route_repair_timing 1
+set route_last_round 4
