@@ -49,6 +49,11 @@ lef = "build/hsr_tile/views/hsr_tile.lef"
 gds = "build/hsr_tile/6_final.gds"
 lib = { slow = "build/hsr_tile/views/hsr_tile_SS.lib", fast = "build/hsr_tile/views/hsr_tile_FF.lib", typical = "build/hsr_tile/views/hsr_tile_TT.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "depth_ld_data[24]", "depth_ld_data[25]", "depth_ld_data[26]", "depth_ld_data[27]", "depth_ld_data[28]", "depth_ld_data[29]", "depth_ld_data[30]", "depth_ld_data[31]", "depth_ld_data[56]", "depth_ld_data[57]", "depth_ld_data[58]", "depth_ld_data[59]", "depth_ld_data[60]", "depth_ld_data[61]", "depth_ld_data[62]", "depth_ld_data[63]", "depth_ld_data[88]", "depth_ld_data[89]", "depth_ld_data[90]", "depth_ld_data[91]", "depth_ld_data[92]", "depth_ld_data[93]", "depth_ld_data[94]", "depth_ld_data[95]", "depth_ld_data[120]", "depth_ld_data[121]", "depth_ld_data[122]", "depth_ld_data[123]", "depth_ld_data[124]", "depth_ld_data[125]", "depth_ld_data[126]", "depth_ld_data[127]"]
+reason = "the APB address is a byte address whose bits 1:0 are ignored, and the tag byte of every loaded sample is replaced by 255, so a depth word's four tag bytes are never read (Brickyard-HSR interfaces, sections Top-level ports and Depth load)"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
