@@ -2,11 +2,7 @@
 
 # Core from the synthesised cell area
 set cell_area [std_cell_area]
-if {[info exists core_size]} {
-    lassign [fixed_core $cell_area {*}$core_size $core_utilisation_max] core_width core_height taps used
-} else {
-    lassign [size_core $cell_area $core_utilisation $core_aspect 0.432 0.54] core_width core_height taps used
-}
+lassign [size_core $cell_area $core_utilisation $core_aspect 0.432 0.54] core_width core_height taps used
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $kit_site \

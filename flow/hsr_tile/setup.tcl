@@ -12,11 +12,6 @@ set keep_units {hsr_pair_buffer hsr_tile_setup hsr_tile_issue hsr_lane hsr_sampl
 # Floorplan
 set core_utilisation 0.52
 set core_aspect 1.0
-# The outline is fixed since the top's floorplan placed the tiles: the core
-# that 52% gave for the first synthesised netlist, around which the top's
-# floorplan and routing were built. Cells and taps may fill 56% of it.
-set core_size {103.680 104.220}
-set core_utilisation_max 0.56
 set core_margin 1.08
 set pin_edge left
 set pin_layer M4

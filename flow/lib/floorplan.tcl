@@ -41,24 +41,6 @@ proc size_core {cell_area utilisation aspect width_step height_step} {
     return [list $width $height $taps $used]
 }
 
-# A core of fixed size, for a block whose outline the level above has already
-# placed. Returns what size_core does, and fails when the cells would fill
-# more of it than the utilisation allows.
-proc fixed_core {cell_area width height utilisation} {
-    global kit_tap_cell kit_tap_distance kit_row_height
-    set tap [[ord::get_db] findMaster $kit_tap_cell]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
-    set rows [expr {round($height / $kit_row_height)}]
-    set taps [expr {$rows * (int(ceil($width / (2.0 * $kit_tap_distance))) + 2)}]
-    set used [expr {($cell_area + $taps * $tap_area) / ($width * $height)}]
-    if {$used > $utilisation} {
-        error [format "the cells fill %.1f%% of the fixed %.3f x %.3f um core, more than %.1f%%" \
-            [expr {100 * $used}] $width $height [expr {100 * $utilisation}]]
-    }
-    return [list $width $height $taps $used]
-}
-
 # Ports in the order of a pin-order file. A line names one port or bus, or
 # several buses whose bits alternate (a[3:0] b[3:0] gives a[3] b[3] a[2] ...).
 # Blank lines separate groups. Returns a list of groups, each a list of names.
