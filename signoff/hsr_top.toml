@@ -54,6 +54,43 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "depth_ld_data[24]", "depth_ld_data[25]", "depth_ld_data[26]", "depth_ld_data[27]", "depth_ld_data[28]", "depth_ld_data[29]", "depth_ld_data[30]", "depth_ld_data[31]", "depth_ld_data[56]", "depth_ld_data[57]", "depth_ld_data[58]", "depth_ld_data[59]", "depth_ld_data[60]", "depth_ld_data[61]", "depth_ld_data[62]", "depth_ld_data[63]", "depth_ld_data[88]", "depth_ld_data[89]", "depth_ld_data[90]", "depth_ld_data[91]", "depth_ld_data[92]", "depth_ld_data[93]", "depth_ld_data[94]", "depth_ld_data[95]", "depth_ld_data[120]", "depth_ld_data[121]", "depth_ld_data[122]", "depth_ld_data[123]", "depth_ld_data[124]", "depth_ld_data[125]", "depth_ld_data[126]", "depth_ld_data[127]"]
 reason = "the APB address is a byte address whose bits 1:0 are ignored, and the tag byte of every loaded sample is replaced by 255, so a depth word's four tag bytes are never read (Brickyard-HSR interfaces, sections Top-level ports and Depth load)"
 
+# Clock-domain crossings, as the specification lists them (Brickyard-HSR
+# specification, sections APB and its crossings, and Clocks, resets and test).
+# The names are those of the routed top of run 42, whose netlist kept
+# generated names for the two synchronised-reset flops (_15_ in the core
+# domain, _17_ in the APB domain).
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_toggle", "ack_toggle", "clear_held"]
+reason = "the APB channel's request and acknowledge toggles and the core's clear_held flag, each into a two-flop synchroniser (hsr_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "the core reset pin into its two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage1"]
+reason = "the APB reset pin into its two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["_15_", "_17_"]
+reason = "each domain's synchronised reset crosses into the other through a reset synchroniser of its own, so that the APB side ends accesses at once while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_data", "request_write", "request_index", "scan_out[18]"]
+reason = "the request's address and data are held from before the request toggle until after its acknowledge, and the core uses them only while its synchronised request differs from its acknowledge; scan_out[18] is the net of a held request_data flop that also ends the APB scan chain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data", "response_error"]
+reason = "the core's response is held from before its acknowledge toggle until the next request, and the APB side reads it only once its synchronised acknowledge equals its request"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
