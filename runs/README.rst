@@ -57,6 +57,8 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 39   tile, rev. 6, C  global route      -287.3    -6,680    -43.5      0         n/a     6,558       `tile_route`_
 40   tile, rev. 6, C  final (2 rounds)  -316.9    -13,209   -43.9      0         11,547  6,558       `tile_route`_
 41   top              global route      -263.2    -120,822  -18.8      0         n/a     8,391       `hsr_top_route`_
+42   top              final (4 rounds)  -268.2    -53,699   -26.9      0         39      8,391       `hsr_top_route`_
+43   tile, rev. 6, N  routed, 5 rounds  -125.9    -5,507    -34.5      0         1,768   6,557       `tile_second_route`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's second whole sign-off
@@ -86,6 +88,13 @@ stage on run 28's database, and run 35 is the stage as it stands. Runs 36 to
 Runs 39 and 40 routed the tile of run 32. Run 40's DRC count is the router's
 after two rounds. Run 41 routed the top of run 38 globally.
 
+Run 42 routed the top of run 41 in detail and took it through the final stage
+to GDS; its figures are the flow's on extracted parasitics, and its DRC count
+is the router's. Run 43 is the tile rebuilt from synthesis with each flop named
+after its register ("N"), in its fixed outline, through detailed routing; its
+figures are on extracted parasitics of the routed database, and its routed
+repair was stopped before it ended.
+
 .. _tile_unit_names: tile_unit_names.rst
 .. _tile_region_fence: tile_region_fence.rst
 .. _tile_supply_check: tile_supply_check.rst
@@ -103,3 +112,4 @@ after two rounds. Run 41 routed the top of run 38 globally.
 .. _hsr_top_cts: hsr_top_cts.rst
 .. _tile_route: tile_route.rst
 .. _hsr_top_route: hsr_top_route.rst
+.. _tile_second_route: tile_second_route.rst

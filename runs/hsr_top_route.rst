@@ -39,12 +39,41 @@ constraints, exceptions and SDC)::
 Detailed routing
 ----------------
 
-The router ran on four threads, capped at two rounds as on the tile. Its pin
-access took 6 minutes, and its first round 64 minutes, after which 16,081
-violations were left::
+A first attempt ran the router on four threads from run 41's database. Its
+pin access took 6 minutes and its first round 64 minutes, after which 16,081
+violations were left; its second round had not ended when that session ended,
+and it left no database.
+
+Run 42 routed the same database again on eight threads, with the router
+stopped after its round 3 (``flow/hsr_top/route.tcl``: ``route_last_round
+3``), against the routed tile's abstract of run 40, whose obstructions reach
+about 1 um nearer the tile's top and bottom edges than those of the clock-stage
+abstract that global routing saw. The first round left the same 16,081
+violations as on four threads. The router's own lines::
 
     [INFO DRT-0199]   Number of violations = 16081.
-    [INFO DRT-0267] cpu time = 04:08:44, elapsed time = 01:04:19, memory = 23735.05 (MB), peak = 24816.12 (MB)
+    [INFO DRT-0267] cpu time = 04:26:37, elapsed time = 00:35:59, memory = 21323.73 (MB), peak = 24750.73 (MB)
+    [INFO DRT-0199]   Number of violations = 2184.
+    [INFO DRT-0267] cpu time = 06:03:19, elapsed time = 00:48:38, memory = 22898.34 (MB), peak = 25355.66 (MB)
+    [INFO DRT-0199]   Number of violations = 1489.
+    [INFO DRT-0267] cpu time = 02:05:37, elapsed time = 00:18:00, memory = 22457.34 (MB), peak = 25355.66 (MB)
+    [INFO DRT-0199]   Number of violations = 39.
+    [INFO DRT-0267] cpu time = 01:05:13, elapsed time = 00:10:15, memory = 22457.34 (MB), peak = 25355.66 (MB)
+    [INFO DRT-0267] cpu time = 13:40:48, elapsed time = 01:52:54, memory = 22457.34 (MB), peak = 25355.66 (MB)
+    detailed route: 39 DRC markers, 0 signal nets without wires
+    [INFO ANT-0002] Found 0 net violations.
 
-The second round had not ended when this pass ended, so the top has no
-routed database, GDS or sign-off run yet.
+The final stage then placed filler, wrote the database, DEF and netlist, and
+extracted parasitics; the GDS was streamed with the tile's GDS of run 40 and
+the memories as outlines (397 MB). On the extracted parasitics the flow's own
+timing read::
+
+    summary stage 6_final wns_ps -268.2 tns_ps -53699.3 setup_slack_ps -268.2 hold_slack_ps -26.9 cells 57528 cell_area_um2 107640.6 core_area_um2 262062.1
+    clock core_clk at SS: insertion 587.1 ps from the port loads (port 31.4 ps), spread 440.8 ps over 8995 sinks
+
+The project's own checks on run 42's final database::
+
+    layout targets: all 4 passed   (SLVT 5.2% of 57,511 cells; pins on their sides)
+    core_clk registers: 8823 pins, 458.2 to 585.3 ps, spread 127.0 ps
+
+The sign-off runs on this database are in the run record "Top sign-off: first runs".
