@@ -90,7 +90,7 @@ after two rounds. Run 41 routed the top of run 38 globally.
 
 Run 42 routed the top of run 41 in detail and took it through the final stage
 to GDS; its figures are the flow's on extracted parasitics, and its DRC count
-is the router's. Run 43 is the tile rebuilt from synthesis with each flop named
+is the router's; its sign-off runs are in `hsr_top_signoff`_. Run 43 is the tile rebuilt from synthesis with each flop named
 after its register ("N"), in its fixed outline, through detailed routing; its
 figures are on extracted parasitics of the routed database, and its routed
 repair was stopped before it ended.
@@ -113,3 +113,4 @@ repair was stopped before it ended.
 .. _tile_route: tile_route.rst
 .. _hsr_top_route: hsr_top_route.rst
 .. _tile_second_route: tile_second_route.rst
+.. _hsr_top_signoff: hsr_top_signoff.rst
