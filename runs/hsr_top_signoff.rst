@@ -68,22 +68,50 @@ one above) passed grid but for the pending row::
     FAIL  grid         7 of 8 items passed, 2239 s
             fail pending/*: nothing fails under the pending row hsr_top:grid: remove the row
 
-Its timing reports, read before the group's verdicts, give the worst slack of
-each mode and corner (ns)::
+Its verdicts on timing::
 
-    func SS setup  -0.0784 (path delay: APB request data into the core, set_max_delay 888.8 ps)
-    func SS setup  -0.2093 (core_clk: the synchronised core reset _15_ into u_apb_core)
-    func SS hold   +0.0230      func FF hold   +0.0013
-    func TT setup  +0.1600      func FF setup  +0.3063
-    shift SS setup +5.0590      shift FF setup +5.3858
+    OPEN  electrical   7 of 13 items passed, 4156 s
+            fail slew/func/SS: 81 pins over; worst place24248/Y 0.5201 ns (at most 0.32), place24906/Y 0.4243 ns (at most 0.32)
+            fail slew/func/TT: 26 pins over; worst wire35945/A 0.3747 ns (at most 0.32), u_hub/_27377_/A1 0.3649 ns (at most 0.32)
+            fail slew/func/FF: 26 pins over; worst wire35945/A 0.3703 ns (at most 0.32), u_hub/_27377_/A1 0.3668 ns (at most 0.32)
+            (the same in shift)
+    OPEN  slack        31 of 36 items passed, 4157 s
+            fail setup/func/SS: -0.2093 ns (at least 0), _15_/QN to u_apb_core/_1358_/D; 783 of 23437 endpoints miss, by 32.5 ns in all
+            fail hold/func/TT: -0.014026 ns (at least 0), prim_data[3] to u_hub/_36874_/D; 105 of 23398 endpoints miss, by 0.4849 ns in all
+            fail hold/func/FF: -0.026885 ns (at least 0), u_hub/_36686_/QN to u_hub/_38641_/D; 409 of 23398 endpoints miss, by 5.314 ns in all
+            (hold the same in shift)
+    FAIL  corners      11 of 12 items passed, 4157 s
+            fail pending/*: nothing fails under the pending row hsr_top:corners: remove the row
+    FAIL  power        4 of 5 items passed, 2867 s
+            fail pending/*: nothing fails under the pending row hsr_top:power: remove the row
+            note: each hsr_tile counts with the 11.64 mW of its own run
+    OPEN  macros       18 of 19 items passed, 3630 s
+            fail lef/hsr_tile: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on SLVTN and 6 more
 
-So the top misses setup at SS by 209.3 ps on the synchronised core reset's
-fan-out into the APB core, and by 158.5 ps inside the hub, and meets hold at
-every corner. The flow's own report on the same database (-268.2 ps) is worse
-because its SDC leaves ``scan_en`` free, so that shift paths get hold repair;
-sign-off holds it at 0 in func. These paths were not repaired after the tree,
-since timing repair on the top's global routes stopped with GRT-0228 (run
-record "Top routing: first pass").
+The worst setup path (-209.3 ps) is the synchronised core reset's fan-out
+into the APB core, then paths inside the hub (-158.5 ps); the APB request
+crossing misses its 888.8 ps bound by 78.4 ps. The flow's own report on the
+same database (-268.2 ps) is worse because its SDC leaves ``scan_en`` free, so
+that shift paths get hold repair; sign-off holds it at 0 in func. None of
+these was repaired after the tree, since timing repair on the top's global
+routes stopped with GRT-0228 (run record "Top routing: first pass"). The
+macros check finds the top's database made with the tile's clock-stage
+abstract, on which the top was globally routed, while its configuration names
+the routed tile's LEF.
+
+``--only routing`` ran alone beside the group and ended::
+
+    OPEN  routing      4 of 13 items passed, 3996 s
+            fail rules/Lef58EolKeepOut/M2: 24 ... tile_evict_data[684] and tile_evict_valid[2] at 142.884 346.554 um ...
+            fail rules/Lef58CutSpacingTable/V3: 1, Lef58SpacingEndOfLine/M2: 4, Metal_Spacing/M2: 1, M3: 3, M6: 1,
+                 Short/M2: 2, Short/M3: 2
+            fail shorts: 4 shorts: u_store/net23318 to u_store/net23806 on M2 at 60.732 159.147 um, u_spine_right/net25424
+                 to u_spine_right/net25452 on M2 at 388.953 135.999 um, VDD to u_vis/_1062_ on M3 at 60.928 131.490 um,
+                 VDD to u_store/_01122_ on M3 at 60.928 191.430 um
+    figures: wire_length_um=1.2814e+06
+
+Its peak memory stayed under 4 GB in the sign-off process, so the routing
+check is not the one that outgrew the machine.
 
 The group's remaining verdicts and the routing and lvs checks are recorded in
 the closing lines of this record as far as they ended before this pass closed.

@@ -37,8 +37,8 @@ back.
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
 | tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -316.9 ps, routed and extracted (sign-off); -125.9 ps on run 43, routed and extracted (flow) | runs 40 and 43 |
 | tile hold at FF | met | -43.9 ps (sign-off); -34.5 ps on run 43 (flow) | runs 40 and 43 |
-| top setup at SS, same conditions | met at 888.8 ps | -209.3 ps routed and extracted (sign-off's timing reports; the synchronised core reset into the APB core), -78.4 ps on the APB request crossing's 888.8 ps bound | run 42 |
-| top hold | met | met at every corner, +1.3 ps at FF | run 42 |
+| top setup at SS, same conditions | met at 888.8 ps | -209.3 ps routed and extracted (sign-off's slack check; the synchronised core reset into the APB core), -78.4 ps on the APB request crossing's 888.8 ps bound | run 42 |
+| top hold | met | -26.9 ps at FF (409 endpoints), -14.0 ps at TT | run 42 |
 | tile clock insertion at SS | at most 200 ps | 239.9 ps (own check), 228.4 ps in the tile's Liberty; 207.9 ps at the clock stage of run 43 | runs 40 and 43 |
 | tile cells | about 26,000 planned, 78,000 allowed | 45,607 with units kept (26,404 flat) | the specification, Sizes |
 | top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,348 | sign-off's size check |
@@ -68,9 +68,9 @@ power, corners, parasitics and all the constraint checks, and every check that
 fails is on the pending list (run record "Tile sign-off: first whole runs"). On
 the routed top (run 42), sign-off passes lock, size, design, bench, coverage,
 mutants, equivalence, gate-level simulation, rtl, structure (with the unread
-input bits listed), placement, grid and crossings (with the crossings listed),
-each failing only on the pending row that the first pass had left for it; the
-project's layout targets pass on it.
+input bits listed), placement, grid, crossings (with the crossings listed),
+power and corners, each failing only on the pending row that the first pass
+had left for it; the project's layout targets pass on it.
 
 Open, each listed in signoff/pending with its figure:
 
@@ -84,14 +84,17 @@ Open, each listed in signoff/pending with its figure:
   repair stage that should take these has not yet run to its end
 - the tile's clock insertion, 239.9 ps against 200 ps (207.9 ps at the clock
   stage of run 43)
-- the top's setup: -209.3 ps at SS on the synchronised core reset's fan-out
-  into the APB core and -158.5 ps inside the hub, with no timing repair after
-  the tree, because repair on the top's global routes stops with GRT-0228;
-  the APB request crossing misses its 888.8 ps bound by 78.4 ps
+- the top's timing: setup -209.3 ps at SS on the synchronised core reset's
+  fan-out into the APB core and -158.5 ps inside the hub, hold -26.9 ps at FF
+  (409 endpoints) and -14.0 ps at TT, and slew on 81 pins, with no timing
+  repair after the tree, because repair on the top's global routes stops with
+  GRT-0228; the APB request crossing misses its 888.8 ps bound by 78.4 ps
+- the top's routing: 38 rule markers and 4 shorts on run 42; its database
+  carries the tile's clock-stage abstract, not the routed tile's LEF
 - the top's whole sign-off run, which no run on this machine can end (a
-  `tool:` row): drc, lvs, routing, IR drop, power, clocks, electrical and the
-  constraint checks had not reached their verdicts in the group runs when this
-  pass closed, and no own check stands in for the whole run
+  `tool:` row, with no own check standing in for a whole run): drc, lvs, IR
+  drop, clocks, parasitics and the constraint checks had not reached their
+  verdicts in the group runs when this pass closed
 - sign-off's `rtl` check on the tile of run 40 fails because its synthesis
   kept generated names for 2,010 flops; the synthesis now names every flop
   after its register, and the check passed on such a netlist in a scratch run,
