@@ -113,5 +113,31 @@ the routed tile's LEF.
 Its peak memory stayed under 4 GB in the sign-off process, so the routing
 check is not the one that outgrew the machine.
 
-The group's remaining verdicts and the routing and lvs checks are recorded in
-the closing lines of this record as far as they ended before this pass closed.
+Flat timing
+-----------
+
+``make flat-timing`` read the top's final netlist and parasitics from the
+killed second whole run (both written before the stop) and the tile's from
+its sign-off run of run 40, and timed the 451,104 cells flat, about nine
+minutes a mode and corner::
+
+    mode   corner check     WNS ps     TNS ps  failing  worst ps  into a tile        out of a tile        cells    s
+    func   SS     setup     -308.9   -96971.0     2564    -308.9  -135.5 (u_tile7)   -210.2 (u_tile7)    451104  552
+    func   FF     hold       -43.9   -10200.7     1153     -43.9  25.4 (u_tile0)     23.5 (u_tile2)      451104  568
+    shift  SS     setup        0.0        0.0        0    1391.2  5030.8 (u_tile1)   5256.5 (u_tile7)    451104  557
+    shift  FF     hold       -43.9   -10200.6     1153     -43.9  25.4 (u_tile0)     23.5 (u_tile2)      451104  564
+    flat timing: FAIL
+
+The worst setup and hold paths are the tile's own (its run 40 read -316.9 and
+-43.9 ps alone). Across the tile boundary, func setup fails on the scan paths
+(``scan_in`` into the tiles' scan inputs, tile outputs into ``scan_out``) of
+the right arm's tiles, and hold across every boundary is met by at least 23.5
+ps.
+
+Still running when this pass closed
+-----------------------------------
+
+The group run's drc, parasitics, clocks, sdc, constrained, exceptions, ir and
+levels, and ``--only lvs`` on its own (started after the routing check ended,
+to learn whether lvs is the check that outgrows the machine), had not ended
+when this pass closed; their pending rows say so.

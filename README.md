@@ -103,6 +103,9 @@ Open, each listed in signoff/pending with its figure:
   top's worst paths met after repair at the clock stage, and the tile's
   misses follow its routing congestion); the register file's multiplexer
   placement is to be tried physically before the RTL is frozen
+- flat timing of the routed top with the routed tile in place fails: setup
+  -308.9 ps and hold -43.9 ps, both the tile's own paths, and func setup on
+  the scan paths into and out of the right arm's tiles (down to -210.2 ps)
 - the tile's outline grows by about 1% with the renamed netlist, so the top's
   floorplan follows it in the next pass
 - cell counts above the plan, within the allowed size at both levels
