@@ -134,10 +134,26 @@ The worst setup and hold paths are the tile's own (its run 40 read -316.9 and
 the right arm's tiles, and hold across every boundary is met by at least 23.5
 ps.
 
-Still running when this pass closed
------------------------------------
+Last groups
+-----------
 
-The group run's drc, parasitics, clocks, sdc, constrained, exceptions, ir and
-levels, and ``--only lvs`` on its own (started after the routing check ended,
-to learn whether lvs is the check that outgrows the machine), had not ended
-when this pass closed; their pending rows say so.
+The group run's clock and constraint checks ended::
+
+    OPEN  clocks       11 of 16 items passed, 5004 s
+            fail port_skew/func/SS/core_clk: 0.058165 ns (at most 0.04444), u_vis/_7681_/CLK at 0.5671, mean 0.5089; 100 of 786 port registers over
+            fail slew/func/TT: 78.495 ps (at most 60), u_hub/_36868_/CLK; 5 of 8978 pins over
+            (port skew likewise at TT and FF, and the same in shift)
+    FAIL  constrained  19 of 20 items passed, 5004 s
+            fail pending/*: nothing fails under the pending row hsr_top:constrained: remove the row
+    FAIL  sdc          21 of 22 items passed, 5005 s
+            fail pending/*: nothing fails under the pending row hsr_top:sdc: remove the row
+
+``--only lvs`` on its own, started once the routing check had ended, was
+stopped by the out-of-memory killer at 22.7 GB of resident memory, with
+about 20 GB in use by the group run and a CI check beside it; its memory log
+read 16.5 GB and 20.8 GB ten seconds apart. With the whole run's stop at
+47.9 GB while lvs ran, lvs is the check that outgrows this machine, and its
+pending row is a ``tool:`` row.
+
+The group run's drc, parasitics, exceptions, ir and levels had not ended when
+this pass closed; their pending rows say so.

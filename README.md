@@ -69,7 +69,7 @@ fails is on the pending list (run record "Tile sign-off: first whole runs"). On
 the routed top (run 42), sign-off passes lock, size, design, bench, coverage,
 mutants, equivalence, gate-level simulation, rtl, structure (with the unread
 input bits listed), placement, grid, crossings (with the crossings listed),
-power and corners, each failing only on the pending row that the first pass
+power, corners, sdc and constrained, each failing only on the pending row that the first pass
 had left for it; the project's layout targets pass on it.
 
 Open, each listed in signoff/pending with its figure:
@@ -91,10 +91,12 @@ Open, each listed in signoff/pending with its figure:
   GRT-0228; the APB request crossing misses its 888.8 ps bound by 78.4 ps
 - the top's routing: 38 rule markers and 4 shorts on run 42; its database
   carries the tile's clock-stage abstract, not the routed tile's LEF
-- the top's whole sign-off run, which no run on this machine can end (a
-  `tool:` row, with no own check standing in for a whole run): drc, lvs, IR
-  drop, clocks, parasitics and the constraint checks had not reached their
-  verdicts in the group runs when this pass closed
+- the top's whole sign-off run and its lvs check, which outgrow this
+  machine's memory (`tool:` rows, with no own check standing in): drc, IR
+  drop, parasitics and exceptions had not reached their verdicts in the group
+  runs when this pass closed
+- the top's clocks: port registers up to 58.2 ps from the mean arrival (44.4
+  ps allowed) and clock-pin slew at TT up to 78.5 ps on 5 pins
 - sign-off's `rtl` check on the tile of run 40 fails because its synthesis
   kept generated names for 2,010 flops; the synthesis now names every flop
   after its register, and the check passed on such a netlist in a scratch run,
