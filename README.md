@@ -26,10 +26,11 @@ routed repair, final stage and sign-off did not run. The RTL is not frozen
 Bench, mutant, coverage and early figures come from `make check`; flow and
 sign-off figures name their run in the run table (runs/README.rst). Runs up to
 41 were made with the flow scripts of commit 2eaa9cf, with the router's rounds
-capped as the run records say; run 42 with those of commit 8546c88 (its
-routing settings as `flow/hsr_top/route.tcl` states them), and run 43 with
-those of commit 8546c88 in the fixed tile outline that commit 51e56da took
-back.
+capped as the run records say. Run 42 is run 41's global routing followed by
+the detailed-routing and final stages of commit 8546c88, run directly on eight
+threads (the committed stages set four; the router's first round gave the
+same 16,081 markers on both). Run 43 is the flow of commit 8546c88 through
+make, in the fixed tile outline that commit 51e56da took back.
 
 | target | specification | measured | run |
 |---|---|---|---|
