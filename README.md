@@ -29,8 +29,10 @@ sign-off figures name their run in the run table (runs/README.rst). Runs up to
 capped as the run records say. Run 42 is run 41's global routing followed by
 the detailed-routing and final stages of commit 8546c88, run directly on eight
 threads (the committed stages set four; the router's first round gave the
-same 16,081 markers on both). Run 43 is the flow of commit 8546c88 through
-make, in the fixed tile outline that commit 51e56da took back.
+same 16,081 markers on both). Run 43 went through make with the flow of
+commit 8546c88 less its split of routing into two sessions (global and
+detailed routing ran in one), in the fixed tile outline that commit 51e56da
+took back.
 
 | target | specification | measured | run |
 |---|---|---|---|
