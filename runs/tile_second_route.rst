@@ -1,8 +1,10 @@
 Tile routing: second pass
 =========================
 
-Run 43 rebuilt the tile from synthesis with the flow of commit 8546c88, in a
-build folder of its own, with three changes from run 40:
+Run 43 rebuilt the tile from synthesis through make, in a build folder of its
+own, with the flow that commit 8546c88 committed less its split of routing
+into two sessions (global and detailed routing ran in one session). It has
+three changes from run 40:
 
 - Synthesis names each flop after the register it holds (``splitnets`` and
   ``rename -wire`` before flop mapping). On run 40, sign-off's ``rtl`` check
