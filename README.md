@@ -104,10 +104,11 @@ Open, each listed in signoff/pending with its figure:
   kept generated names for 2,010 flops; the synthesis now names every flop
   after its register, and the check passed on such a netlist in a scratch run,
   but no layout made from it has reached sign-off
-- the RTL freeze: the first pass shows no path that needs a logic change (the
-  top's worst paths met after repair at the clock stage, and the tile's
-  misses follow its routing congestion); the register file's multiplexer
-  placement is to be tried physically before the RTL is frozen
+- the RTL freeze: the first pass shows no path that needs a logic change
+  (after repair at the clock stage, run 38, the top's register paths met and
+  its worst input path read -6.2 ps, scan ports aside; the tile's misses
+  follow its routing congestion); the register file's multiplexer placement
+  is to be tried physically before the RTL is frozen
 - flat timing of the routed top with the routed tile in place fails: setup
   -308.9 ps and hold -43.9 ps, both the tile's own paths, and func setup on
   the scan paths into and out of the right arm's tiles (down to -210.2 ps)
