@@ -147,6 +147,8 @@ The group run's clock and constraint checks ended::
             fail pending/*: nothing fails under the pending row hsr_top:constrained: remove the row
     FAIL  sdc          21 of 22 items passed, 5005 s
             fail pending/*: nothing fails under the pending row hsr_top:sdc: remove the row
+    FAIL  exceptions   3 of 4 items passed, 5004 s
+            fail pending/*: nothing fails under the pending row hsr_top:exceptions: remove the row
 
 ``--only lvs`` on its own, started once the routing check had ended, was
 stopped by the out-of-memory killer at 22.7 GB of resident memory, with
@@ -155,5 +157,6 @@ read 16.5 GB and 20.8 GB ten seconds apart. With the whole run's stop at
 47.9 GB while lvs ran, lvs is the check that outgrows this machine, and its
 pending row is a ``tool:`` row.
 
-The group run's drc, parasitics, exceptions, ir and levels had not ended when
-this pass closed; their pending rows say so.
+The group run's drc (160 of its 541 windows done after about 75 minutes),
+parasitics, ir and levels had not ended when this pass closed; their pending
+rows say so.

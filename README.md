@@ -72,7 +72,7 @@ fails is on the pending list (run record "Tile sign-off: first whole runs"). On
 the routed top (run 42), sign-off passes lock, size, design, bench, coverage,
 mutants, equivalence, gate-level simulation, rtl, structure (with the unread
 input bits listed), placement, grid, crossings (with the crossings listed),
-power, corners, sdc and constrained, each failing only on the pending row that the first pass
+power, corners, sdc, constrained and exceptions, each failing only on the pending row that the first pass
 had left for it; the project's layout targets pass on it.
 
 Open, each listed in signoff/pending with its figure:
@@ -96,8 +96,8 @@ Open, each listed in signoff/pending with its figure:
   carries the tile's clock-stage abstract, not the routed tile's LEF
 - the top's whole sign-off run and its lvs check, which outgrow this
   machine's memory (`tool:` rows, with no own check standing in): drc, IR
-  drop, parasitics and exceptions had not reached their verdicts in the group
-  runs when this pass closed
+  drop and parasitics had not reached their verdicts in the group runs when
+  this pass closed
 - the top's clocks: port registers up to 58.2 ps from the mean arrival (44.4
   ps allowed) and clock-pin slew at TT up to 78.5 ps on 5 pins
 - sign-off's `rtl` check on the tile of run 40 fails because its synthesis
