@@ -20,7 +20,8 @@ puts "pins on the $pin_edge edge, $pin_step $pin_layer tracks apart"
 
 # Register file region, a strip along the bottom of the core under the lanes,
 # next to the fill and evict pins at the bottom of the spine edge. Its height
-# gives it the same density as the rest of the core. The fill and evict port
+# gives it the same density as the rest of the core, counting the padding that
+# its logic cells get in placement. The fill and evict port
 # registers join it, because the placer keeps other cells out of a region and
 # would otherwise push them away from their pins.
 set register_file_paths [unit_paths $block_dir/1_synth.units $register_file_module]
@@ -29,7 +30,9 @@ set register_file [instances_under $register_file_paths]
 set swap_ports [port_registers {fill_data* evict_data*}]
 set members [lsort -unique [concat $register_file $swap_ports]]
 set region_area [instances_area $members]
-set region_height [round_up [expr {$region_area / ($core_width * $used)}] 0.54]
+set region_sites [expr {[info exists region_padding] ? [dict get $region_padding register_file] : 0}]
+set padded_region_area [padded_area $members $region_sites]
+set region_height [round_up [expr {$padded_region_area / ($core_width * $used)}] 0.54]
 set region_share [expr {$region_height / $core_height}]
 if {$region_share > $register_file_share_max} {
     error [format "the register file needs %.0f%% of the core, more than %.0f%%" \
@@ -37,8 +40,9 @@ if {$region_share > $register_file_share_max} {
 }
 make_region register_file [list $core_margin $core_margin \
     [expr {$core_margin + $core_width}] [expr {$core_margin + $region_height}]] $members
-puts [format "register file: %d cells and %d at its ports, %.1f um2, region %.2f um high, %.0f%% of the core" \
-    [llength $register_file] [llength $swap_ports] $region_area $region_height [expr {100 * $region_share}]]
+puts [format "register file: %d cells and %d at its ports, %.1f um2 (%.1f um2 with %d sites of padding), region %.2f um high, %.0f%% of the core" \
+    [llength $register_file] [llength $swap_ports] $region_area $padded_region_area $region_sites \
+    $region_height [expr {100 * $region_share}]]
 
 # Taps
 tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell

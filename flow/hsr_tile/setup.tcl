@@ -26,3 +26,7 @@ set top_layer M5
 
 # Placement
 set place_density 0.62
+# Sites of padding on each side of the register file's logic cells. Packed at
+# the core's density, its read and evict multiplexers left the router 1,576
+# markers in one 20 x 40 um window after five rounds (run 43).
+set region_padding {register_file 1}

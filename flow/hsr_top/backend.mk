@@ -4,6 +4,17 @@
 # Stamped like the other top stages, by a hash of each stage's inputs and of
 # the stage before it.
 
+# The routed tile's views: its abstract and its Liberty at each corner, each
+# written in a session of its own
+TILE_FINAL_VIEWS := build/hsr_tile/views
+TILE_FINAL_VIEW_INPUTS := flow/lib/views.tcl flow/lib/kit.tcl flow/hsr_tile/setup.tcl \
+	constraints/hsr_tile.sdc /opt/signoff/sdc.tcl $(wildcard build/hsr_tile/6_final.odb)
+TILE_FINAL_VIEW_KEY := $(call key,$(TOOLS_KEY) 6_final,$(TILE_FINAL_VIEW_INPUTS))
+TILE_FINAL_VIEW_STAMP := $(TILE_FINAL_VIEWS)/.views.$(TILE_FINAL_VIEW_KEY)
+TILE_FINAL_VIEW_FILES := $(TILE_FINAL_VIEWS)/hsr_tile.lef $(TILE_FINAL_VIEWS)/hsr_tile_SS.lib \
+	$(TILE_FINAL_VIEWS)/hsr_tile_TT.lib $(TILE_FINAL_VIEWS)/hsr_tile_FF.lib
+$(if $(filter-out $(wildcard $(TILE_FINAL_VIEW_FILES)),$(TILE_FINAL_VIEW_FILES)),$(shell rm -f $(TILE_FINAL_VIEWS)/.views.*))
+
 TOP_CTS_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/clock_gates.tcl flow/lib/4_cts.tcl \
 	flow/hsr_top/clock.tcl
 TOP_GRT_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_1_grt.tcl flow/hsr_top/route.tcl
@@ -11,7 +22,7 @@ TOP_ROUTE_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_route.tcl 
 TOP_FINAL_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/6_final.tcl flow/lib/6_stream.py flow/hsr_top/repair.tcl \
 	$(wildcard build/hsr_tile/6_final.gds)
 
-TOP_CTS_KEY := $(call key,$(TOP_SCAN_KEY),$(TOP_CTS_INPUTS))
+TOP_CTS_KEY := $(call key,$(TOP_SCAN_KEY) $(TILE_FINAL_VIEW_KEY),$(TOP_CTS_INPUTS))
 TOP_GRT_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_GRT_INPUTS))
 TOP_ROUTE_KEY := $(call key,$(TOP_GRT_KEY),$(TOP_ROUTE_INPUTS))
 TOP_FINAL_KEY := $(call key,$(TOP_ROUTE_KEY),$(TOP_FINAL_INPUTS))
@@ -29,9 +40,25 @@ $(if $(wildcard $(TOP_B)/6_final.gds),,$(shell rm -f $(TOP_B)/.6_final.*))
 TOP_MACRO_LEFS := $(TILE_VIEWS)/hsr_tile.lef \
 	$(foreach memory,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(KIT_DIR)/lef/$(memory).lef)
 
-.PHONY: hsr_top-cts hsr_top-route hsr_top-final hsr_top-cts-stage hsr_top-route-stage hsr_top-final-stage
+.PHONY: hsr_top-cts hsr_top-route hsr_top-final hsr_top-cts-stage hsr_top-route-stage hsr_top-final-stage \
+	hsr_tile-views hsr_tile-views-stage
 
-hsr_top-cts: hsr_top-scan
+hsr_tile-views:
+	$(MAKE) final BLOCK=hsr_tile
+	$(MAKE) hsr_tile-views-stage
+
+hsr_tile-views-stage: $(TILE_FINAL_VIEW_STAMP)
+
+$(TILE_FINAL_VIEW_STAMP):
+	@mkdir -p $(TILE_FINAL_VIEWS)
+	rm -f $(TILE_FINAL_VIEWS)/.views.*
+	for view in lef SS TT FF; do \
+		BLOCK=hsr_tile VIEW=$$view VIEW_STAGE=6_final $(OPENROAD) -log $(TILE_FINAL_VIEWS)/$$view.log \
+			flow/lib/views.tcl > /dev/null || { tail -n 20 $(TILE_FINAL_VIEWS)/$$view.log; exit 1; }; \
+	done
+	touch $@
+
+hsr_top-cts: hsr_top-scan hsr_tile-views
 	$(MAKE) hsr_top-cts-stage
 hsr_top-route: hsr_top-cts
 	$(MAKE) hsr_top-route-stage

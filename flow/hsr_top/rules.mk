@@ -6,7 +6,14 @@
 # targets first, and a second make then hashes the database it left.
 
 TOP_B := build/hsr_top
-TILE_VIEWS := build/hsr_tile/views
+
+# The top's frame (floorplan, placement and scan) is built on the tile views of
+# TILE_VIEW_STAGE: the tile's outline and pins are fixed at its floorplan, so
+# the frame can start before the tile is routed. The clock tree and every later
+# stage read the routed tile's views (backend.mk), since the tree balances the
+# tiles' flops through the Liberty's insertion delay, which a tile view from
+# before routing gives wrongly.
+TILE_VIEWS := build/hsr_tile/views_frame
 TILE_VIEW_STAGE ?= 3_place
 TILE_TARGET := $(word 2,$(subst _, ,$(TILE_VIEW_STAGE)))
 
@@ -96,26 +103,26 @@ $(TILE_VIEW_STAMP):
 	@mkdir -p $(TILE_VIEWS)
 	rm -f $(TILE_VIEWS)/.views.*
 	for view in lef SS TT FF; do \
-		BLOCK=hsr_tile VIEW=$$view VIEW_STAGE=$(TILE_VIEW_STAGE) $(OPENROAD) -log $(TILE_VIEWS)/$$view.log \
+		BLOCK=hsr_tile VIEW=$$view VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_DIR=$(TILE_VIEWS) $(OPENROAD) -log $(TILE_VIEWS)/$$view.log \
 			flow/lib/views.tcl > /dev/null || { tail -n 20 $(TILE_VIEWS)/$$view.log; exit 1; }; \
 	done
 	touch $@
 
 $(TOP_FLOORPLAN_STAMP): $(TOP_SYNTH_STAMP) $(TILE_VIEW_STAMP)
 	rm -f $(TOP_B)/.2_floorplan.*
-	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/2_floorplan.log flow/lib/2_floorplan.tcl > /dev/null \
+	BLOCK=hsr_top TILE_VIEWS_DIR=$(TILE_VIEWS) $(OPENROAD) -log $(TOP_B)/2_floorplan.log flow/lib/2_floorplan.tcl > /dev/null \
 		|| { tail -n 40 $(TOP_B)/2_floorplan.log; exit 1; }
 	touch $@
 
 $(TOP_PLACE_STAMP): $(TOP_FLOORPLAN_STAMP)
 	rm -f $(TOP_B)/.3_place.*
-	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/3_place.log flow/lib/3_place.tcl > /dev/null \
+	BLOCK=hsr_top TILE_VIEWS_DIR=$(TILE_VIEWS) $(OPENROAD) -log $(TOP_B)/3_place.log flow/lib/3_place.tcl > /dev/null \
 		|| { tail -n 40 $(TOP_B)/3_place.log; exit 1; }
 	$(PYTHON) flow/checks/vt_share.py $(TOP_B)/3_place.def | tee $(TOP_B)/reports/3_place_vt.txt
 	touch $@
 
 $(TOP_SCAN_STAMP): $(TOP_PLACE_STAMP)
 	rm -f $(TOP_B)/.3_scan.*
-	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/3_scan.log flow/lib/3_scan.tcl > /dev/null \
+	BLOCK=hsr_top TILE_VIEWS_DIR=$(TILE_VIEWS) $(OPENROAD) -log $(TOP_B)/3_scan.log flow/lib/3_scan.tcl > /dev/null \
 		|| { tail -n 40 $(TOP_B)/3_scan.log; exit 1; }
 	touch $@

@@ -3,8 +3,13 @@
 set design hsr_top
 set sdc_file constraints/hsr_top.sdc
 
-# Hardened tile and memories
-set tile_views $::env(BUILD_DIR)/hsr_tile/views
+# Hardened tile and memories. The tile's views are the routed tile's, except
+# in the stages that the build points at the views of an earlier tile stage.
+if {[info exists ::env(TILE_VIEWS_DIR)]} {
+    set tile_views [file normalize $::env(TILE_VIEWS_DIR)]
+} else {
+    set tile_views $::env(BUILD_DIR)/hsr_tile/views
+}
 set memory_masters {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64}
 set macro_lefs [list $tile_views/hsr_tile.lef]
 foreach memory $memory_masters { lappend macro_lefs $kit_dir/lef/$memory.lef }

@@ -13,7 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Port buffers
 buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
 
-# Global placement
+# Global placement, with the padding that a region's logic asks for
+pad_region_logic
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_stage 3_1_global

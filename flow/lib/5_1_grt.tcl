@@ -23,19 +23,32 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
 # Repair on the global routes. Setup reads worse here than on placement
-# estimates, mostly on long nets that the estimate takes straight.
-# At the top, timing repair in the incremental global route stops with
-# GRT-0228, so a block may leave it to the later stages
-# (route_repair_timing 0 in its route.tcl).
-global_route -start_incremental
-repair_design -max_wire_length 150
-if {$route_repair_timing} {
+# estimates, mostly on long nets that the estimate takes straight. The
+# block's route_repair_timing chooses how:
+#   0  electrical repair alone, in an incremental global route
+#   1  electrical and timing repair in an incremental global route
+#   2  electrical and timing repair on the first global routes, then a
+#      second global route from the start. At the top, timing repair in the
+#      incremental global route stopped with GRT-0228 (an edge usage of
+#      65535, run 42).
+if {$route_repair_timing == 2} {
+    repair_design -max_wire_length 150
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin
+    claim_region_cells
+    detailed_placement
+    global_route -congestion_report_file $block_dir/reports/5_1_grt_congestion_repair.rpt -verbose
+} else {
+    global_route -start_incremental
+    repair_design -max_wire_length 150
+    if {$route_repair_timing} {
+        repair_timing -setup -skip_pin_swap
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    claim_region_cells
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $block_dir/reports/5_1_grt_congestion_repair.rpt
 }
-claim_region_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $block_dir/reports/5_1_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 check_legal
 report_stage 5_1_grt

@@ -219,6 +219,59 @@ proc claim_region_cells {} {
         }
         puts "region [$region getName]: $claimed other cells placed inside join its group"
     }
+    pad_region_logic
+}
+
+# Logic cells of a region that the block's region_padding names (region name
+# and sites on each side) keep that much room beside them in placement and
+# legalisation, so that their pins spread out. Flops, clock gates and fixed
+# cells are left as they are. Returns the number of cells padded.
+proc pad_region_logic {} {
+    global region_padding
+    if {![info exists region_padding]} { return 0 }
+    set block [ord::get_db_block]
+    set padded 0
+    dict for {name sites} $region_padding {
+        set region [$block findRegion $name]
+        if {$region eq "NULL"} { error "no region $name to pad" }
+        # By the timer's own lookup, since get_cells reads the brackets in
+        # escaped names as patterns
+        set cells {}
+        foreach inst [[lindex [$region getGroups] 0] getInsts] {
+            if {![padded_logic $inst]} continue
+            set cell [sta::find_instance [$inst getName]]
+            if {$cell eq "NULL"} { error "the timer has no instance [$inst getName]" }
+            lappend cells $cell
+        }
+        if {[llength $cells]} {
+            set_placement_padding -instances $cells -left $sites -right $sites
+        }
+        puts "region $name: [llength $cells] logic cells padded by $sites sites on each side"
+        incr padded [llength $cells]
+    }
+    return $padded
+}
+
+proc padded_logic {inst} {
+    if {[$inst isFixed]} { return 0 }
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential]} { return 0 }
+    return [expr {![string match ICG* [$master getName]]}]
+}
+
+# Area of the cells with the padding that pad_region_logic would give them
+proc padded_area {insts sites} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set site_width [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    set site_width [$site_width getWidth]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        if {[padded_logic $inst]} { incr width [expr {2 * $sites * $site_width}] }
+        set area [expr {$area + double($width) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
 }
 
 # The registers at ports whose names match the patterns, with the buffers and

@@ -7,7 +7,11 @@ set block $::env(BLOCK)
 set stage $::env(VIEW_STAGE)
 set view $::env(VIEW)
 set block_dir $::env(BUILD_DIR)/$block
-set view_dir $block_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+    set view_dir [file normalize $::env(VIEW_DIR)]
+} else {
+    set view_dir $block_dir/views
+}
 source flow/lib/kit.tcl
 source flow/$block/setup.tcl
 file mkdir $view_dir
