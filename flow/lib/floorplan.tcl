@@ -219,13 +219,14 @@ proc claim_region_cells {} {
         }
         puts "region [$region getName]: $claimed other cells placed inside join its group"
     }
-    pad_region_logic
 }
 
 # Logic cells of a region that the block's region_padding names (region name
-# and sites on each side) keep that much room beside them in placement and
-# legalisation, so that their pins spread out. Flops, clock gates and fixed
-# cells are left as they are. Returns the number of cells padded.
+# and sites on each side) keep that much room beside them in the placement
+# stage, so that their pins spread out. Flops, clock gates and fixed cells are
+# left as they are. Later legalisations leave the padding out: with it, the
+# hold buffers of the clock stage found no room in the region (DPL-0036).
+# Returns the number of cells padded.
 proc pad_region_logic {} {
     global region_padding
     if {![info exists region_padding]} { return 0 }
