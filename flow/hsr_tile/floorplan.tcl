@@ -20,8 +20,11 @@ puts "pins on the $pin_edge edge, $pin_step $pin_layer tracks apart"
 
 # Register file region, a strip along the bottom of the core under the lanes,
 # next to the fill and evict pins at the bottom of the spine edge. Its height
-# gives it the same density as the rest of the core, counting the padding that
-# its logic cells get in placement. The fill and evict port
+# gives it the same density as the rest of the core, or gives its cells with
+# the padding that its logic gets in placement the placement density, whichever
+# is taller. A region sized for the padded cells at the core's density (36% of
+# the core) left the rest of the core 62.5% full after scan, and the clock
+# stage's hold buffers found no room there (DPL-0036). The fill and evict port
 # registers join it, because the placer keeps other cells out of a region and
 # would otherwise push them away from their pins.
 set register_file_paths [unit_paths $block_dir/1_synth.units $register_file_module]
@@ -32,7 +35,8 @@ set members [lsort -unique [concat $register_file $swap_ports]]
 set region_area [instances_area $members]
 set region_sites [expr {[info exists region_padding] ? [dict get $region_padding register_file] : 0}]
 set padded_region_area [padded_area $members $region_sites]
-set region_height [round_up [expr {$padded_region_area / ($core_width * $used)}] 0.54]
+set region_height [round_up [expr {max($region_area / ($core_width * $used), \
+    $padded_region_area / ($core_width * $place_density))}] 0.54]
 set region_share [expr {$region_height / $core_height}]
 if {$region_share > $register_file_share_max} {
     error [format "the register file needs %.0f%% of the core, more than %.0f%%" \
