@@ -6,5 +6,9 @@
 # 0.3 and 0.1 after 23, when each was stopped. The router stops after its
 # round 4.
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
-set route_repair_timing 1
+# Timing repair on the first global routes and a second global route from
+# the start (mode 2): in the incremental global route, repair stopped at its
+# first step with GRT-0229 (an edge usage of 65535) on run 46, as it had at
+# the top with GRT-0228.
+set route_repair_timing 2
 set route_last_round 4
