@@ -5,16 +5,21 @@ Brickyard-HSR (``hsr_top``) is an L-shaped ASAP7 macro that wraps the triangle
 setup unit of one shader core on two sides. It takes primitive records from
 setup, loads and stores depth with tile memory, and sends visibility to the
 pixel dispatcher. These notes list what the macro needs from the chip around
-it. The outline and pin positions are planned figures until RTL freeze, and no
-hand-off view has been built yet.
+it. The outline follows the frozen RTL (see the README); the hand-off views
+are built by ``make handoff`` and have not been released.
 
 Outline and notch
 -----------------
 
-The bounding box is planned at about 414 x 414 um. Its top-right quadrant,
-about 207 x 207 um, is the notch for the setup unit, and the macro fills the
-other three quadrants. The final outline is set from the first synthesis at
-RTL freeze.
+The flow sizes the outline from the synthesised netlist at the specification's
+utilisation: 54% over the L-shaped core at the top, 52% in the tile. On the
+frozen RTL the bounding box is 518.40 x 518.40 um. Its top-right quadrant,
+259.20 x 259.20 um, is the notch for the setup unit, and the macro fills the
+other three quadrants: a die of 201,553.9 um² (the L core of 199,319 um² holds
+cells, memories and tiles at 53.8%). Each tile is 107.136 x 107.460 um
+(11,512.8 um², its core 104.976 x 105.300 um at 51.8%). These are the figures
+of the floorplan stage (runs 46 and 48 in runs/README.rst); the pin positions
+are those of flow/hsr_top/pins_*.txt and flow/hsr_tile/pin_order.txt.
 
 Pins
 ----
@@ -84,25 +89,30 @@ Scan
 The macro has 19 chains on ``scan_in[18:0]`` and ``scan_out[18:0]``, with
 ``scan_en`` and ``scan_mode``. Chain 18 shifts on ``apb_clk`` and the others
 on ``core_clk``. The assignment of chains to tiles is given in the interface
-specification. Chain lengths are planned at about 1,900 flops for each tile
-chain and 2,300 for each top chain, and are fixed by scan insertion, which has
-not been run yet.
+specification. Scan insertion stitches each tile's flops into two chains of
+about 3,300 and the top's core flops into two chains of about 4,400, with the
+APB domain's 147 flops on chain 18; the reset synchronisers' flops are on no
+chain (figures of the scan stage, runs/README.rst).
 
 Hand-off views
 --------------
 
-==================  ==========================================  ==============
-view                contents                                    status
-==================  ==========================================  ==============
-GDS                 ``hsr_top`` with the eight tiles merged     not built yet
-LEF                 abstract with pins, straps and blockages    not built yet
-Liberty             one per corner (SS, TT, FF)                 not built yet
-netlist             Verilog of ``hsr_top`` and ``hsr_tile``     not built yet
-SPEF                per corner, top and tile                    not built yet
-SDC                 modes func and shift                        not built yet
-tile pin order      the tile's pins along its pin edge          not built yet
-run records         flow runs and their figures                 none yet
-==================  ==========================================  ==============
+``make handoff`` builds these into build/handoff from the final databases of
+both levels. None has been released: the design has not passed sign-off (see
+the README's open items).
+
+==================  ==========================================
+view                contents
+==================  ==========================================
+GDS                 ``hsr_top`` with the eight tiles merged
+LEF                 abstract with pins, straps and blockages
+Liberty             one per corner (SS, TT, FF)
+netlist             Verilog of ``hsr_top`` and ``hsr_tile``
+SPEF                top and tile
+SDC                 the constraints as the timer holds them
+tile pin order      the tile's pins along its pin edge
+run records         runs/README.rst and the records it names
+==================  ==========================================
 
 The kit's SRAM models are typical only (0.7 V, 25 C), so every SS or FF figure
 on an SRAM path in these views will be an estimate.

@@ -10,6 +10,7 @@ source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/clock_tree.tcl
 source flow/$block/repair.tcl
+source flow/$block/route.tcl
 if {!$routed_repair} { error "$block has no routed repair stage" }
 
 set ::clock_tree_built 1
@@ -35,7 +36,17 @@ foreach inst [$db_block getInsts] {
 }
 
 # Repair. Nets whose cells do not change keep their extracted parasitics.
-global_route -start_incremental
+# The block's repair_global_route says how the changed nets get their global
+# routes: in an incremental global route around the repair, or, where timing
+# repair in the incremental route stops with an edge usage of 65535 (GRT-0228,
+# GRT-0229), in a global route from the start after it, whose guides the
+# router follows for the nets that have no wires.
+set incremental [expr {$repair_global_route eq "incremental"}]
+if {$repair_global_route ni {incremental full}} { error "repair_global_route must be incremental or full" }
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {$incremental} { global_route -start_incremental }
 repair_design -max_wire_length 150
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
@@ -65,7 +76,11 @@ dict for {name net} $dirty {
     }
 }
 puts "routed repair: [dict size $dirty] nets touched, $rerouted wires removed"
-global_route -end_incremental
+if {$incremental} {
+    global_route -end_incremental
+} else {
+    global_route
+}
 set drc_file $block_dir/reports/5_2_eco_drc.rpt
 detailed_route -output_drc $drc_file -drc_report_iter_step 1 -droute_end_iter $repair_last_round -verbose 1
 save_stage 5_2_eco
