@@ -160,3 +160,27 @@ pending row is a ``tool:`` row.
 The group run's drc (160 of its 541 windows done after about 75 minutes),
 parasitics, ir and levels had not ended when this pass closed; their pending
 rows say so.
+
+IR drop, parasitics and lvs again
+---------------------------------
+
+In a later pass, ``--only ir,parasitics`` ran on run 42's database and GDS
+(from a checkout of commit aca7654, whose configuration names run 42's
+crossings) with the tile's routing beside it::
+
+    FAIL  parasitics   3 of 4 items passed, 2200 s
+            fail pending/*: nothing fails under the pending row hsr_top:parasitics: remove the row
+    OPEN  ir           0 of 2 items passed, 3307 s
+            fail drop/VDD: 3.673 % (at most 2), 25.7 mV at u_hub/u_summary.u_summary_ram1.u_macro (206.14, 152.16)
+            fail drop/VSS: 2.8219 % (at most 2), 19.8 mV at u_hub/u_summary.u_summary_ram1.u_macro (206.14, 152.16)
+            note: static, with ideal supplies: VDD over its 47 pin shapes on M9; VSS over its 48 pin shapes on M9
+
+Every loaded net had parasitics at SS, TT and FF, so the parasitics row is
+gone. The drop misses the 2% of the top at one of the hub's SRAMs, which
+the next pass's grid must serve; the tile alone drops 0.61%.
+
+``--only lvs`` ran once more, beside two tile placement runs that held about
+6 GB: its extraction grew to 43.4 GB of resident memory in 21 minutes, and a
+memory guard (a shell loop, not committed, that stops the run when less than
+4 GB of the machine is free) stopped it with 3 GB left. The ``tool:`` row
+stands.

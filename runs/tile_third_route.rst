@@ -1,0 +1,90 @@
+Tile routing: third pass
+========================
+
+This pass rebuilt the tile from synthesis through make in build folders of
+their own, with the netlist whose flops carry their registers' names (run 43's,
+bit for bit: the new synthesis compared equal to it). It tried three physical
+answers to run 43's congestion, changed the clock tree's clustering, and moved
+timing repair on the global routes out of the incremental global route.
+
+What run 43 left
+----------------
+
+Run 43's router left 1,768 markers, 1,576 of them between x = 40 and 60 um in
+the register file's strip, where the read and evict multiplexers gather. A
+count of signal pins by 20 x 10 um bin over its global placement (a script
+run in a scratch session, not committed) reads 18 to 20 pins per um² in that
+window at 41 to 46% cell area, against 12 to 16 pins per um² at 55 to 60% over
+the lanes. The window is below the placement density, so the placer had no
+reason to spread it.
+
+Padding and region size
+-----------------------
+
+The register file's logic cells (13,021 of them; flops and clock gates
+excluded) were given placement padding, and the region's height was computed
+from the padded area:
+
+===  =========  ======================  ===========  ===========================
+run  padding    region                  placement    outcome
+===  =========  ======================  ===========  ===========================
+44   1 site     38.34 um, 36% of core   -2.1 ps      clock stage stopped, DPL-0036
+45   2 sites    45.36 um, 43% of core   -15.8 ps     clock stage stopped, DPL-0036
+46   1 site     32.40 um, 31% of core   +7.9 ps      routed (below)
+47   1 site     32.40 um, blockage      -32.0 ps     legalisation stopped, DPL-0033
+===  =========  ======================  ===========  ===========================
+
+After scan, run 43's region was 53.8% full and the rest of the core 58.1%;
+run 44's 43.6% and 62.5%; run 45's 37.0% and 69.6%. In runs 44 and 45 the
+clock stage's legaliser found no room for hold buffers (hold3800, and
+hold3533 with others) outside the region, with or without the padding in
+that legalisation. Run 45's placer also raised its density from 0.62 to 0.69
+(GPL-0302) to hold the padded cells. The flow now sizes the region so that
+its padded cells stand at the placement density, or the unpadded ones at the
+core's, whichever is taller (run 46: 32.40 um), and pads in the placement
+stage only.
+
+The padding did not lower the pin density: run 44's hottest bin read 19.9
+pins per um², run 45's 20.7 and run 46's 19.8, against run 43's 20.0. What it
+gives is room between neighbouring cells in a row. Run 47 added a partial
+placement blockage (35%) over the middle third of the strip: global placement
+emptied that window (7 to 8 pins per um²) and packed both sides of it instead
+(up to 19.3 pins per um² at 62 to 64% area), and the legaliser then left 2,253
+cells outside rows (DPL-0004, DPL-0033). It is not in the flow.
+
+Clock tree
+----------
+
+The tree builder takes the clock gates' copies for macros and clusters them
+four to a leaf by default: run 43's 407 copies got 102 leaves and four buffer
+levels, and the tree read 214.3 ps from the port's loads at SS on placement
+estimates. Six trials on run 43's scan database (tree and legalisation only,
+no repair; a scratch script) gave:
+
+===================================  ==================  ============
+gate-copy clusters                   insertion (ps)      spread (ps)
+===================================  ==================  ============
+4, 50 um (the builder's default)     214.3               45.4
+16, 50 um                            197.5               31.8
+32, 80 um                            211.8               42.9
+16, 50 um, register clusters of 40   197.5               31.8
+8, 40 um, register clusters of 40    199.9               57.5
+12, 30 um                            192.5               49.3
+16, 30 um                            193.2               71.9
+===================================  ==================  ============
+
+The flow takes 16 within 50 um (three buffer levels). On run 46's placement
+the tree read 200.5 ps at the tree and 198.6 ps after the clock stage's
+repair, with 57 to 59 ps of spread: the padded register file stands wider.
+
+Global routing
+--------------
+
+Run 46's repair in the incremental global route stopped at its first step
+with GRT-0229 (a vertical edge usage of 65,535 against 2,600), as the top's
+had with GRT-0228 on run 42. The flow now repairs on the first global routes
+and then routes again from the start (mode 2 in each block's route.tcl). A
+trial of that order on run 43's clock-stage database took setup from -403.1
+to -80.6 ps. On run 46: -231.3 ps and hold -75.9 ps before repair, -79.5 ps
+(TNS -4,152 ps) and hold -33.3 ps after, with no overflow and no antenna
+violation.
