@@ -11,7 +11,10 @@ source flow/lib/report.tcl
 source flow/lib/clock_tree.tcl
 source flow/$block/repair.tcl
 source flow/$block/route.tcl
-if {!$routed_repair} { error "$block has no routed repair stage" }
+if {!$routed_repair} {
+    puts "$block has no routed repair stage; the final stage starts from 5_route"
+    exit 0
+}
 
 set ::clock_tree_built 1
 open_stage 5_route
