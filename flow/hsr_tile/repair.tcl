@@ -1,10 +1,11 @@
 # hsr_tile: whether the routed repair stage runs, read by it and by the final stage
 
 # Timing and electrical repair on the routed database (5_2_eco), ahead of
-# the final stage. Off: its router starts again from round 0 over the whole
-# tile, about as long as the routing stage (1 h 45 min for five rounds on
-# run 43), and run 43's was stopped before it ended. The tile goes to the
-# final stage from the routing stage.
+# the final stage. Off for now: its router runs its rounds from round 0 again
+# over the whole routed tile (detailed_route cannot start at a later round),
+# where the routing stage's five rounds took 1 h 45 min on run 43, and run
+# 43's repair stage was stopped before it ended. The tile goes to the final
+# stage from the routing stage.
 set routed_repair 0
 # The router's last round after the repair (the first is round 0), as in the
 # routing stage. On the first pass the routing stage's rounds 0 to 3 left
