@@ -24,7 +24,8 @@ FINAL_STAMP := $(B)/.6_final.$(FINAL_KEY)
 $(call forget,$(B)/4_cts.odb,4_cts)
 $(call forget,$(B)/5_1_grt.odb,5_1_grt)
 $(call forget,$(B)/5_route.odb,5_route)
-$(call forget,$(B)/5_2_eco.odb,5_2_eco)
+# A block without routed repair leaves 5_2_eco.none in place of a database
+$(call forget,$(B)/5_2_eco.odb $(B)/5_2_eco.none,5_2_eco)
 $(call forget,$(B)/6_final.gds,6_final)
 
 PYTHON_EXE ?= python3
@@ -59,6 +60,7 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 $(ECO_STAMP): $(ROUTE_STAMP)
 	rm -f $(B)/.5_2_eco.*
 	$(OPENROAD) -log $(B)/5_2_eco.log flow/lib/5_2_eco.tcl > /dev/null || { tail -n 40 $(B)/5_2_eco.log; exit 1; }
+	if [ ! -f $(B)/5_2_eco.odb ]; then touch $(B)/5_2_eco.none; fi
 	touch $@
 
 $(FINAL_STAMP): $(ECO_STAMP)
