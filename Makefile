@@ -96,7 +96,7 @@ include flow/backend.mk
 picture:
 	PICTURE_DB=build/hsr_top/3_place.odb PICTURE_PNG=runs/hsr_top_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash flow/lib/picture.tcl
-	PICTURE_DB=build/hsr_tile/6_final.odb PICTURE_PNG=runs/hsr_tile_final.png PICTURE_WIRES=1 PICTURE_RES=0.12 \
+	PICTURE_DB=build/hsr_tile/6_final.odb PICTURE_PNG=runs/hsr_tile_final.png PICTURE_WIRES=1 PICTURE_RES=0.2 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash flow/lib/picture.tcl
 include flow/signoff.mk
 include flow/flat_timing.mk

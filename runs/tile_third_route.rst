@@ -88,3 +88,59 @@ trial of that order on run 43's clock-stage database took setup from -403.1
 to -80.6 ps. On run 46: -231.3 ps and hold -75.9 ps before repair, -79.5 ps
 (TNS -4,152 ps) and hold -33.3 ps after, with no overflow and no antenna
 violation.
+
+Detailed routing
+----------------
+
+The router's own lines, on four threads (rounds 0 to 4)::
+
+    [INFO DRT-0199]   Number of violations = 26966.
+    [INFO DRT-0267] cpu time = 01:20:41, elapsed time = 00:20:43, memory = 13661.64 (MB), peak = 14313.89 (MB)
+    [INFO DRT-0199]   Number of violations = 9604.
+    [INFO DRT-0267] cpu time = 01:24:46, elapsed time = 00:21:45, memory = 14044.91 (MB), peak = 15685.68 (MB)
+    [INFO DRT-0199]   Number of violations = 9877.
+    [INFO DRT-0267] cpu time = 01:11:41, elapsed time = 00:18:26, memory = 13868.15 (MB), peak = 15685.68 (MB)
+    [INFO DRT-0199]   Number of violations = 2099.
+    [INFO DRT-0267] cpu time = 00:51:55, elapsed time = 00:13:27, memory = 13798.80 (MB), peak = 15685.68 (MB)
+    [INFO DRT-0199]   Number of violations = 1012.
+    [INFO DRT-0267] cpu time = 00:20:34, elapsed time = 00:05:27, memory = 13681.02 (MB), peak = 15685.68 (MB)
+    detailed route: 1012 DRC markers, 0 signal nets without wires
+
+Run 43 had ended at 1,768 after the same five rounds (28,548 after round 0).
+The 1,012 markers are M2 end-of-line keep-out (477), shorts (255), end-of-line
+spacing (118), metal spacing (92) and cut spacing (45) and a few more, and
+they lie where run 43's did. By 20 um bins (x across, y up from the bottom)::
+
+        0     0     0     0     0     0
+        1     0     0     0     0     0
+        0     0     0     1     0     0
+        0     0     0     0     0     0
+        0     1   465    30     0     0
+        0     0   387   127     0     0
+
+The padding took off about two fifths of the markers and none of the hot
+window. The register file's logic has about 44 signal pins per um² of its own
+area, and the placer treats the region as a fence for other cells, so its pin
+density cannot fall below what the strip's area allows.
+
+Final stage
+-----------
+
+The routed repair stage is off for this pass (flow/hsr_tile/repair.tcl), so
+the final stage started from the routed database. On extracted parasitics
+(the final stage's report)::
+
+    clock core_clk at SS: insertion 258.3 ps from the port loads (port 56.8 ps), spread 115.9 ps over 6600 sinks
+    clock insertion delay 258.3 ps is over the 200.0 ps limit
+    summary stage 6_final wns_ps -108.7 tns_ps -9097.4 setup_slack_ps -108.7 hold_slack_ps -28.7 cells 49655 cell_area_um2 6572.9 core_area_um2 11054.0
+
+The tile's Liberty at SS, written from this database, gives a clock insertion
+of 123.6 to 241.8 ps. The latest registers are the register file's (149 of
+the latest 300 clock pins, then the setup unit's): on the latest, a leaf
+buffer drove 16 gate copies over 44.6 fF in 80.3 ps, and the copy drove its
+16 registers over 28.3 fF with an 82 ps slew. At the clock stage the same tree
+read 198.6 ps; the routed wires of the padded register file added the rest.
+A shorter cluster diameter for the gate copies and fewer registers for each
+copy in the register file are the next pass's changes.
+
+The GDS streamed with 211,165 instances.
