@@ -118,8 +118,8 @@ they lie where run 43's did. By 20 um bins (x across, y up from the bottom)::
         0     1   465    30     0     0
         0     0   387   127     0     0
 
-The padding took off about two fifths of the markers and none of the hot
-window. The register file's logic has about 44 signal pins per um² of its own
+With padding, region, clock tree and global routing all changed from run 43,
+the run ended with 43% fewer markers, none of them out of the hot window. The register file's logic has about 44 signal pins per um² of its own
 area, and the placer treats the region as a fence for other cells, so its pin
 density cannot fall below what the strip's area allows.
 
