@@ -59,6 +59,13 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 41   top              global route      -263.2    -120,822  -18.8      0         n/a     8,391       `hsr_top_route`_
 42   top              final (4 rounds)  -268.2    -53,699   -26.9      0         39      8,391       `hsr_top_route`_
 43   tile, rev. 6, N  routed, 5 rounds  -125.9    -5,507    -34.5      0         1,768   6,557       `tile_second_route`_
+44   tile, rev. 6, N  placement         -2.1      -2.1      -5.2       n/r       n/a     5,589       `tile_third_route`_
+45   tile, rev. 6, N  placement         -15.8     -29.8     -5.2       n/r       n/a     5,582       `tile_third_route`_
+46   tile, rev. 6, N  final (5 rounds)  -108.7    -9,097    -28.7      0         1,012   6,573       `tile_third_route`_
+47   tile, rev. 6, N  global placement  -32.0     -113      -5.1       n/r       n/a     5,606       `tile_third_route`_
+48   top              scan              -1.1      -3.2      -8.1       n/a       n/a     6,636       `hsr_top_third_pass`_
+49   top              global route      -125.5    -42,860   -30.8      0         n/a     8,803       `hsr_top_third_pass`_
+50   top              scan              -2.9      -13.9     -8.6       n/a       n/a     6,607       `hsr_top_third_pass`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's second whole sign-off
@@ -88,6 +95,16 @@ stage on run 28's database, and run 35 is the stage as it stands. Runs 36 to
 Runs 39 and 40 routed the tile of run 32. Run 40's DRC count is the router's
 after two rounds. Run 41 routed the top of run 38 globally.
 
+Runs 44 to 47 are the tile's third pass, built by make in build folders of
+their own: runs 44 and 45 stopped in the clock stage's legalisation and run 47
+in placement's (their records give the figures they reached), and run 46 went
+to GDS and through a whole sign-off run; its figures are the final stage's on
+extracted parasitics, and its DRC count is the router's. Run 48 is the top's
+synthesis, floorplan, placement and scan on run 44's tile views; run 50 is the
+same on run 46's. Run 49 took run 48 through the clock stage and global
+routing against views of run 46's global-route database, as a trial of the
+repair order; it has no routed database.
+
 Run 42 routed the top of run 41 in detail and took it through the final stage
 to GDS; its figures are the flow's on extracted parasitics, and its DRC count
 is the router's; its sign-off runs are in `hsr_top_signoff`_. Run 43 is the tile rebuilt from synthesis with each flop named
@@ -114,3 +131,5 @@ repair was stopped before it ended.
 .. _hsr_top_route: hsr_top_route.rst
 .. _tile_second_route: tile_second_route.rst
 .. _hsr_top_signoff: hsr_top_signoff.rst
+.. _tile_third_route: tile_third_route.rst
+.. _hsr_top_third_pass: hsr_top_third_pass.rst

@@ -7,19 +7,23 @@ pixel dispatcher the tag of the visible primitive for every sample. The macro,
 `hsr_top`, holds eight copies of one hardened depth-test tile, `hsr_tile`, and
 nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![hsr_top after placement: the L-shaped core with the notch at the top right, tiles 0-3 in the upper arm and 4-7 in the right arm, sample SRAMs on the left edge and the hub's SRAMs at the inner corner](runs/hsr_top_place.png)
+![hsr_top after placement (run 50): the L-shaped core with the notch at the top right, tiles 0-3 in the upper arm and 4-7 in the right arm, sample SRAMs on the left edge and the hub's SRAMs at the inner corner](runs/hsr_top_place.png)
 
-The design is **not signed off**. Both levels have been taken to GDS once. The
-tile (run 40) was routed with its router stopped after two rounds and has had
-whole sign-off runs. The top (run 42) was routed in four router rounds to 39
-markers and streamed with the tile's GDS; its whole sign-off run cannot end on
-this machine, because the sign-off process was stopped twice by the
-out-of-memory killer (at 39.9 GB, and at 47.9 GB of the machine's 47 GB
-running alone), so its checks were run in groups (run record "Top sign-off:
-first runs"). A second tile pass (run 43), with every flop named after its
-register, routed to 1,768 markers, all in the register file's strip; its
-routed repair, final stage and sign-off did not run. The RTL is not frozen
-(see "Open" below).
+The design is **not signed off**. The RTL is frozen at commit 9550d82, the
+last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
+taken to GDS. The tile's latest pass (run 46) was routed in five router rounds
+to 1,012 markers, all in the register file's strip, streamed to GDS, and had a
+whole sign-off run, which passes 19 checks and leaves routing, drc, lvs,
+slack, clocks and electrical open (run record "Tile routing: third pass"). The
+top's latest routed database (run 42) was built on the tile of run 40; its
+whole sign-off run cannot end on this machine, because the sign-off process
+was stopped by the out-of-memory killer (at 39.9 GB, and at 47.9 GB of the
+machine's 47 GB running alone), so its checks were run in groups (run record
+"Top sign-off: first runs"). The top's next pass has its floorplan, placement
+and scan on run 46's outline (run 50), and a trial of its clock stage and
+global routing with the new repair order (run 49).
+
+![hsr_tile of run 46 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
 ## Targets and measured results
 
@@ -28,95 +32,120 @@ sign-off figures name their run in the run table (runs/README.rst). Runs up to
 41 were made with the flow scripts of commit 2eaa9cf, with the router's rounds
 capped as the run records say. Run 42 is run 41's global routing followed by
 the detailed-routing and final stages of commit 8546c88, run directly on eight
-threads (the committed stages set four; the router's first round gave the
-same 16,081 markers on both). Run 43 went through make with the flow of
-commit 8546c88 less its split of routing into two sessions (global and
-detailed routing ran in one), in the fixed tile outline that commit 51e56da
-took back.
+threads. Run 43 went through make with the flow of commit 8546c88 less its
+split of routing into two sessions, in the fixed tile outline that commit
+51e56da took back. Run 46 went through make in a build folder of its own with
+the flow of commit c9a20a4; make finds every tile stage up to date at this
+README's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained throughput, all pairs ambiguous | at least 87.5% of peak | 95.3% | top bench, run `workload` |
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
-| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -316.9 ps, routed and extracted (sign-off); -125.9 ps on run 43, routed and extracted (flow) | runs 40 and 43 |
-| tile hold at FF | met | -43.9 ps (sign-off); -34.5 ps on run 43 (flow) | runs 40 and 43 |
+| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -108.7 ps routed and extracted (sign-off; 375 endpoints), no routed repair | run 46 |
+| tile hold at FF | met | -19.0 ps (sign-off, 343 endpoints) | run 46 |
 | top setup at SS, same conditions | met at 888.8 ps | -209.3 ps routed and extracted (sign-off's slack check; the synchronised core reset into the APB core), -78.4 ps on the APB request crossing's 888.8 ps bound | run 42 |
 | top hold | met | -26.9 ps at FF (409 endpoints), -14.0 ps at TT | run 42 |
-| tile clock insertion at SS | at most 200 ps | 239.9 ps (own check), 228.4 ps in the tile's Liberty; 207.9 ps at the clock stage of run 43 | runs 40 and 43 |
-| tile cells | about 26,000 planned, 78,000 allowed | 45,607 with units kept (26,404 flat) | the specification, Sizes |
-| top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,348 | sign-off's size check |
-| SLVT share | at most 35% at each level | tile 5.1% routed, top 5.2% routed | layout targets on runs 40 and 42 |
-| tile utilisation | 52% | 51.9%, core 103.7 x 104.2 um | run 12, layout targets |
-| top utilisation | 54% over the L | 53.4% | layout targets on run 42 |
-| plain channels between tiles | at most 12 um | 0.036 um | layout targets on run 42 |
-| register-file region | within half the tile core | 31% of the core | layout targets on run 40 |
-| scan | full scan, chains per domain | tile: two chains of 3,300; top: 4,409 + 4,408 (core) and 147 (APB), synchronisers off the chains; all shift clean | `make scan-shift`, `make hsr_top-scan-shift` |
+| tile clock insertion at SS | at most 200 ps | 253.9 ps (own check), 241.8 ps in the tile's Liberty; 198.6 ps at the clock stage | run 46 |
+| tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (49,655 in all) | sign-off's size check, run 46 |
+| top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,348 | sign-off's size check, run 42 |
+| SLVT share | at most 35% at each level | tile 5.9% routed, top 5.2% routed | layout targets on runs 46 and 42 |
+| tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 46 |
+| top utilisation | 54% over the L | 53.8% at the floorplan, L die 201,553.9 um² in a 518.40 um box | run 50 floorplan |
+| plain channels between tiles | at most 12 um | 0.012 um | run 50 floorplan |
+| register-file region | within half the tile core | 31% of the core | layout targets on run 46 |
+| scan | full scan, chains per domain | tile: two chains of 3,300 (run 46); top: 4,409 + 4,408 (core) and 147 (APB), synchronisers off the chains; all shift clean | `make scan-shift`, `make hsr_top-scan-shift` |
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.61%; top not judged yet | run 40 |
-| DRC, LVS, routing, antennas | clean | tile: 11,340 router violations, 671 DRC markers, 432 shorts (run 40), 1,768 router markers (run 43); top: 39 router markers, DRC and LVS not judged yet; no antenna rules in the kit | runs 40, 42 and 43 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.53% on VDD, 0.52% on VSS (sign-off, run 46); top 3.67% on VDD and 2.82% on VSS at a hub SRAM (run 42) | runs 46 and 42 |
+| DRC, LVS, routing, antennas | clean | tile: 998 router rule markers and 243 shorts, 16 DRC markers, 60 shorts in the GDS (run 46); top: 39 router markers (run 42), DRC not judged, LVS outgrows the machine; no antenna rules in the kit | runs 46 and 42 |
 
 ## Closed and open
 
 Closed at this commit: the specification (doc/spec.rst), the interface
 (doc/interface.rst), the review table (doc/design_review.rst), the reference
-model and its generated cases, the full-size RTL of both levels, both
+model and its generated cases, the full-size RTL of both levels (frozen), both
 testbenches, mutants and coverage above the bars at both levels, the
 constraints of both levels in both modes, placement and scan of both levels,
 and the project's own checks (four-state reset, layout and clock targets, scan
 shift at both levels, flat timing), each with a self-test that fails on a bad
-input. On the routed tile, sign-off's second whole run passes 19 checks, among
-them equivalence, gate-level simulation, crossings, placement, grid, IR drop,
-power, corners, parasitics and all the constraint checks, and every check that
-fails is on the pending list (run record "Tile sign-off: first whole runs"). On
-the routed top (run 42), sign-off passes lock, size, design, bench, coverage,
-mutants, equivalence, gate-level simulation, rtl, structure (with the unread
-input bits listed), placement, grid, crossings (with the crossings listed),
-power, corners, sdc, constrained and exceptions, each failing only on the pending row that the first pass
-had left for it; the project's layout targets pass on it.
+input. On the routed tile of run 46, sign-off's whole run passes 19 checks,
+among them rtl, equivalence, gate-level simulation, crossings, placement,
+grid, IR drop, power, corners, parasitics and all the constraint checks; the
+run ended SIGNOFF FAIL on rtl only because the pending list still held a row
+for it, which is now gone, and every other check that fails is on the pending
+list (run record "Tile routing: third pass"). The layout targets pass on it.
+On the routed top (run 42), sign-off passes lock, size, design, bench,
+coverage, mutants, equivalence, gate-level simulation, rtl, structure (with the
+unread input bits listed), placement, grid, crossings (with the crossings
+listed), power, corners, parasitics, sdc, constrained and exceptions; the
+project's layout targets pass on it.
 
 Open, each listed in signoff/pending with its figure:
 
 - the tile's routing: the register file's read and evict multiplexers gather
-  in the middle of its strip (2,620 cells with 12,016 signal pins in 20 x 40
-  um), where the router left 11,547 markers after two rounds on run 40 and
-  1,768 after five on run 43 (run records "Tile routing: first pass" and
-  "Tile routing: second pass")
-- the tile's setup (-316.9 ps on run 40; -125.9 ps on run 43) and hold
-  (-43.9 ps; -34.5 ps), slew on 957 pins, and clock-pin slew at TT; the routed
-  repair stage that should take these has not yet run to its end
-- the tile's clock insertion, 239.9 ps against 200 ps (207.9 ps at the clock
-  stage of run 43)
-- the top's timing: setup -209.3 ps at SS on the synchronised core reset's
-  fan-out into the APB core and -158.5 ps inside the hub, hold -26.9 ps at FF
-  (409 endpoints) and -14.0 ps at TT, and slew on 81 pins, with no timing
-  repair after the tree, because repair on the top's global routes stops with
-  GRT-0228; the APB request crossing misses its 888.8 ps bound by 78.4 ps
+  in the middle of its strip, with about 44 signal pins per um² of their own
+  area, and the router left 1,012 markers there after five rounds on run 46
+  (1,768 on run 43); placement padding did not lower the pin density, and a
+  taller region left the lanes too full to legalise the clock stage's hold
+  buffers (runs 44 and 45)
+- the tile's timing with no routed repair: setup -108.7 ps and hold -19.0 ps
+  on run 46, 910 slew misses in the register file; the routed repair stage
+  reruns every router round over the tile and is off until the routing is
+  closed
+- the tile's clock insertion, 253.9 ps from the port against 200 ps (241.8 ps
+  in its Liberty), and TT clock-pin slew on 65 pins: the tree read 198.6 ps at
+  the clock stage, and the routed wires of the register file's gate copies
+  added the rest
+- the top on the new tile: runs 49 and 50 reach global routing and scan; its
+  clock stage, routing, final stage and sign-off on run 46's views are the next
+  pass, with the crossing entries renamed to the renamed netlist's
+  synchronised-reset flops (the top's configuration still names run 42's)
+- the top's timing on run 42: setup -209.3 ps at SS on the synchronised core
+  reset's fan-out into the APB core and -158.5 ps inside the hub, hold -26.9
+  ps at FF and -14.0 ps at TT, and slew on 81 pins; run 42 had no timing
+  repair after its tree, which the global-routing stage now gives (run 49 read
+  -125.5 ps and hold -30.8 ps after it, on stand-in tile views)
 - the top's routing: 38 rule markers and 4 shorts on run 42; its database
   carries the tile's clock-stage abstract, not the routed tile's LEF
+- the top's IR drop, 3.67% at a hub SRAM on run 42 against 2%
 - the top's whole sign-off run and its lvs check, which outgrow this
-  machine's memory (`tool:` rows, with no own check standing in): drc, IR
-  drop and parasitics had not reached their verdicts in the group runs when
-  this pass closed
+  machine's memory (`tool:` rows, with no own check standing in): lvs alone
+  reached 43.4 GB; drc has not reached a verdict in any group run
 - the top's clocks: port registers up to 58.2 ps from the mean arrival (44.4
   ps allowed) and clock-pin slew at TT up to 78.5 ps on 5 pins
-- sign-off's `rtl` check on the tile of run 40 fails because its synthesis
-  kept generated names for 2,010 flops; the synthesis now names every flop
-  after its register, and the check passed on such a netlist in a scratch run,
-  but no layout made from it has reached sign-off
-- the RTL freeze: the first pass shows no path that needs a logic change
-  (after repair at the clock stage, run 38, the top's register paths met and
-  its worst input path read -6.2 ps, scan ports aside; the tile's misses
-  follow its routing congestion); the register file's multiplexer placement
-  is to be tried physically before the RTL is frozen
-- flat timing of the routed top with the routed tile in place fails: setup
-  -308.9 ps and hold -43.9 ps, both the tile's own paths, and func setup on
-  the scan paths into and out of the right arm's tiles (down to -210.2 ps)
-- the tile's outline grows by about 1% with the renamed netlist, so the top's
-  floorplan follows it in the next pass
+- flat timing of the routed top of run 42 with the routed tile of run 40 in
+  place fails: setup -308.9 ps and hold -43.9 ps, both the tile's own paths,
+  and func setup on the scan paths into and out of the right arm's tiles (down
+  to -210.2 ps)
 - cell counts above the plan, within the allowed size at both levels
-- the CI floorplan check holds the placed tile only; the top's targets are
-  checked by `make signoff`, which has not been run end to end
+- `make signoff` has not been run end to end; the CI floorplan check holds the
+  placed tile only
+
+## RTL freeze
+
+The RTL is frozen at commit 9550d82; rtl/ has not changed since, and the
+freeze is declared at the commit of this README. The first full pass called
+for no RTL change:
+
+- The tile's register paths met at placement (+7.9 ps on run 46) and after
+  the clock stage's repair its worst path read -40.2 ps on placement
+  estimates; its routed misses follow the register file's congestion and
+  the missing routed repair.
+- The top's register paths met after repair at the clock stage (run 38; its
+  worst input path read -6.2 ps, scan ports aside), and its routed misses
+  come from the stage without repair on run 42, the tile's clock latency and
+  the scan paths across the arms.
+- The register file's multiplexers follow from its ports as the
+  specification's Register file section sets them (a read and a write port
+  for each of the four lanes over 32 entries, and one 256-bit port for fill
+  writes and evict reads), so their pin density is the design's; what is left
+  is physical: more router rounds, the gate copies' clustering, and the split
+  of the core between the strip and the lanes.
+
+The outline follows the frozen netlist at the specification's utilisation:
+the tile's die is 107.136 x 107.460 um (11,512.8 um²), the top's L-shaped die
+lies in a 518.40 um box with a 259.20 um notch (201,553.9 um²).
 
 ## Building
 
@@ -128,13 +157,14 @@ in `$FLOW_HOME`. `build/` holds every product.
 |---|---|
 | `make check` | the test command: lock, design, benches, mutants and coverage of both levels under `signoff`, the reference model's self-test and case check, the tile through global placement, the floorplan check, and `signoff run --early` at both levels |
 | `make place BLOCK=hsr_tile` | the tile through synthesis, floorplan, power grid and placement |
-| `make hsr_top-place` | the same for the top, with the tile's placed views |
+| `make hsr_top-place` | the same for the top, with the tile's placed views (build/hsr_tile/views_frame) |
 | `make scan scan-shift` | the tile's scan chains and the shift simulation through them |
 | `make hsr_top-scan hsr_top-scan-shift` | the top's scan chains and the shift simulation through them |
 | `tb/run_bench.sh top all` | the top bench under Verilator, outside `signoff` |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
-| `make final BLOCK=hsr_tile` | the tile through scan, clock tree, global and detailed routing, the routed repair (`make eco`) and the final stage to GDS |
-| `make hsr_top-final TILE_VIEW_STAGE=6_final` | the top through scan, clock trees, global and detailed routing and the final stage, on the routed tile's views |
+| `make final BLOCK=hsr_tile` | the tile through scan, clock tree, global and detailed routing, the routed repair (`make eco`, where the block's repair.tcl turns it on; off for the tile now) and the final stage to GDS |
+| `make hsr_tile-views` | the routed tile's LEF and Liberty at SS, TT and FF, each corner in a session of its own, in build/hsr_tile/views |
+| `make hsr_top-final` | the top through scan, clock trees, global and detailed routing and the final stage: its floorplan, placement and scan on the tile views of `TILE_VIEW_STAGE` (3_place by default, in build/hsr_tile/views_frame), its tree and later stages on the routed tile's views |
 | `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, layout and clock targets at both levels, scan shift at both levels, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
 | `make checks-selftest` | each own check on a bad input; passes only if every check fails on it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, and the tile's pin order, in build/handoff |
