@@ -12,7 +12,7 @@ nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
 taken to GDS. The tile's latest pass (run 46) was routed in five router rounds
-to 1,012 markers, all in the register file's strip, streamed to GDS, and had a
+to 1,012 markers, all but three in the register file's strip, streamed to GDS, and had a
 whole sign-off run, which passes 19 checks and leaves routing, drc, lvs,
 slack, clocks and electrical open (run record "Tile routing: third pass"). The
 top's latest routed database (run 42) was built on the tile of run 40; its
@@ -70,11 +70,12 @@ constraints of both levels in both modes, placement and scan of both levels,
 and the project's own checks (four-state reset, layout and clock targets, scan
 shift at both levels, flat timing), each with a self-test that fails on a bad
 input. On the routed tile of run 46, sign-off's whole run passes 19 checks,
-among them rtl, equivalence, gate-level simulation, crossings, placement,
-grid, IR drop, power, corners, parasitics and all the constraint checks; the
-run ended SIGNOFF FAIL on rtl only because the pending list still held a row
-for it, which is now gone, and every other check that fails is on the pending
-list (run record "Tile routing: third pass"). The layout targets pass on it.
+among them equivalence, gate-level simulation, crossings, placement, grid, IR
+drop, power, corners, parasitics and all the constraint checks. Its rtl check
+proved every output and register equal to the RTL and failed only on the
+pending row that the earlier passes had left for it, which is now gone; every
+other check that fails is on the pending list (run record "Tile routing:
+third pass"). The layout targets pass on it.
 On the routed top (run 42), sign-off passes lock, size, design, bench,
 coverage, mutants, equivalence, gate-level simulation, rtl, structure (with the
 unread input bits listed), placement, grid, crossings (with the crossings
