@@ -72,8 +72,9 @@ shift at both levels, flat timing), each with a self-test that fails on a bad
 input. On the routed tile of run 46, sign-off's whole run passes 19 checks,
 among them equivalence, gate-level simulation, crossings, placement, grid, IR
 drop, power, corners, parasitics and all the constraint checks. Its rtl check
-proved every output and register equal to the RTL and failed only on the
-pending row that the earlier passes had left for it, which is now gone; every
+proved all 280 outputs and 6,924 of 6,944 registers' next states equal to the
+RTL (64 random runs of 20,000 cycles found no difference) and failed only on
+the pending row that the earlier passes had left for it, which is now gone; every
 other check that fails is on the pending list (run record "Tile routing:
 third pass"). The layout targets pass on it.
 On the routed top (run 42), sign-off passes lock, size, design, bench,
