@@ -144,3 +144,60 @@ A shorter cluster diameter for the gate copies and fewer registers for each
 copy in the register file are the next pass's changes.
 
 The GDS streamed with 211,165 instances.
+
+Sign-off
+--------
+
+``signoff run signoff/hsr_tile.toml -j 4 --record`` on run 46's final
+database and GDS (about 17 minutes); its verdicts, in the tool's words::
+
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 43 s
+    PASS  crossings    2 of 2 items passed, 74 s
+    PASS  grid         7 of 7 items passed, 167 s
+    PASS  equiv        5 of 5 items passed, 168 s
+    OPEN  lvs          6 of 7 items passed, 184 s
+    PASS  parasitics   3 of 3 items passed, 300 s
+    OPEN  electrical   7 of 13 items passed, 300 s
+    OPEN  slack        22 of 30 items passed, 300 s
+    PASS  corners      11 of 11 items passed, 300 s
+    PASS  bench        9 of 9 items passed, 323 s
+    PASS  coverage     3 of 3 items passed, 331 s
+    FAIL  rtl          6 of 7 items passed, 567 s
+            fail pending/*: nothing fails under the pending row hsr_tile:rtl: remove the row
+    PASS  exceptions   3 of 3 items passed, 713 s
+    OPEN  clocks       8 of 10 items passed, 713 s
+    PASS  constrained  19 of 19 items passed, 713 s
+    PASS  sdc          20 of 20 items passed, 714 s
+    OPEN  routing      4 of 22 items passed, 717 s
+    PASS  gatesim      12 of 12 items passed, 753 s
+    PASS  power        3 of 3 items passed, 766 s
+    PASS  ir           2 of 2 items passed, 883 s
+    OPEN  drc          3 of 7 items passed, 974 s
+    PASS  mutants      2 of 2 items passed, 1017 s
+    SIGNOFF FAIL hsr_tile (not signed off): 19 passed; failed: rtl; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The rtl check, which had failed on run 40's generated flop names, now proves
+all 280 outputs and 6,924 of 6,944 registers' next states equal to the RTL
+(64 random runs of 20,000 cycles found no difference), and its pending row is
+gone. The open checks' worst items:
+
+- slack: setup at SS -108.7 ps (``u_ctrl/beat[0]`` into
+  ``u_ctrl/evict_data[227]``, 375 of 13,579 endpoints), setup at TT -48.7 ps
+  and at FF -27.8 ps on the fill_data inputs, hold at FF -19.0 ps (343
+  endpoints)
+- electrical: 910 pins over the 320 ps slew limit at SS, worst 0.828 ns in
+  the register file
+- clocks: clock-pin slew at TT up to 69.5 ps on 65 of 6,600 pins (60 ps
+  allowed); port skew passes
+- routing: 998 rule markers and 243 shorts; lvs: 60 shorts, one of them
+  joining VDD and VSS through signal wires; drc: 16 markers in four rules,
+  all in the register file's strip
+- IR drop 0.53% on VDD and 0.52% on VSS (1% allowed), power 9.84 mW at TT
+
+The own checks on the same database: layout targets pass (utilisation
+51.7%, region 31% of the core, SLVT 5.9%, pin sides), the scan shift passes
+through both chains of 3,300 flops, and the clock targets fail on the
+insertion (253.9 ps from the port against 200 ps).
