@@ -77,3 +77,20 @@ The scan input of a far tile and the visibility outputs lead setup; the
 ``scan_en`` path into the APB domain is the flow's own (``scan_en`` is left
 free in the flow and held at 0 by sign-off in func); hold leads in the hub's
 dispatch registers.
+
+Clock stage on the routed tile's views (run 51)
+-----------------------------------------------
+
+Run 50 went on through make to the clock stage, now against the views of the
+routed tile (run 46's final database; its Liberty gives 241.8 ps of
+insertion at SS). The stage's lines::
+
+    balance round 6: top registers 599.0 ps, tile flops 599.2 ps
+    summary stage 4_cts wns_ps -289.4 tns_ps -23114.3 setup_slack_ps -289.4 hold_slack_ps 0.7 cells 57735 cell_area_um2 109763.3 core_area_um2 266503.7
+
+Its worst endpoints on placement estimates (a scratch report) are the
+tiles' ``scan_en`` pins (down to -317.6 ps at u_tile7) and ``scan_en`` into
+the APB registers' scan enables (-216.8 ps): ``scan_en`` is left free in the
+flow, so that shift paths get hold repair, and sign-off holds it at 0 in
+func. Its global routing stage was still running when this record was
+written: before repair it read -372.0 ps and hold -23.0 ps.

@@ -7,8 +7,8 @@ hsr_tile,excepted_endpoints,0
 hsr_tile,exceptions,2
 hsr_tile,hold_slack_ns,-0.01897
 hsr_tile,period_ns,0.8888
-hsr_tile,power_mw,9.83963
-hsr_tile,setup_slack_ns,-0.108731
+hsr_tile,power_mw,9.84012
+hsr_tile,setup_slack_ns,-0.111075
 hsr_tile,synth_cells,46980
 hsr_tile,timed_endpoints,27718
-hsr_tile,wire_length_um,381124
+hsr_tile,wire_length_um,381155

@@ -201,3 +201,59 @@ The own checks on the same database: layout targets pass (utilisation
 51.7%, region 31% of the core, SLVT 5.9%, pin sides), the scan shift passes
 through both chains of 3,300 flops, and the clock targets fail on the
 insertion (253.9 ps from the port against 200 ps).
+
+Ten router rounds (run 52)
+--------------------------
+
+Run 46's global routes went through the routing stage again with the
+router's last round set to 9, in a scratch checkout of commit 46eb2f6 (whose
+stage inputs equal this flow's but for that setting); commit 942bc9a then
+made ten rounds the flow's, and the stage's stamps in the build folder were
+renamed to that commit's keys (the global routing stage does not read the
+last round). The first five rounds repeated run 46's counts exactly, and the
+report of round 1 was byte for byte the same. The router's own lines for the
+rounds after them::
+
+    [INFO DRT-0199]   Number of violations = 627.
+    [INFO DRT-0267] cpu time = 00:11:11, elapsed time = 00:03:20, memory = 12467.75 (MB), peak = 15792.02 (MB)
+    [INFO DRT-0199]   Number of violations = 429.
+    [INFO DRT-0267] cpu time = 00:11:22, elapsed time = 00:03:31, memory = 12467.75 (MB), peak = 15792.02 (MB)
+    [INFO DRT-0199]   Number of violations = 259.
+    [INFO DRT-0267] cpu time = 00:06:50, elapsed time = 00:02:27, memory = 12467.75 (MB), peak = 15792.02 (MB)
+    [INFO DRT-0199]   Number of violations = 203.
+    [INFO DRT-0267] cpu time = 00:06:17, elapsed time = 00:02:43, memory = 12467.75 (MB), peak = 15792.02 (MB)
+    [INFO DRT-0199]   Number of violations = 124.
+    [INFO DRT-0267] cpu time = 00:05:42, elapsed time = 00:03:06, memory = 12418.96 (MB), peak = 15792.02 (MB)
+    [INFO DRT-0267] cpu time = 06:07:50, elapsed time = 01:39:57, memory = 12418.96 (MB), peak = 15792.02 (MB)
+    detailed route: 124 DRC markers, 0 signal nets without wires
+
+The 124 are M2 end-of-line keep-out (51), shorts (42), metal spacing (14),
+end-of-line spacing (10) and cut spacing and cut shorts (7); 90 of them lie in the one
+20 x 20 um bin at x 40 to 60 um, y 20 to 40 um, and all but one (a short to
+VDD on M3 at 71.7, 79.7 um) in the register file's strip.
+
+The final stage and a whole sign-off run followed through make. The final
+stage read setup -111.1 ps (TNS -9,120 ps) and hold -28.7 ps on extracted
+parasitics, and a clock insertion of 258.2 ps from the port's loads; the
+tile's Liberty gives 123.6 to 241.7 ps at SS, and the own clock check 253.8
+ps from the port. Sign-off, in the tool's words::
+
+    OPEN  lvs          6 of 7 items passed, 203 s
+    OPEN  electrical   7 of 13 items passed, 654 s
+    OPEN  slack        22 of 30 items passed, 655 s
+    OPEN  clocks       8 of 10 items passed, 952 s
+    OPEN  routing      4 of 22 items passed, 1020 s
+    PASS  rtl          6 of 6 items passed, 1043 s
+    PASS  ir           2 of 2 items passed, 1059 s
+    PASS  gatesim      12 of 12 items passed, 1069 s
+    OPEN  drc          3 of 6 items passed, 1224 s
+    PASS  mutants      2 of 2 items passed, 1272 s
+    SIGNOFF OPEN hsr_tile (not signed off): 20 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+(the other 14 checks passed as on run 46). The open items: routing 124 rule
+markers and 39 shorts; lvs 22 shorts in the GDS, 21 of them in the register
+file's strip and one between VDD and a lane net; drc 6 markers in three rules
+(M4.S.1, M5.S.2, V4.S.1-2-3); setup at SS -111.1 ps (381 endpoints) and hold
+at FF -19.0 ps (343); 904 slew misses at SS; clock-pin slew at TT up to 69.6
+ps on 67 pins. IR drop stays at 0.53% and power at 9.84 mW. The record
+figures in runs/signoff.csv are this run's (``--record``).

@@ -11,19 +11,22 @@ nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
-taken to GDS. The tile's latest pass (run 46) was routed in five router rounds
-to 1,012 markers, all but three in the register file's strip, streamed to GDS, and had a
-whole sign-off run, which passes 19 checks and leaves routing, drc, lvs,
-slack, clocks and electrical open (run record "Tile routing: third pass"). The
+taken to GDS. The tile's latest pass was routed in ten router rounds to 124
+markers, all but one in the register file's strip (run 52; five rounds had
+left 1,012, run 46), streamed to GDS, and had a whole sign-off run, which ends
+SIGNOFF OPEN: 20 checks pass, and routing, drc, lvs, slack, clocks and
+electrical are open, each on the pending list (run record "Tile routing:
+third pass"). The
 top's latest routed database (run 42) was built on the tile of run 40; its
 whole sign-off run cannot end on this machine, because the sign-off process
 was stopped by the out-of-memory killer (at 39.9 GB, and at 47.9 GB of the
 machine's 47 GB running alone), so its checks were run in groups (run record
 "Top sign-off: first runs"). The top's next pass has its floorplan, placement
-and scan on run 46's outline (run 50), and a trial of its clock stage and
-global routing with the new repair order (run 49).
+and scan on the new tile outline (run 50) and its clock stage on the routed
+tile's views (run 51), after a trial of its clock stage and global routing
+with the new repair order (run 49).
 
-![hsr_tile of run 46 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
+![hsr_tile of run 52 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
 ## Targets and measured results
 
@@ -35,30 +38,32 @@ the detailed-routing and final stages of commit 8546c88, run directly on eight
 threads. Run 43 went through make with the flow of commit 8546c88 less its
 split of routing into two sessions, in the fixed tile outline that commit
 51e56da took back. Run 46 went through make in a build folder of its own with
-the flow of commit c9a20a4; make finds every tile stage up to date at this
+the flow of commit c9a20a4. Run 52 is run 46's global routes routed in ten
+rounds, the setting that commit 942bc9a made the flow's, then the final stage
+and sign-off through make; make finds every tile stage up to date at this
 README's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained throughput, all pairs ambiguous | at least 87.5% of peak | 95.3% | top bench, run `workload` |
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
-| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -108.7 ps routed and extracted (sign-off; 375 endpoints), no routed repair | run 46 |
-| tile hold at FF | met | -19.0 ps (sign-off, 343 endpoints) | run 46 |
+| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -111.1 ps routed and extracted (sign-off; 381 endpoints), no routed repair | run 52 |
+| tile hold at FF | met | -19.0 ps (sign-off, 343 endpoints) | run 52 |
 | top setup at SS, same conditions | met at 888.8 ps | -209.3 ps routed and extracted (sign-off's slack check; the synchronised core reset into the APB core), -78.4 ps on the APB request crossing's 888.8 ps bound | run 42 |
 | top hold | met | -26.9 ps at FF (409 endpoints), -14.0 ps at TT | run 42 |
-| tile clock insertion at SS | at most 200 ps | 253.9 ps (own check), 241.8 ps in the tile's Liberty; 198.6 ps at the clock stage | run 46 |
-| tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (49,655 in all) | sign-off's size check, run 46 |
+| tile clock insertion at SS | at most 200 ps | 253.8 ps (own check), 241.7 ps in the tile's Liberty; 198.6 ps at the clock stage | run 52 (clock stage: run 46) |
+| tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (49,655 in all) | sign-off's size check, run 52 |
 | top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,348 | sign-off's size check, run 42 |
-| SLVT share | at most 35% at each level | tile 5.9% routed, top 5.2% routed | layout targets on runs 46 and 42 |
-| tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 46 |
+| SLVT share | at most 35% at each level | tile 5.9% routed, top 5.2% routed | layout targets on runs 52 and 42 |
+| tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 52 |
 | top utilisation | 54% over the L | 53.8% at the floorplan, L die 201,553.9 um² in a 518.40 um box | run 50 floorplan |
 | plain channels between tiles | at most 12 um | 0.012 um | run 50 floorplan |
-| register-file region | within half the tile core | 31% of the core | layout targets on run 46 |
+| register-file region | within half the tile core | 31% of the core | layout targets on run 52 |
 | scan | full scan, chains per domain | tile: two chains of 3,300 (run 46); top: 4,409 + 4,408 (core) and 147 (APB), synchronisers off the chains; all shift clean | `make scan-shift`, `make hsr_top-scan-shift` |
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.53% on VDD, 0.52% on VSS (sign-off, run 46); top 3.67% on VDD and 2.82% on VSS at a hub SRAM (run 42) | runs 46 and 42 |
-| DRC, LVS, routing, antennas | clean | tile: 998 router rule markers and 243 shorts, 16 DRC markers, 60 shorts in the GDS (run 46); top: 39 router markers (run 42), DRC not judged, LVS outgrows the machine; no antenna rules in the kit | runs 46 and 42 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.53% on VDD, 0.52% on VSS (sign-off, run 52); top 3.67% on VDD and 2.82% on VSS at a hub SRAM (run 42) | runs 52 and 42 |
+| DRC, LVS, routing, antennas | clean | tile: 124 router rule markers and 39 shorts, 6 DRC markers, 22 shorts in the GDS (run 52); top: 39 router markers (run 42), DRC not judged, LVS outgrows the machine; no antenna rules in the kit | runs 52 and 42 |
 
 ## Closed and open
 
@@ -69,14 +74,13 @@ testbenches, mutants and coverage above the bars at both levels, the
 constraints of both levels in both modes, placement and scan of both levels,
 and the project's own checks (four-state reset, layout and clock targets, scan
 shift at both levels, flat timing), each with a self-test that fails on a bad
-input. On the routed tile of run 46, sign-off's whole run passes 19 checks,
-among them equivalence, gate-level simulation, crossings, placement, grid, IR
-drop, power, corners, parasitics and all the constraint checks. Its rtl check
-proved all 280 outputs and 6,924 of 6,944 registers' next states equal to the
-RTL (64 random runs of 20,000 cycles found no difference) and failed only on
-the pending row that the earlier passes had left for it, which is now gone; every
-other check that fails is on the pending list (run record "Tile routing:
-third pass"). The layout targets pass on it.
+input. On the routed tile of run 52, sign-off's whole run ends SIGNOFF OPEN:
+it passes 20 checks, among them rtl (all 280 outputs and 6,924 of 6,944
+registers' next states proved equal to the RTL, and 64 random runs of 20,000
+cycles found no difference), equivalence, gate-level simulation, crossings,
+placement, grid, IR drop, power, corners, parasitics and all the constraint
+checks, and every check that fails is on the pending list (run record "Tile
+routing: third pass"). The layout targets pass on it.
 On the routed top (run 42), sign-off passes lock, size, design, bench,
 coverage, mutants, equivalence, gate-level simulation, rtl, structure (with the
 unread input bits listed), placement, grid, crossings (with the crossings
@@ -87,20 +91,22 @@ Open, each listed in signoff/pending with its figure:
 
 - the tile's routing: the register file's read and evict multiplexers gather
   in the middle of its strip, with about 44 signal pins per um² of their own
-  area, and the router left 1,012 markers there after five rounds on run 46
-  (1,768 on run 43); placement padding did not lower the pin density, and a
+  area; the router left 124 markers and 39 shorts there after ten rounds (run
+  52), falling in every round after the fifth (1,012, then 627, 429, 259,
+  203 and 124; run 46 stopped at five); placement padding did not lower the pin density, and a
   taller region left the lanes too full to legalise the clock stage's hold
   buffers (runs 44 and 45)
-- the tile's timing with no routed repair: setup -108.7 ps and hold -19.0 ps
-  on run 46, 910 slew misses in the register file; the routed repair stage
+- the tile's timing with no routed repair: setup -111.1 ps and hold -19.0 ps
+  on run 52, 904 slew misses in the register file; the routed repair stage
   reruns every router round over the tile and is off until the routing is
   closed
-- the tile's clock insertion, 253.9 ps from the port against 200 ps (241.8 ps
-  in its Liberty), and TT clock-pin slew on 65 pins: the tree read 198.6 ps at
+- the tile's clock insertion, 253.8 ps from the port against 200 ps (241.7 ps
+  in its Liberty), and TT clock-pin slew on 67 pins: the tree read 198.6 ps at
   the clock stage, and the routed wires of the register file's gate copies
   added the rest
-- the top on the new tile: runs 49 and 50 reach global routing and scan; its
-  clock stage, routing, final stage and sign-off on run 46's views are the next
+- the top on the new tile: run 51 reaches the clock stage on run 46's routed
+  views (-289.4 ps, most of it on `scan_en`, which the flow leaves free); its
+  routing, final stage and sign-off on the routed tile's views are the next
   pass, with the crossing entries renamed to the renamed netlist's
   synchronised-reset flops (the top's configuration still names run 42's)
 - the top's timing on run 42: setup -209.3 ps at SS on the synchronised core
@@ -133,7 +139,8 @@ for no RTL change:
 - The tile's register paths met at placement (+7.9 ps on run 46) and after
   the clock stage's repair its worst path read -40.2 ps on placement
   estimates; its routed misses follow the register file's congestion and
-  the missing routed repair.
+  the missing routed repair, and its markers fall with each router round
+  (124 after ten, run 52).
 - The top's register paths met after repair at the clock stage (run 38; its
   worst input path read -6.2 ps, scan ports aside), and its routed misses
   come from the stage without repair on run 42, the tile's clock latency and
