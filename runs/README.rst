@@ -66,7 +66,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 48   top              scan              -1.1      -3.2      -8.1       n/a       n/a     6,636       `hsr_top_third_pass`_
 49   top              global route      -125.5    -42,860   -30.8      0         n/a     8,803       `hsr_top_third_pass`_
 50   top              scan              -2.9      -13.9     -8.6       n/a       n/a     6,607       `hsr_top_third_pass`_
-51   top              clock tree        -289.4    -23,114   +0.7       n/a       n/a     8,485       `hsr_top_third_pass`_
+51   top              global route      -436.8    -118,200  -69.6      0         n/a     8,801       `hsr_top_third_pass`_
 52   tile, rev. 6, N  final, 10 rounds  -111.1    -9,120    -28.7      0         124     6,573       `tile_third_route`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
@@ -106,7 +106,8 @@ synthesis, floorplan, placement and scan on run 44's tile views; run 50 is the
 same on run 46's. Run 49 took run 48 through the clock stage and global
 routing against views of run 46's global-route database, as a trial of the
 repair order; it has no routed database. Run 51 took run 50 through the
-clock stage on run 46's routed views, through make. Run 52 is run 46's global
+clock stage (-289.4 ps, hold +0.7 ps) and global routing on run 46's routed
+views, through make. Run 52 is run 46's global
 routes taken through ten router rounds in place of five (the routing stage
 ran in a scratch checkout of commit 46eb2f6 with the last round set to 9,
 which commit 942bc9a then made the flow's; its stamps were renamed to that

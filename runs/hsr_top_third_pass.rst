@@ -92,5 +92,15 @@ Its worst endpoints on placement estimates (a scratch report) are the
 tiles' ``scan_en`` pins (down to -317.6 ps at u_tile7) and ``scan_en`` into
 the APB registers' scan enables (-216.8 ps): ``scan_en`` is left free in the
 flow, so that shift paths get hold repair, and sign-off holds it at 0 in
-func. Its global routing stage was still running when this record was
-written: before repair it read -372.0 ps and hold -23.0 ps.
+func. Its global routing stage, through make::
+
+    summary stage 5_1_grt_before_repair wns_ps -372.0 tns_ps -245005.9 setup_slack_ps -372.0 hold_slack_ps -23.0 cells 57735 cell_area_um2 109763.3 core_area_um2 266503.7
+    summary stage 5_1_grt wns_ps -436.8 tns_ps -118199.8 setup_slack_ps -436.8 hold_slack_ps -69.6 cells 59707 cell_area_um2 110079.7 core_area_um2 266503.7
+
+The worst setup endpoints after it are again the tiles' ``scan_en`` pins
+(-436.9 ps at u_tile7) and ``scan_en`` into the APB scan enables (-204.8
+ps), and hold leads in the hub's dispatch registers (-69.6 ps at
+``u_hub/u_dispatch.bus_pair_record[166]``), worse than before the repair:
+the second global route does not keep the routes that the repair was timed
+on. The top's next pass needs ``scan_en`` bounded in the flow's constraints
+and hold repair on the final global routes.

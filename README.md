@@ -22,8 +22,8 @@ whole sign-off run cannot end on this machine, because the sign-off process
 was stopped by the out-of-memory killer (at 39.9 GB, and at 47.9 GB of the
 machine's 47 GB running alone), so its checks were run in groups (run record
 "Top sign-off: first runs"). The top's next pass has its floorplan, placement
-and scan on the new tile outline (run 50) and its clock stage on the routed
-tile's views (run 51), after a trial of its clock stage and global routing
+and scan on the new tile outline (run 50) and its clock stage and global routing on the
+routed tile's views (run 51), after a trial of its clock stage and global routing
 with the new repair order (run 49).
 
 ![hsr_tile of run 52 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
@@ -104,10 +104,11 @@ Open, each listed in signoff/pending with its figure:
   in its Liberty), and TT clock-pin slew on 67 pins: the tree read 198.6 ps at
   the clock stage, and the routed wires of the register file's gate copies
   added the rest
-- the top on the new tile: run 51 reaches the clock stage on run 46's routed
-  views (-289.4 ps, most of it on `scan_en`, which the flow leaves free); its
-  routing, final stage and sign-off on the routed tile's views are the next
-  pass, with the crossing entries renamed to the renamed netlist's
+- the top on the new tile: run 51 reaches global routing on run 46's routed
+  views (-436.8 ps, most of it on `scan_en`, which the flow leaves free, and
+  hold -69.6 ps in the hub, worse after the repair because the second global
+  route does not keep the routes it was timed on); its detailed routing,
+  final stage and sign-off on the routed tile's views are the next pass, with the crossing entries renamed to the renamed netlist's
   synchronised-reset flops (the top's configuration still names run 42's)
 - the top's timing on run 42: setup -209.3 ps at SS on the synchronised core
   reset's fan-out into the APB core and -158.5 ps inside the hub, hold -26.9
