@@ -56,9 +56,6 @@ reason = "the APB address is a byte address whose bits 1:0 are ignored, and the 
 
 # Clock-domain crossings, as the specification lists them (Brickyard-HSR
 # specification, sections APB and its crossings, and Clocks, resets and test).
-# The names are those of the routed top of run 42, whose netlist kept
-# generated names for the two synchronised-reset flops (_15_ in the core
-# domain, _17_ in the APB domain).
 [[crossing]]
 scheme = "synchroniser"
 from = ["request_toggle", "ack_toggle", "clear_held"]
@@ -78,7 +75,7 @@ reason = "the APB reset pin into its two-flop reset synchroniser"
 
 [[crossing]]
 scheme = "reset"
-from = ["_15_", "_17_"]
+from = ["u_core_reset_sync.stage2", "u_apb_reset_sync.stage2"]
 reason = "each domain's synchronised reset crosses into the other through a reset synchroniser of its own, so that the APB side ends accesses at once while the core is in reset"
 
 [[crossing]]

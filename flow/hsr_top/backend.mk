@@ -16,10 +16,13 @@ TILE_FINAL_VIEW_FILES := $(TILE_FINAL_VIEWS)/hsr_tile.lef $(TILE_FINAL_VIEWS)/hs
 $(if $(filter-out $(wildcard $(TILE_FINAL_VIEW_FILES)),$(TILE_FINAL_VIEW_FILES)),$(shell rm -f $(TILE_FINAL_VIEWS)/.views.*))
 
 TOP_CTS_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/clock_gates.tcl flow/lib/4_cts.tcl \
-	flow/hsr_top/clock.tcl
-TOP_GRT_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_1_grt.tcl flow/hsr_top/route.tcl
-TOP_ROUTE_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_route.tcl flow/hsr_top/route.tcl
+	flow/hsr_top/clock.tcl flow/hsr_top/scan_enable.tcl
+TOP_GRT_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_1_grt.tcl flow/hsr_top/route.tcl \
+	flow/hsr_top/scan_enable.tcl
+TOP_ROUTE_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_route.tcl flow/hsr_top/route.tcl \
+	flow/hsr_top/scan_enable.tcl
 TOP_FINAL_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/6_final.tcl flow/lib/6_stream.py flow/hsr_top/repair.tcl \
+	flow/hsr_top/scan_enable.tcl \
 	$(wildcard build/hsr_tile/6_final.gds)
 
 TOP_CTS_KEY := $(call key,$(TOP_SCAN_KEY) $(TILE_FINAL_VIEW_KEY),$(TOP_CTS_INPUTS))

@@ -1,5 +1,9 @@
 # hsr_top clock trees
 
+# scan_en bounded by the shift period in the flow from here on
+source flow/hsr_top/scan_enable.tcl
+bound_scan_enable
+
 set_wire_rc -clock -layer M5
 
 # Clock gates, one copy for every 16 registers, each beside its group

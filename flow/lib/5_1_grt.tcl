@@ -31,13 +31,27 @@ report_stage 5_1_grt_before_repair
 #      second global route from the start. At the top, timing repair in the
 #      incremental global route stopped with GRT-0228 (an edge usage of
 #      65535, run 42).
-if {$route_repair_timing == 2} {
+#   3  as 2, then timing repair again on the second global routes and a
+#      third global route from the start. The second route does not keep the
+#      routes that the first repair was timed on: at the top it took hold
+#      from -23.0 to -69.6 ps (run 51).
+if {$route_repair_timing >= 2} {
     repair_design -max_wire_length 150
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin
     claim_region_cells
     detailed_placement
     global_route -congestion_report_file $block_dir/reports/5_1_grt_congestion_repair.rpt -verbose
+    if {$route_repair_timing == 3} {
+        estimate_parasitics -global_routing
+        report_stage 5_1_grt_second_route
+        repair_design -max_wire_length 150
+        repair_timing -setup -skip_pin_swap
+        repair_timing -hold -hold_margin $hold_margin
+        claim_region_cells
+        detailed_placement
+        global_route -congestion_report_file $block_dir/reports/5_1_grt_congestion_third.rpt -verbose
+    }
 } else {
     global_route -start_incremental
     repair_design -max_wire_length 150

@@ -11,6 +11,10 @@ source flow/lib/report.tcl
 source flow/lib/clock_tree.tcl
 source flow/$block/route.tcl
 
+# A block may pin its own thread count for the router (route_threads in its
+# route.tcl); the result repeats only at the same count
+if {[info exists route_threads]} { set_thread_count $route_threads }
+
 set ::clock_tree_built 1
 open_stage 5_1_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
