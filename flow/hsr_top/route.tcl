@@ -12,8 +12,9 @@ set route_repair_timing 3
 set route_last_round 3
 
 # The router's thread count, pinned: run 42 routed the top on eight, and a
-# first round on four took 64 minutes
-set route_threads 8
+# first round on four took 64 minutes. Eleven leave four of the machine's 15
+# cores to a tile run beside it.
+set route_threads 11
 
 # scan_en bounded by the shift period in the flow from the clock stage on
 source flow/hsr_top/scan_enable.tcl
