@@ -94,6 +94,14 @@ about 3,300 and the top's core flops into two chains of about 4,400, with the
 APB domain's 147 flops on chain 18; the reset synchronisers' flops are on no
 chain (figures of the scan stage, runs/README.rst).
 
+``scan_en`` is static in each mode: 0 in func and 1 in shift, where both
+clocks run at 10 ns. The sign-off constraints hold it by case analysis in
+both modes, so no setup check from it is made there. The flow builds its
+distribution across the die against one shift period (10 ns) from the clock
+stage on, and repairs its hold as an ordinary input. The chip's test
+controller should change ``scan_en`` only with the clocks at the shift
+period and allow it that cycle to settle.
+
 Hand-off views
 --------------
 

@@ -68,6 +68,8 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 50   top              scan              -2.9      -13.9     -8.6       n/a       n/a     6,607       `hsr_top_third_pass`_
 51   top              global route      -436.8    -118,200  -69.6      0         n/a     8,801       `hsr_top_third_pass`_
 52   tile, rev. 6, N  final, 10 rounds  -111.1    -9,120    -28.7      0         124     6,573       `tile_third_route`_
+54   tile, rev. 6, N  global route      -106.0    -1,393    -40.2      0         n/a     6,582       `tile_clock_trials`_
+55   tile, rev. 6, N  global route      -77.1     -7,946    -55.1      0         n/a     6,570       `tile_clock_trials`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's second whole sign-off
@@ -141,3 +143,4 @@ repair was stopped before it ended.
 .. _hsr_top_signoff: hsr_top_signoff.rst
 .. _tile_third_route: tile_third_route.rst
 .. _hsr_top_third_pass: hsr_top_third_pass.rst
+.. _tile_clock_trials: tile_clock_trials.rst
