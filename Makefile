@@ -94,8 +94,8 @@ include flow/backend.mk
 
 # README picture of the placed top
 picture:
-	PICTURE_DB=build/hsr_top/3_place.odb PICTURE_PNG=runs/hsr_top_place.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash flow/lib/picture.tcl
+	PICTURE_DB=build/hsr_top/6_final.odb PICTURE_PNG=runs/hsr_top_final.png PICTURE_WIRES=1 PICTURE_RES=1.0 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash flow/lib/picture.tcl
 	PICTURE_DB=build/hsr_tile/6_final.odb PICTURE_PNG=runs/hsr_tile_final.png PICTURE_WIRES=1 PICTURE_RES=0.2 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash flow/lib/picture.tcl
 include flow/signoff.mk

@@ -68,13 +68,15 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 50   top              scan              -2.9      -13.9     -8.6       n/a       n/a     6,607       `hsr_top_third_pass`_
 51   top              global route      -436.8    -118,200  -69.6      0         n/a     8,801       `hsr_top_third_pass`_
 52   tile, rev. 6, N  final, 10 rounds  -111.1    -9,120    -28.7      0         124     6,573       `tile_third_route`_
+53   top              final (4 rounds)  -126.2    -1,995    -19.0      0         87      8,932       `hsr_top_fourth_pass`_
 54   tile, rev. 6, N  global route      -106.0    -1,393    -40.2      0         n/a     6,582       `tile_clock_trials`_
 55   tile, rev. 6, N  global route      -77.1     -7,946    -55.1      0         n/a     6,570       `tile_clock_trials`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
-runs/signoff.csv holds the main figures of the tile's second whole sign-off
-run (run 40), written by ``signoff run --record``; sign-off's record check
-compares later runs with it.
+runs/signoff.csv holds the main figures of the tile's whole sign-off run on
+run 52, written by ``signoff run --record``; sign-off's record check compares
+later runs with it. The top has no row there, since no whole run of it ends
+on this machine.
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
 by the next run.
@@ -113,7 +115,12 @@ views, through make. Run 52 is run 46's global
 routes taken through ten router rounds in place of five (the routing stage
 ran in a scratch checkout of commit 46eb2f6 with the last round set to 9,
 which commit 942bc9a then made the flow's; its stamps were renamed to that
-commit's keys), then the final stage and a whole sign-off run through make.
+commit's keys), then the final stage and a whole sign-off run through make. Run 53 took run 50's
+scan database through the clock stage, global and detailed routing and the
+final stage on run 52's routed views, through make (its record gives the
+stamps set by hand); its figures are the flow's on extracted parasitics, and
+its DRC count is the router's after four rounds. Runs 54 and 55 are trials
+of the tile's clock tree on run 52's scan database, judged on global routes.
 
 Run 42 routed the top of run 41 in detail and took it through the final stage
 to GDS; its figures are the flow's on extracted parasitics, and its DRC count
@@ -144,3 +151,4 @@ repair was stopped before it ended.
 .. _tile_third_route: tile_third_route.rst
 .. _hsr_top_third_pass: hsr_top_third_pass.rst
 .. _tile_clock_trials: tile_clock_trials.rst
+.. _hsr_top_fourth_pass: hsr_top_fourth_pass.rst

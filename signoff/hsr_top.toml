@@ -55,37 +55,38 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "depth_ld_data[24]", "depth_ld_data[25]
 reason = "the APB address is a byte address whose bits 1:0 are ignored, and the tag byte of every loaded sample is replaced by 255, so a depth word's four tag bytes are never read (Brickyard-HSR interfaces, sections Top-level ports and Depth load)"
 
 # Clock-domain crossings, as the specification lists them (Brickyard-HSR
-# specification, sections APB and its crossings, and Clocks, resets and test).
+# specification, sections APB and its crossings, and Clocks, resets and test),
+# by the final netlist's register names.
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_toggle", "ack_toggle", "clear_held"]
+from = ["u_apb.request_toggle_reg", "u_apb_core.ack_toggle_reg", "u_apb_core.clear_held_reg"]
 reason = "the APB channel's request and acknowledge toggles and the core's clear_held flag, each into a two-flop synchroniser (hsr_sync)"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1"]
+to = ["u_core_reset_sync.stage1_reg"]
 reason = "the core reset pin into its two-flop reset synchroniser"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-to = ["u_apb_reset_sync.stage1"]
+to = ["u_apb_reset_sync.stage1_reg"]
 reason = "the APB reset pin into its two-flop reset synchroniser"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.stage2", "u_apb_reset_sync.stage2"]
+from = ["u_core_reset_sync.stage2_reg", "u_apb_reset_sync.stage2_reg"]
 reason = "each domain's synchronised reset crosses into the other through a reset synchroniser of its own, so that the APB side ends accesses at once while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["request_data", "request_write", "request_index", "scan_out[18]"]
-reason = "the request's address and data are held from before the request toggle until after its acknowledge, and the core uses them only while its synchronised request differs from its acknowledge; scan_out[18] is the net of a held request_data flop that also ends the APB scan chain"
+from = ["u_apb.request_data[*]_reg", "u_apb.request_write_reg", "u_apb.request_index[*]_reg"]
+reason = "the request's address and data are held from before the request toggle until after its acknowledge, and the core uses them only while its synchronised request differs from its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["response_data", "response_error"]
+from = ["u_apb_core.response_data[*]_reg", "u_apb_core.response_error_reg"]
 reason = "the core's response is held from before its acknowledge toggle until the next request, and the APB side reads it only once its synchronised acknowledge equals its request"
 
 [[inserted]]

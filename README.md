@@ -7,7 +7,7 @@ pixel dispatcher the tag of the visible primitive for every sample. The macro,
 `hsr_top`, holds eight copies of one hardened depth-test tile, `hsr_tile`, and
 nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![hsr_top after placement (run 50): the L-shaped core with the notch at the top right, tiles 0-3 in the upper arm and 4-7 in the right arm, sample SRAMs on the left edge and the hub's SRAMs at the inner corner](runs/hsr_top_place.png)
+![hsr_top after routing (run 53): the L-shaped die with the notch at the top right (drawn as its blockages on every layer), tiles 0-3 in the upper arm and 4-7 in the right arm, the spines between them and the hub at the inner corner; signal wires on every layer](runs/hsr_top_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
