@@ -138,3 +138,146 @@ top's frame must be built on an abstract that blocks what the routed tile
 will use, or the top's master must take the routed tile's obstructions before
 global routing. Run 53 is not repaired for it; the next pass builds the top on
 such an abstract.
+
+Sign-off in groups
+------------------
+
+A whole run of the top outgrows the machine (run record "Top sign-off: first
+runs"), so run 53 was judged in groups, each with an out folder of its own,
+with the configuration of the commit that carries this record. drc (about
+four hours at the top) and lvs (over 43 GB) were left out. The groups'
+verdict lines:
+
+``--only lock,design,bench,coverage,mutants,size`` (before the layout existed;
+these read the RTL and the synthesis)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  design       14 of 14 items passed, 15 s
+    PASS  coverage     3 of 3 items passed, 111 s
+    PASS  bench        15 of 15 items passed, 112 s
+    PASS  mutants      2 of 2 items passed, 872 s
+    figures: bench_throughput_pct=95.3 bench_split_throughput_pct=50 synth_cells=39692
+
+``--only gatesim,equiv,rtl,structure,crossings,frozen,placement,macros,grid,antenna,levels,goals,faults,rebuilt``::
+
+    PASS  structure    7 of 7 items passed, 107 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  gatesim      22 of 22 items passed, 308 s
+    PASS  rtl          7 of 7 items passed, 341 s
+    PASS  grid         7 of 7 items passed, 842 s
+    PASS  placement    4 of 4 items passed, 862 s
+    FAIL  crossings    1 of 8 items passed, 912 s
+    OPEN  macros       18 of 19 items passed, 940 s
+            fail lef/hsr_tile: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on SLVTN and 6 more
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail hsr_tile: build/signoff/hsr_tile/report.json says OPEN
+    ERROR goals        0 of 1 items passed, 0 s
+            error bench_throughput_pct: this run measured no figure bench_throughput_pct
+
+The crossing entries still named the shorter register names that run 42's
+netlist had matched; the final netlist's names carry their module path and
+``_reg`` (``u_apb.request_toggle_reg``), and the drafts in the out folder's
+crossings/unlisted.toml gave them. With the entries renamed,
+``--only crossings`` passes::
+
+    PASS  crossings    8 of 8 items passed, 195 s
+
+The goals item needs the bench's figure, which that group did not run;
+``--only bench,goals`` passes::
+
+    PASS  bench        15 of 15 items passed, 120 s
+    PASS  goals        1 of 1 items passed, 0 s
+
+``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,power,ir``::
+
+    OPEN  electrical   7 of 13 items passed, 1768 s
+            fail slew/func/SS: 58 pins over; worst u_spine_right/pair_issued_out[10]_reg/D 0.6753 ns (at most 0.32), u_spine_right/pair_issued_out[9]_reg/D 0.5365 ns (at most 0.32)
+            fail slew/func/TT: 37 pins over; fail slew/func/FF: 42 pins over (the same in shift)
+    PASS  parasitics   3 of 3 items passed, 1771 s
+    OPEN  slack        31 of 36 items passed, 1771 s
+            fail setup/func/SS: -0.1161 ns (at least 0), scan_in[15] to u_tile7/scan_in[1]; 102 of 23437 endpoints miss, by 1.598 ns in all
+            fail hold/func/TT: -0.007671 ns (at least 0), u_tile4/fill_req_buffer to u_spine_right/fill_req_buffer_out[0]_reg/D; 2 of 23398 endpoints miss, by 0.00995 ns in all
+            fail hold/func/FF: -0.019047 ns (at least 0), u_tile4/fill_req_buffer to u_spine_right/fill_req_buffer_out[0]_reg/D; 294 of 23398 endpoints miss, by 1.717 ns in all
+            (hold the same in shift)
+    PASS  corners      11 of 11 items passed, 1771 s
+    PASS  power        4 of 4 items passed, 1970 s
+    PASS  constrained  19 of 19 items passed, 2703 s
+    OPEN  clocks       11 of 16 items passed, 2703 s
+            fail port_skew/func/SS/core_clk: 0.052634 ns (at most 0.04444), u_vis/vis_data[113]_reg/CLK at 0.5765, mean 0.5238; 62 of 787 port registers over
+            fail slew/func/TT: 88.536 ps (at most 60), u_apb_core/tests_low[15]_reg/CLK; 2 of 8978 pins over
+            (port skew likewise at TT, 52.7 ps, and FF, 53.7 ps; slew the same in shift)
+    PASS  exceptions   3 of 3 items passed, 2703 s
+    PASS  sdc          21 of 21 items passed, 2704 s
+
+Against run 42, setup went from -209.3 ps (783 endpoints, 32.5 ns in all) to
+-116.1 ps (102 endpoints, 1.6 ns), hold at FF from -26.9 ps (409 endpoints)
+to -19.0 ps (294), slew misses at SS from 81 to 58 pins, and the port
+registers' spread from 58.2 to 52.6 ps. The worst setup paths are the scan
+inputs into the far tiles in func, where each scan port has 40% of the cycle
+outside and the pins stand on the die's left edge; the worst hold path is a
+tile output into the right spine.
+
+The project's layout targets on run 53's final database pass (utilisation
+53.6% over the L, four plain channels of 0.012 um, SLVT 5.9% of 60,487
+cells, every pin on its side); its clock check fails on the tile Liberty's
+241.7 ps of insertion, and reads the eight tiles' flops at 517.8 to 550.3 ps
+from the top's clock port (32.5 ps of spread).
+
+``--only routing``::
+
+    OPEN  routing      4 of 12 items passed, 3611 s
+            fail rules/Lef58EolKeepOut/M2: 45 ... inst:u_hub/u_prim_in.skid_record[250]_reg and u_hub/net36511 at 235.441 248.778 um ...
+            fail rules/Lef58SpacingEndOfLine/M2: 6, Metal_Spacing/M2: 4, M3: 16, M6: 1, Short/M2: 4, Short/M3: 3
+            fail shorts: 7 shorts: u_spine_upper/net25603 to u_spine_upper/net25810 on M2 at 140.823 339.039 um, u_hub/_17756_ to u_hub/_18219_ on M2 at 159.705 150.237 um, tile_evict_data[1331] to u_spine_right/net25565 on M2 at 371.124 132.921 um, u_spine_right/_1170_ to u_spine_right/net25323 on M2 at 402.246 132.147 um, VDD to u_vis/net22174 on M3 at 60.928 139.590 um and 2 more
+    figures: wire_length_um=1.3157e+06
+
+These are the router's 87 markers less its rechecks; the check reads the
+database, whose tile abstract does not hold the edge bands above.
+
+The same group's drop check, last::
+
+    OPEN  ir           0 of 2 items passed, 4107 s
+            fail drop/VDD: 2.3316 % (at most 2), 16.3 mV at u_hub/u_summary.u_summary_ram0.u_macro (186.97, 154.32)
+            fail drop/VSS: 2.0467 % (at most 2), 14.3 mV at u_hub/u_summary.u_summary_ram0.u_macro (186.97, 154.32)
+            note: static, with ideal supplies: VDD over its 48 pin shapes on M9; VSS over its 48 pin shapes on M9
+    figures: power_mw=190.22 period_ns=0.8888 setup_slack_ns=-0.1161 hold_slack_ns=-0.019047 timed_endpoints=47740 exceptions=12 excepted_endpoints=788 max_delays_ns=10.889
+
+On the same grid, run 42 had read 3.67% and 2.82% at the hub's other summary
+SRAM; each tile now counts with the 9.84 mW of its own run (run 42's: 11.64
+mW). The grid near the hub's SRAMs still misses the 2% of the top.
+
+Flat timing
+-----------
+
+``make flat-timing`` with the top's netlist and parasitics from the timing
+group's out folder and the tile's from its whole run on run 52 timed 457,736
+cells flat. The first attempt was stopped by the memory guard (a shell loop,
+not committed) beside the timing group, after its func SS run had ended; the
+second ran all four::
+
+    mode   corner check     WNS ps     TNS ps  failing  worst ps  into a tile        out of a tile        cells    s
+    func   SS     setup     -195.8   -44484.8     1472    -195.8  -195.8 (u_tile7)   -153.1 (u_tile6)    457736  556
+    func   FF     hold       -29.4    -2143.5      446     -29.4  61.2 (u_tile2)     -29.4 (u_tile4)     457736  591
+    shift  SS     setup        0.0        0.0        0    1404.4  4945.1 (u_tile7)   5313.6 (u_tile6)    457736  486
+    shift  FF     hold       -29.4    -2143.5      446     -29.4  61.2 (u_tile2)     -29.4 (u_tile4)     457736  553
+    flat timing: FAIL
+
+Run 42 with the tile of run 40 had read -308.9 ps and -43.9 ps. The worst
+setup path now crosses into a tile (``scan_in[15]`` into ``u_tile7``'s
+chain), and the worst hold path out of one (``u_tile4``'s
+``fill_req_buffer`` into the right spine), 10.4 ps worse than the top's own
+check reads it through the tile's Liberty.
+
+What is left
+------------
+
+- The top's frame on an abstract that blocks what the routed tile uses, so
+  that the top's wires keep off the tiles' edge bands; then its routing
+  again.
+- The scan inputs into the far tiles in func, and the tile output into the
+  right spine at FF.
+- The top's routing markers (79 and 7 shorts after four rounds), its grid at
+  the hub's SRAMs, its port registers' spread and the spine's slew misses.
+- drc and lvs of the top's GDS, which no run on this machine has finished.

@@ -1,5 +1,5 @@
 Tile clock tree: where the routed insertion goes
-===============================================
+================================================
 
 The routed tile of run 52 reads 253.8 ps of clock insertion from its port at
 SS (own check) against the 200 ps budget, while its clock stage read 200.5 ps

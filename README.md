@@ -16,15 +16,16 @@ markers, all but one in the register file's strip (run 52; five rounds had
 left 1,012, run 46), streamed to GDS, and had a whole sign-off run, which ends
 SIGNOFF OPEN: 20 checks pass, and routing, drc, lvs, slack, clocks and
 electrical are open, each on the pending list (run record "Tile routing:
-third pass"). The
-top's latest routed database (run 42) was built on the tile of run 40; its
-whole sign-off run cannot end on this machine, because the sign-off process
-was stopped by the out-of-memory killer (at 39.9 GB, and at 47.9 GB of the
-machine's 47 GB running alone), so its checks were run in groups (run record
-"Top sign-off: first runs"). The top's next pass has its floorplan, placement
-and scan on the new tile outline (run 50) and its clock stage and global routing on the
-routed tile's views (run 51), after a trial of its clock stage and global routing
-with the new repair order (run 49).
+third pass"). The top was routed on that tile's views and taken to GDS (run
+53: 87 router markers, -126.2 ps and hold -19.0 ps in the flow on extracted
+parasitics). No whole sign-off run of the top ends on this machine, because
+the sign-off process outgrows its 47 GB (run record "Top sign-off: first
+runs"), so the top's checks ran in groups on run 53 (run record "Top: fourth
+pass"). Run 53's database carries the tile abstract of the tile's placement
+stage, and 14 of its signal wire segments run within 20 nm of a tile's metal
+in the bands along the tiles' bottom and top edges that that abstract leaves
+free; sign-off's routing check cannot see them, and its lvs, which would,
+outgrows the machine.
 
 ![hsr_tile of run 52 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
@@ -40,7 +41,10 @@ split of routing into two sessions, in the fixed tile outline that commit
 51e56da took back. Run 46 went through make in a build folder of its own with
 the flow of commit c9a20a4. Run 52 is run 46's global routes routed in ten
 rounds, the setting that commit 942bc9a made the flow's, then the final stage
-and sign-off through make; make finds every tile stage up to date at this
+and sign-off through make. Run 53 is the top from run 50's scan database
+through make with the flow of commit 8522ed9 (two stamps set by hand, as its
+record says), and its checks ran in groups with the configuration of this
+README's commit. make finds every tile and top stage up to date at this
 README's commit.
 
 | target | specification | measured | run |
@@ -49,21 +53,21 @@ README's commit.
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
 | tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -111.1 ps routed and extracted (sign-off; 381 endpoints), no routed repair | run 52 |
 | tile hold at FF | met | -19.0 ps (sign-off, 343 endpoints) | run 52 |
-| top setup at SS, same conditions | met at 888.8 ps | -209.3 ps routed and extracted (sign-off's slack check; the synchronised core reset into the APB core), -78.4 ps on the APB request crossing's 888.8 ps bound | run 42 |
-| top hold | met | -26.9 ps at FF (409 endpoints), -14.0 ps at TT | run 42 |
+| top setup at SS, same conditions | met at 888.8 ps | -116.1 ps routed and extracted (sign-off's slack check; `scan_in[15]` into `u_tile7`, 102 endpoints), against the tile's Liberty | run 53 |
+| top hold | met | -19.0 ps at FF (294 endpoints, a tile output into the right spine), -7.7 ps at TT | run 53 |
 | tile clock insertion at SS | at most 200 ps | 253.8 ps (own check), 241.7 ps in the tile's Liberty; 198.6 ps at the clock stage | run 52 (clock stage: run 46) |
 | tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (49,655 in all) | sign-off's size check, run 52 |
-| top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,348 | sign-off's size check, run 42 |
-| SLVT share | at most 35% at each level | tile 5.9% routed, top 5.2% routed | layout targets on runs 52 and 42 |
+| top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,692 | sign-off's size check on the synthesis of runs 50 and 53 |
+| SLVT share | at most 35% at each level | tile 5.9% routed, top 5.9% routed | layout targets on runs 52 and 53 |
 | tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 52 |
-| top utilisation | 54% over the L | 53.8% at the floorplan, L die 201,553.9 um² in a 518.40 um box | run 50 floorplan |
-| plain channels between tiles | at most 12 um | 0.012 um | run 50 floorplan |
+| top utilisation | 54% over the L | 53.6% routed (layout targets), L die 201,553.9 um² in a 518.40 um box | run 53 |
+| plain channels between tiles | at most 12 um | 0.012 um | layout targets on run 53 |
 | register-file region | within half the tile core | 31% of the core | layout targets on run 52 |
 | scan | full scan, chains per domain | tile: two chains of 3,300 (run 46); top: 4,409 + 4,408 (core) and 147 (APB), synchronisers off the chains; all shift clean | `make scan-shift`, `make hsr_top-scan-shift` |
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.53% on VDD, 0.52% on VSS (sign-off, run 52); top 3.67% on VDD and 2.82% on VSS at a hub SRAM (run 42) | runs 52 and 42 |
-| DRC, LVS, routing, antennas | clean | tile: 124 router rule markers and 39 shorts, 6 DRC markers, 22 shorts in the GDS (run 52); top: 39 router markers (run 42), DRC not judged, LVS outgrows the machine; no antenna rules in the kit | runs 52 and 42 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.53% on VDD, 0.52% on VSS (sign-off, run 52); top 2.33% on VDD and 2.05% on VSS at a hub SRAM (sign-off, run 53) | runs 52 and 53 |
+| DRC, LVS, routing, antennas | clean | tile: 124 router rule markers and 39 shorts, 6 DRC markers, 22 shorts in the GDS (run 52); top: 79 rule markers and 7 shorts (sign-off's routing check, run 53), 14 wire segments within 20 nm of a tile's metal at the tiles' edges (scratch check), DRC not judged, LVS outgrows the machine; no antenna rules in the kit | runs 52 and 53 |
 
 ## Closed and open
 
@@ -81,11 +85,12 @@ cycles found no difference), equivalence, gate-level simulation, crossings,
 placement, grid, IR drop, power, corners, parasitics and all the constraint
 checks, and every check that fails is on the pending list (run record "Tile
 routing: third pass"). The layout targets pass on it.
-On the routed top (run 42), sign-off passes lock, size, design, bench,
-coverage, mutants, equivalence, gate-level simulation, rtl, structure (with the
-unread input bits listed), placement, grid, crossings (with the crossings
-listed), power, corners, parasitics, sdc, constrained and exceptions; the
-project's layout targets pass on it.
+On the routed top of run 53, checked in groups, sign-off passes lock, size,
+design, bench, coverage, mutants, goals, equivalence, gate-level simulation,
+rtl, structure (with the unread input bits listed), crossings (with the
+crossings listed by the final netlist's names), placement, grid, power,
+corners, parasitics, sdc, constrained and exceptions; the project's layout
+targets pass on it.
 
 Open, each listed in signoff/pending with its figure:
 
@@ -104,29 +109,32 @@ Open, each listed in signoff/pending with its figure:
   in its Liberty), and TT clock-pin slew on 67 pins: the tree read 198.6 ps at
   the clock stage, and the routed wires of the register file's gate copies
   added the rest
-- the top on the new tile: run 51 reaches global routing on run 46's routed
-  views (-436.8 ps, most of it on `scan_en`, which the flow leaves free, and
-  hold -69.6 ps in the hub, worse after the repair because the second global
-  route does not keep the routes it was timed on); its detailed routing,
-  final stage and sign-off on the routed tile's views are the next pass, with the crossing entries renamed to the renamed netlist's
-  synchronised-reset flops (the top's configuration still names run 42's)
-- the top's timing on run 42: setup -209.3 ps at SS on the synchronised core
-  reset's fan-out into the APB core and -158.5 ps inside the hub, hold -26.9
-  ps at FF and -14.0 ps at TT, and slew on 81 pins; run 42 had no timing
-  repair after its tree, which the global-routing stage now gives (run 49 read
-  -125.5 ps and hold -30.8 ps after it, on stand-in tile views)
-- the top's routing: 38 rule markers and 4 shorts on run 42; its database
-  carries the tile's clock-stage abstract, not the routed tile's LEF
-- the top's IR drop, 3.67% at a hub SRAM on run 42 against 2%
+- the top's database carries the tile abstract of the tile's placement stage,
+  which blocks M1 to M5 from 1.057 to 106.403 um of the tile's height, while
+  the routed tile uses 0.031 to 106.619 um: 14 of run 53's signal wire
+  segments run within 20 nm of a tile's metal in those bands (scratch checks
+  on the DEF and the tile's GDS, run record "Top: fourth pass"), and the
+  macros check finds the two abstracts different; the next pass builds the
+  top's frame on an abstract that blocks what the routed tile uses
+- the top's timing on run 53: setup -116.1 ps at SS, on the scan inputs into
+  the far tiles in func (102 endpoints), hold -19.0 ps at FF (294 endpoints,
+  a tile output into the right spine) and -7.7 ps at TT, and slew on 58 pins
+  at SS
+- the top's routing on run 53: 79 rule markers and 7 shorts after four router
+  rounds (run 42 left 38 and 4), with no routed repair or ECO stage yet
+- the top's IR drop, 2.33% on VDD and 2.05% on VSS at a hub SRAM on run 53
+  against 2% (3.67% and 2.82% on run 42, on the same grid)
 - the top's whole sign-off run and its lvs check, which outgrow this
   machine's memory (`tool:` rows, with no own check standing in): lvs alone
-  reached 43.4 GB; drc has not reached a verdict in any group run
-- the top's clocks: port registers up to 58.2 ps from the mean arrival (44.4
-  ps allowed) and clock-pin slew at TT up to 78.5 ps on 5 pins
-- flat timing of the routed top of run 42 with the routed tile of run 40 in
-  place fails: setup -308.9 ps and hold -43.9 ps, both the tile's own paths,
-  and func setup on the scan paths into and out of the right arm's tiles (down
-  to -210.2 ps)
+  reached 43.4 GB on run 42 and was not tried on run 53; drc has not reached
+  a verdict in any group run and was left out on run 53
+- the top's clocks on run 53: port registers up to 52.6 ps from the mean
+  arrival (44.4 ps allowed, 62 of 787 over) and clock-pin slew at TT up to
+  88.5 ps on 2 pins
+- flat timing of run 53 with the routed tile of run 52 in place fails: func
+  setup -195.8 ps at SS (scan inputs into the far tiles, tile outputs into
+  the scan outputs) and hold -29.4 ps at FF (the tile output into the right
+  spine)
 - cell counts above the plan, within the allowed size at both levels
 - `make signoff` has not been run end to end; the CI floorplan check holds the
   placed tile only
