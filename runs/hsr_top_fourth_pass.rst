@@ -267,8 +267,8 @@ second ran all four::
 Run 42 with the tile of run 40 had read -308.9 ps and -43.9 ps. The worst
 setup path now crosses into a tile (``scan_in[15]`` into ``u_tile7``'s
 chain), and the worst hold path out of one (``u_tile4``'s
-``fill_req_buffer`` into the right spine), 10.4 ps worse than the top's own
-check reads it through the tile's Liberty.
+``fill_req_buffer`` into the right spine), 10.4 ps worse than sign-off's
+slack check reads it through the tile's Liberty.
 
 What is left
 ------------
