@@ -270,6 +270,28 @@ chain), and the worst hold path out of one (``u_tile4``'s
 ``fill_req_buffer`` into the right spine), 10.4 ps worse than sign-off's
 slack check reads it through the tile's Liberty.
 
+lvs, tried again
+----------------
+
+``signoff run --only lvs`` on run 53's GDS ran beside the next pass's
+placement (about 6 GB) with the rest of the machine free. It ended in 1,077 s
+and held about 22 GB at its peak (a shell loop, not committed, logged the
+machine's free memory every five seconds)::
+
+    OPEN  lvs          6 of 7 items passed, 1077 s
+            fail shorts: 9 shorts: net39517 to scan_out[1] to scan_out[4] to the inside of u_tile0, scan_out[7] to the inside of u_tile1, VDD to u_vis/net20466 to u_vis/net22174, u_hub/_17756_ to u_hub/_18219_, u_spine_upper/net25603 to u_spine_upper/net25810 and 4 more
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: hsr_tile
+
+The GDS carries every wire and cell of the database, and none of its 63,666
+nets is open. Two of the shorts join top nets to metal inside ``u_tile0`` and
+``u_tile1``, where the edge bands above let the top's wires run over the
+tiles' own; the others are the router's shorts that the routing check lists.
+On run 42 lvs had been stopped at 43.4 GB beside placement runs, and a try
+on run 53 after that pass's last commit was stopped by hand at 16 minutes
+(22.2 GB) when the session closed. This run shows that lvs of the top fits
+the machine when nothing large runs beside it.
+
 What is left
 ------------
 
@@ -280,4 +302,5 @@ What is left
   right spine at FF.
 - The top's routing markers (79 and 7 shorts after four rounds), its grid at
   the hub's SRAMs, its port registers' spread and the spine's slew misses.
-- drc and lvs of the top's GDS, which no run on this machine has finished.
+- drc of the top's GDS, which no run on this machine has finished, and lvs
+  on a GDS without the edge-band shorts.

@@ -322,8 +322,10 @@ verdict slvt [expr {!$failed && [string match "PASS vt_share:*" $summary]}] $sum
 # The tile's ports all sit on its spine edge, in the order of its pin-order
 # file. The top's sit on the edges that the floorplan section of the
 # specification gives: the primitive port on the notch's two inner edges,
-# visibility with the core clock and reset on the bottom edge, and depth,
-# APB and scan on the left edge, both of these beside the corner quadrant.
+# visibility with the core clock and reset on the bottom edge, and depth and
+# APB on the left edge, both of these beside the corner quadrant. Scan, which
+# the specification leaves free, sits on the left edge and, for the right
+# arm's chains, on the bottom edge.
 proc pin_side {box} {
     global die notch
     if {$notch ne ""} {
@@ -344,7 +346,7 @@ set rules {
     hsr_top {
         prim_* {notch_left notch_bottom}
         vis_* bottom core_clk bottom core_rst_n bottom
-        depth_* left apb_* left scan_* left
+        depth_* left apb_* left scan_* {left bottom}
     }
 }
 set sides [dict create]
@@ -365,9 +367,11 @@ foreach bterm [$db_block getBTerms] {
     dict for {pattern edges} [dict get $rules $block] {
         if {[string match $pattern $name]} { set allowed $edges; break }
     }
-    # The corner quadrant's share of the bottom and left edges
+    # The corner quadrant's share of the bottom and left edges. The right
+    # arm's scan ports sit under that arm's spine instead.
     set in_corner 1
-    if {$notch ne "" && $side eq "bottom" && [$box xMax] > [$notch xMin]} { set in_corner 0 }
+    set spine_scan [expr {[string match scan_* $name] && $side eq "bottom"}]
+    if {$notch ne "" && $side eq "bottom" && [$box xMax] > [$notch xMin] && !$spine_scan} { set in_corner 0 }
     if {$notch ne "" && $side eq "left" && [$box yMax] > [$notch yMin]} { set in_corner 0 }
     if {$side ni $allowed || !$in_corner} { lappend misplaced "$name on $side" }
     lappend positions [list $name [expr {-([$box yMin] + [$box yMax])}]]

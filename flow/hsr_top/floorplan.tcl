@@ -206,7 +206,8 @@ foreach inst $memories {
 # Each edge has its own order file. The depth, APB and scan pins sit on the
 # left edge beside the sample memories, the visibility pins and the core clock
 # on the bottom edge under the store, and the primitive pins on the notch's
-# left and bottom edges next to the hub.
+# left and bottom edges next to the hub. The right arm's scan chains leave on
+# the bottom edge under that arm's spine.
 proc place_pins_along {groups layer_name edge position from to} {
     global dbu
     set block [ord::get_db_block]
@@ -255,6 +256,9 @@ set step [place_pins_along $pin_groups(notch_left) $pin_layer_horizontal right $
 puts "notch left edge: $step tracks a pin"
 set step [place_pins_along $pin_groups(notch_bottom) $pin_layer_vertical top $q $q [expr {$q + 30}]]
 puts "notch bottom edge: $step tracks a pin"
+set step [place_pins_along $pin_groups(spine_bottom) $pin_layer_vertical bottom 0 \
+    [expr {$near_column + $tile_width + 1}] [expr {$far_column - 1}]]
+puts "bottom edge under the right spine: $step tracks a pin"
 
 # Taps, with rows cut back two rows' height around every macro
 tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \

@@ -8,13 +8,14 @@
 TOP_B := build/hsr_top
 
 # The top's frame (floorplan, placement and scan) is built on the tile views of
-# TILE_VIEW_STAGE: the tile's outline and pins are fixed at its floorplan, so
-# the frame can start before the tile is routed. The clock tree and every later
-# stage read the routed tile's views (backend.mk), since the tree balances the
-# tiles' flops through the Liberty's insertion delay, which a tile view from
-# before routing gives wrongly.
+# TILE_VIEW_STAGE, the routed tile's by default. The top's database keeps the
+# abstract that its floorplan read, and the router keeps out of what that
+# abstract blocks: the placement-stage abstract left about 1 um along the tile's
+# top and bottom edges open where the routed tile has metal (run 53). An
+# earlier stage (TILE_VIEW_STAGE=3_place) lets a trial frame start before the
+# tile is routed, and is not for a run that goes to GDS.
 TILE_VIEWS := build/hsr_tile/views_frame
-TILE_VIEW_STAGE ?= 3_place
+TILE_VIEW_STAGE ?= 6_final
 TILE_TARGET := $(word 2,$(subst _, ,$(TILE_VIEW_STAGE)))
 
 # Stage inputs

@@ -48,6 +48,7 @@ set pin_order_files {
     bottom flow/hsr_top/pins_bottom.txt
     notch_left flow/hsr_top/pins_notch_left.txt
     notch_bottom flow/hsr_top/pins_notch_bottom.txt
+    spine_bottom flow/hsr_top/pins_spine_bottom.txt
 }
 
 # Routing layers, power included

@@ -44,8 +44,11 @@ rounds, the setting that commit 942bc9a made the flow's, then the final stage
 and sign-off through make. Run 53 is the top from run 50's scan database
 through make with the flow of commit 8522ed9 (two stamps set by hand, as its
 record says), and its checks ran in groups with the configuration of this
-README's commit. make finds every tile and top stage up to date at this
-README's commit.
+README's commit. make finds every tile stage up to date at this README's
+commit; the top's stages at this commit differ from run 53's in the frame
+(built on the routed tile's abstract, with the right arm's scan ports on the
+bottom edge and denser M5 straps over the memories) and in the hold margin
+of the repairs on the global routes.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -175,14 +178,14 @@ in `$FLOW_HOME`. `build/` holds every product.
 |---|---|
 | `make check` | the test command: lock, design, benches, mutants and coverage of both levels under `signoff`, the reference model's self-test and case check, the tile through global placement, the floorplan check, and `signoff run --early` at both levels |
 | `make place BLOCK=hsr_tile` | the tile through synthesis, floorplan, power grid and placement |
-| `make hsr_top-place` | the same for the top, with the tile's placed views (build/hsr_tile/views_frame) |
+| `make hsr_top-place` | the same for the top, on the tile's views of `TILE_VIEW_STAGE` (build/hsr_tile/views_frame) |
 | `make scan scan-shift` | the tile's scan chains and the shift simulation through them |
 | `make hsr_top-scan hsr_top-scan-shift` | the top's scan chains and the shift simulation through them |
 | `tb/run_bench.sh top all` | the top bench under Verilator, outside `signoff` |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 | `make final BLOCK=hsr_tile` | the tile through scan, clock tree, global and detailed routing, the routed repair (`make eco`, where the block's repair.tcl turns it on; off for the tile now) and the final stage to GDS |
 | `make hsr_tile-views` | the routed tile's LEF and Liberty at SS, TT and FF, each corner in a session of its own, in build/hsr_tile/views |
-| `make hsr_top-final` | the top through scan, clock trees, global and detailed routing and the final stage: its floorplan, placement and scan on the tile views of `TILE_VIEW_STAGE` (3_place by default, in build/hsr_tile/views_frame), its tree and later stages on the routed tile's views |
+| `make hsr_top-final` | the top through scan, clock trees, global and detailed routing and the final stage: its floorplan, placement and scan on the tile views of `TILE_VIEW_STAGE` (the routed tile's, 6_final, by default; 3_place serves a trial frame only, since the top keeps the abstract that its floorplan read), its tree and later stages on the routed tile's views |
 | `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, layout and clock targets at both levels, scan shift at both levels, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
 | `make checks-selftest` | each own check on a bad input; passes only if every check fails on it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, and the tile's pin order, in build/handoff |
