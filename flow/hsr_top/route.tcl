@@ -11,11 +11,6 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_repair_timing 3
 set route_last_round 3
 
-# Hold margin of the repairs on the global routes. Run 53 held -14.1 ps on its
-# third global routes and -19.0 ps once routed and extracted, so the top
-# repairs towards 20 ps there.
-set hold_margin 20
-
 # The router's thread count, pinned: run 42 routed the top on eight, and a
 # first round on four took 64 minutes. Eleven leave four of the machine's 15
 # cores to a tile run beside it.

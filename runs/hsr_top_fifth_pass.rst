@@ -1,0 +1,67 @@
+Top: fifth pass, frame on the routed tile's abstract
+====================================================
+
+Run 56 rebuilt the top from synthesis through GDS with ``make hsr_top-scan``
+and then ``make hsr_top-final``, with the flow of commit dde5b4e, against the
+routed tile of run 52 (its views unchanged from run 53). Synthesis ran again
+because the top's setup file, which lists the pin order files, is one of its
+inputs; its netlist has the same SHA-256 as run 53's.
+
+What changed from run 53
+------------------------
+
+- The frame (floorplan, placement and scan) is built on the routed tile's
+  abstract. The top's database keeps the abstract that its floorplan read,
+  and run 53's, from the tile's placement stage, left about 1 um along the
+  tiles' bottom and top edges open where the routed tile has metal; lvs of
+  run 53 found top nets shorted to metal inside ``u_tile0`` and ``u_tile1``
+  there (run record "Top: fourth pass").
+- Chains 8 to 15, which run through the right arm's tiles, leave on the
+  bottom edge under that arm's spine (flow/hsr_top/pins_spine_bottom.txt).
+  From the left edge their ports had lain 450 to 600 um from the far tiles,
+  and run 53's worst setup path was ``scan_in[15]`` into ``u_tile7`` at
+  -116.1 ps. The specification places no scan pins, and the layout targets
+  now allow scan pins on the left and bottom edges.
+- M5 straps at a pitch of 1.08 um over each memory, tied to the M8 straps.
+  A scratch analysis of run 53's floorplan with the memories' power alone
+  (9.2 mW each, sign-off's layer resistances and sources) read 2.32% of drop
+  on the old grid and 0.99% on the new one.
+
+Frame
+-----
+
+The pins came out 363 on the left edge, 284 on the bottom edge (16 of them
+the right arm's scan pins, 53 tracks apart), 133 and 128 on the notch's
+edges, and the layout targets on the floorplan pass. Placement read -136.0 ps,
+all of it on ``scan_en`` into the far tiles, which the flow leaves free until
+the clock stage; the shift simulation through the new chains passes.
+
+Clock stage
+-----------
+
+::
+
+    balance round 0: top registers 463.1 ps, tile flops 601.6 ps
+    balance round 5: top registers 581.1 ps, tile flops 599.6 ps
+    clock core_clk at SS: insertion 672.2 ps from the port loads (port 7.7 ps), spread 487.8 ps over 8995 sinks
+    summary stage 4_cts wns_ps -71.9 tns_ps -166.5 hold_slack_ps -1.0 cells 59424
+
+Run 53's clock stage had read -154.7 ps and -8,722 ps in all, on the scan
+inputs of the far tiles. The worst path now is the core reset into its
+synchroniser's first stage, against its 888.8 ps bound.
+
+Global routing
+--------------
+
+The first start of the global-routing stage gave the repairs there a hold
+margin of 20 ps in place of 5 ps, since run 53 had held -14.1 ps on its third
+global routes and -19.0 ps once routed and extracted. Before repair it read::
+
+    summary stage 5_1_grt_before_repair wns_ps -297.7 tns_ps -34033.1 hold_slack_ps -49.4 cells 59424
+
+Its first hold repair was still running after two hours, where run 53's
+whole stage had taken 94 minutes. A stack trace of the process showed it
+inside the hold repair's buffer insertion, which routes the changed nets
+globally again for every buffer it places, so the run was stopped and the
+stage started again with the margin at 5 ps. Hold that is left after routing
+belongs to a repair on the routed database.
