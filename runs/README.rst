@@ -71,6 +71,18 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 53   top              final (4 rounds)  -126.2    -1,995    -19.0      0         87      8,932       `hsr_top_fourth_pass`_
 54   tile, rev. 6, N  global route      -106.0    -1,393    -40.2      0         n/a     6,582       `tile_clock_trials`_
 55   tile, rev. 6, N  global route      -77.1     -7,946    -55.1      0         n/a     6,570       `tile_clock_trials`_
+56   top              clock tree        -71.9     -167      -1.0       n/a       n/a     8,606       `hsr_top_fifth_pass`_
+57   tile, rev. 6, N  global route      -133.3    -8,739    -31.2      0         n/a     6,640       `tile_clock_trials`_
+58   tile, rev. 6, N  clock tree        -42.4     -1,590    -14.0      n/a       n/a     6,478       `tile_clock_trials`_
+59   tile, rev. 6, N  clock tree        -46.5     -2,285    -4.9       n/a       n/a     7,017       `tile_clock_trials`_
+60   tile, rev. 6, N  global route      -133.4    -8,431    -9.7       0         n/a     6,506       `tile_clock_trials`_
+61   tile, rev. 6, N  global route      -61.2     -5,250    -24.2      0         n/a     6,574       `tile_clock_trials`_
+62   tile, rev. 6, N  global route      -128.5    -3,796    -14.1      0         n/a     6,495       `tile_clock_trials`_
+63   tile, rev. 6, N  global route      -81.0     -4,521    -11.9      0         n/a     6,486       `tile_clock_trials`_
+64   tile, rev. 6, N  global route      -154.1    -9,854    -9.1       0         n/a     6,464       `tile_clock_trials`_
+65   tile, rev. 6, N  global route      -108.4    -3,816    -8.1       0         n/a     6,434       `tile_clock_trials`_
+66   tile, rev. 6, N  routed repair     -83.5     n/a       -28.7      n/a       n/a     n/a         `tile_routed_repair`_
+67   tile, rev. 6, N  routed repair     -83.5     n/a       -28.7      n/a       n/a     n/a         `tile_routed_repair`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on
@@ -120,7 +132,13 @@ scan database through the clock stage, global and detailed routing and the
 final stage on run 52's routed views, through make (its record gives the
 stamps set by hand); its figures are the flow's on extracted parasitics, and
 its DRC count is the router's after four rounds. Runs 54 and 55 are trials
-of the tile's clock tree on run 52's scan database, judged on global routes.
+of the tile's clock tree on run 52's scan database, judged on global routes. Run 56 is the top
+rebuilt from synthesis through make with its frame on run 52's routed views
+(the clock stage is its last finished stage at this commit). Runs 57 to 65 are more trials of the tile's clock tree on the
+same database, judged on global routes; runs 58 and 59 were stopped once
+their clock stages had shown what they tried. Runs 66 and 67 are the tile's
+routed repair stage tried on run 52's routed database; their figures are the
+repair's on extracted parasitics, before their routing stopped.
 
 Run 42 routed the top of run 41 in detail and took it through the final stage
 to GDS; its figures are the flow's on extracted parasitics, and its DRC count
@@ -152,3 +170,5 @@ repair was stopped before it ended.
 .. _hsr_top_third_pass: hsr_top_third_pass.rst
 .. _tile_clock_trials: tile_clock_trials.rst
 .. _hsr_top_fourth_pass: hsr_top_fourth_pass.rst
+.. _hsr_top_fifth_pass: hsr_top_fifth_pass.rst
+.. _tile_routed_repair: tile_routed_repair.rst

@@ -4,7 +4,7 @@ Tile clock tree: where the routed insertion goes
 The routed tile of run 52 reads 253.8 ps of clock insertion from its port at
 SS (own check) against the 200 ps budget, while its clock stage read 200.5 ps
 on placement estimates. This record finds where the difference sits and tries
-two changes to the tree on run 52's scan database, judged on the global
+changes to the tree on run 52's scan database, judged on the global
 routes. None of them is in the flow; the tile of run 52 stays the one that the
 top is built on.
 
@@ -59,12 +59,79 @@ after five rounds (27,071, 10,072, 9,927, 2,568 and 1,655 violations; run 52
 read 26,966, 9,604, 9,877, 2,099 and 1,012), when the two routers held 38 GB
 of the machine's 47 GB; it left no database.
 
+Second round: a deeper upper tree
+---------------------------------
+
+Runs 57 to 65 started again from run 52's scan database, each in a checkout
+and build folder of its own, with run 54's gate copies (ICGx5, clusters of 8
+within 25 um) and one more change each, and the same scratch script read the
+clock on their global routes. The tree builder's log shows why the upper
+tree stayed flat: its H-tree stops dividing once a region holds at most 15
+clusters (``Stop criterion found. Max number of sinks is 15``), which left
+two levels above 53 leaves. That bound follows the design's fanout limit, so
+run 59 set ``set_max_fanout 6`` ahead of the tree. It gave four levels, but
+the limit stayed in force for the stage's repairs, which added some 7,500
+buffers on data nets; from run 60 on the limit is lifted again right after
+the tree is built.
+
+===  =======================================  ======  ===========  ===========  ===========  ===========
+run  change on top of run 54's gate copies    tree    clock stage  global       setup after  hold after
+                                              levels  (ps)         routes (ps)  repair (ps)  repair (ps)
+===  =======================================  ======  ===========  ===========  ===========  ===========
+54   none (first round)                       2       201.5        225.3        -106.0       -40.2
+57   ``-num_static_layers 4``                 2       194.1        220.1        -133.3       -31.2
+58   ``-sink_clustering_levels 2``            2       201.5        not run      not run      not run
+59   fanout limit 6, kept through the stage   4       197.8        not run      not run      not run
+60   fanout limit 6 for the tree alone        4       197.8        214.7        -133.4       -9.7
+61   fanout limit 4 for the tree alone        5       202.9        223.9        -61.2        -24.2
+62   fanout limit 10 for the tree alone       3       197.6        225.1        -128.5       -14.1
+63   as 60, tree buffers BUFx16f and BUFx12f  4       190.5        212.9        -81.0        -11.9
+64   as 60, tree buffers BUFx12f              4       188.3        202.8        -154.1       -9.1
+65   as 64, root buffer BUFx12f               4       174.3        196.9        -108.4       -8.1
+===  =======================================  ======  ===========  ===========  ===========  ===========
+
+Runs 58 and 59 were stopped in global routing once their clock stages had
+shown what they tried. A run with three static layers built the same tree as
+run 57 and was stopped there too. With four levels each buffer drives four
+to eight loads of about 20 fF, and the latest pin of run 64 on its global
+routes reads::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+         4   19.5   29.3   49.3  552.0 v clkbuf_0_core_clk/Y (BUFx24_ASAP7_75t_SL)
+         4   20.7   24.8   32.3  584.3 v clkbuf_2_0_0_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+         4   21.1   22.8   40.7  625.0 v clkbuf_4_2__f_core_clk/Y (BUFx24_ASAP7_75t_SL)
+         8   21.6   23.5   32.1  657.1 v clkbuf_leaf_48_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+        16   26.9   52.4   38.8  696.0 v u_sample_regs/g_entry[16].u_gate/u_icg_copy1/GCLK (ICGx5_ASAP7_75t_SL)
+                   73.2   18.6  714.5 v u_sample_regs/g_entry[16].value[13]_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+The slow wire from a branch buffer to its leaves is gone, and each stage now
+costs its buffer's own delay; at these loads a BUFx12f is about 8 ps faster
+than a BUFx24. A scratch estimate with M4 and M5 at half their resistance and
+a quarter more capacitance, as a double-width rule on the tree would give,
+moved run 52's global-route figure from 265.3 to 253.4 ps and run 54's from
+225.3 to 227.4 ps, so a wider wire is not the remedy here.
+
 What follows
 ------------
 
-The tree's excess on the routed tile is in its upper levels: the builder
-hangs 11 to 17 leaf buffers on each branch buffer across a quarter to half of
-the core, and on M4 and M5 those nets are slow. Smaller gate-copy clusters
-and a stronger gate (run 54) are worth 40 ps; the branch nets need a level of
-their own, which no option tried here gave. Neither change is in the flow:
-the top of run 53 is built on run 52's views, and a new tile means a new top.
+The tree's excess on the routed tile was in its upper levels: the builder
+hung 11 to 17 leaf buffers on each branch buffer across a quarter to half of
+the core, and on M4 and M5 those nets are slow. Run 65 reads 196.9 ps on its
+global routes (spread 63.0 ps), against run 52's 265.3 ps, with four changes
+to the tree: ICGx5 gate copies clustered by 8 within 25 um, a fanout limit of
+6 while the tree is built, and BUFx12f for the root and every tree buffer.
+Its latest pin::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+         4   19.5   27.0   36.9  532.6 v clkbuf_0_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+         4   20.3   24.3   31.3  563.8 v clkbuf_2_0_0_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+         4   20.5   24.2   37.6  601.4 v clkbuf_4_2__f_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+         8   21.6   23.6   32.6  634.0 v clkbuf_leaf_48_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+        16   29.8   57.1   41.4  675.4 v u_sample_regs/g_entry[5].u_gate/u_icg_copy1/GCLK (ICGx5_ASAP7_75t_SL)
+                   81.3   21.1  696.5 v u_sample_regs/g_entry[5].value[14]_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+Run 52's figure fell from 265.3 ps on its global routes to 258.2 ps once
+routed and extracted. If routing adds no more to run 65, its tree stays
+within the 200 ps budget by a few picoseconds; no run has routed it yet.
+None of these changes is in the flow: the top of runs 53 and 56 is built on
+run 52's views, and a new tile means a new top.

@@ -22,10 +22,17 @@ parasitics). No whole sign-off run of the top ends on this machine, because
 the sign-off process outgrows its 47 GB (run record "Top sign-off: first
 runs"), so the top's checks ran in groups on run 53 (run record "Top: fourth
 pass"). Run 53's database carries the tile abstract of the tile's placement
-stage, and 14 of its signal wire segments run within 20 nm of a tile's metal
-in the bands along the tiles' bottom and top edges that that abstract leaves
-free; sign-off's routing check cannot see them, and its lvs, which would,
-outgrows the machine.
+stage, which leaves bands along the tiles' bottom and top edges free where
+the routed tile has metal, and lvs of its GDS, which now runs on this machine
+when nothing large runs beside it (1,077 s, about 22 GB), finds top nets
+shorted to metal inside `u_tile0` and `u_tile1` there, among 9 shorts.
+
+The flow at this commit builds the top's frame on the routed tile's abstract,
+takes the right arm's scan ports to the bottom edge under its spine, and puts
+M5 straps at 1.08 um over the memories. Run 56 took it through the clock
+stage (-71.9 ps on placement estimates, against -154.7 ps for run 53), and its
+global routing had not ended when this README was written, so every routed
+figure of the top below is still run 53's (run record "Top: fifth pass").
 
 ![hsr_tile of run 52 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
@@ -44,11 +51,11 @@ rounds, the setting that commit 942bc9a made the flow's, then the final stage
 and sign-off through make. Run 53 is the top from run 50's scan database
 through make with the flow of commit 8522ed9 (two stamps set by hand, as its
 record says), and its checks ran in groups with the configuration of this
-README's commit. make finds every tile stage up to date at this README's
-commit; the top's stages at this commit differ from run 53's in the frame
-(built on the routed tile's abstract, with the right arm's scan ports on the
-bottom edge and denser M5 straps over the memories) and in the hold margin
-of the repairs on the global routes.
+README's commit. Run 56 is the top rebuilt from synthesis through make with
+the flow of this README's commit, whose global-routing stage it started
+again after a first start with the hold margin that commit dde5b4e had
+raised. make finds every tile stage up to date at this README's commit, and
+the top's up to the clock stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -70,7 +77,7 @@ of the repairs on the global routes.
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
 | static IR drop | 1% tile, 2% top (3% in all) | tile 0.53% on VDD, 0.52% on VSS (sign-off, run 52); top 2.33% on VDD and 2.05% on VSS at a hub SRAM (sign-off, run 53) | runs 52 and 53 |
-| DRC, LVS, routing, antennas | clean | tile: 124 router rule markers and 39 shorts, 6 DRC markers, 22 shorts in the GDS (run 52); top: 79 rule markers and 7 shorts (sign-off's routing check, run 53), 14 wire segments within 20 nm of a tile's metal at the tiles' edges (scratch check), DRC not judged, LVS outgrows the machine; no antenna rules in the kit | runs 52 and 53 |
+| DRC, LVS, routing, antennas | clean | tile: 124 router rule markers and 39 shorts, 6 DRC markers, 22 shorts in the GDS (run 52); top: 79 rule markers and 7 shorts (sign-off's routing check, run 53), 14 wire segments within 20 nm of a tile's metal at the tiles' edges (scratch check), DRC not judged, 9 shorts in the GDS, two of them into tile metal at the tiles' edges (sign-off's lvs); no antenna rules in the kit | runs 52 and 53 |
 
 ## Closed and open
 
@@ -111,26 +118,36 @@ Open, each listed in signoff/pending with its figure:
 - the tile's clock insertion, 253.8 ps from the port against 200 ps (241.7 ps
   in its Liberty), and TT clock-pin slew on 67 pins: the tree read 198.6 ps at
   the clock stage, and the routed wires of the register file's gate copies
-  added the rest
+  added the rest; trials on run 52's scan database (runs 57 to 65, run record
+  "Tile clock tree: where the routed insertion goes") brought the figure on
+  global routes from 265.3 ps down to 196.9 ps with a deeper upper tree and
+  smaller tree buffers (run 65), none of which is in the flow yet; the tile's
+  routed repair stage stopped in its global or detailed routing when tried
+  on run 52 (runs 66 and 67, run record "Tile: routed repair on run 52")
 - the top's database carries the tile abstract of the tile's placement stage,
   which blocks M1 to M5 from 1.057 to 106.403 um of the tile's height, while
   the routed tile uses 0.031 to 106.619 um: 14 of run 53's signal wire
   segments run within 20 nm of a tile's metal in those bands (scratch checks
   on the DEF and the tile's GDS, run record "Top: fourth pass"), and the
-  macros check finds the two abstracts different; the next pass builds the
-  top's frame on an abstract that blocks what the routed tile uses
+  macros check finds the two abstracts different, and lvs finds two of those
+  wires shorted to tile metal; the flow now builds the top's frame on the
+  routed tile's abstract (run 56, not yet routed)
 - the top's timing on run 53: setup -116.1 ps at SS, on the scan inputs into
   the far tiles in func (102 endpoints), hold -19.0 ps at FF (294 endpoints,
   a tile output into the right spine) and -7.7 ps at TT, and slew on 58 pins
-  at SS
+  at SS; the right arm's scan ports now leave on the bottom edge (run 56's
+  clock stage: -71.9 ps against run 53's -154.7 ps)
 - the top's routing on run 53: 79 rule markers and 7 shorts after four router
   rounds (run 42 left 38 and 4), with no routed repair or ECO stage yet
 - the top's IR drop, 2.33% on VDD and 2.05% on VSS at a hub SRAM on run 53
-  against 2% (3.67% and 2.82% on run 42, on the same grid)
-- the top's whole sign-off run and its lvs check, which outgrow this
-  machine's memory (`tool:` rows, with no own check standing in): lvs alone
-  reached 43.4 GB on run 42 and was not tried on run 53; drc has not reached
-  a verdict in any group run and was left out on run 53
+  against 2% (3.67% and 2.82% on run 42, on the same grid); the memories'
+  own drop, which sets that figure, fell from 2.32% to 0.99% with the M5
+  straps that the flow now puts over them (a scratch analysis of run 53's
+  floorplan with the memories' power alone)
+- the top's whole sign-off run, which outgrows this machine's memory (a
+  `tool:` row, with no own check standing in), and its drc, which takes about
+  four hours and has not reached a verdict in any group run; lvs ends when it
+  runs alone, with 9 shorts on run 53
 - the top's clocks on run 53: port registers up to 52.6 ps from the mean
   arrival (44.4 ps allowed, 62 of 787 over) and clock-pin slew at TT up to
   88.5 ps on 2 pins
