@@ -71,7 +71,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 53   top              final (4 rounds)  -126.2    -1,995    -19.0      0         87      8,932       `hsr_top_fourth_pass`_
 54   tile, rev. 6, N  global route      -106.0    -1,393    -40.2      0         n/a     6,582       `tile_clock_trials`_
 55   tile, rev. 6, N  global route      -77.1     -7,946    -55.1      0         n/a     6,570       `tile_clock_trials`_
-56   top              clock tree        -71.9     -167      -1.0       n/a       n/a     8,606       `hsr_top_fifth_pass`_
+56   top              global route      -111.4    -7,941    -33.7      0         n/a     9,146       `hsr_top_fifth_pass`_
 57   tile, rev. 6, N  global route      -133.3    -8,739    -31.2      0         n/a     6,640       `tile_clock_trials`_
 58   tile, rev. 6, N  clock tree        -42.4     -1,590    -14.0      n/a       n/a     6,478       `tile_clock_trials`_
 59   tile, rev. 6, N  clock tree        -46.5     -2,285    -4.9       n/a       n/a     7,017       `tile_clock_trials`_
@@ -134,7 +134,7 @@ stamps set by hand); its figures are the flow's on extracted parasitics, and
 its DRC count is the router's after four rounds. Runs 54 and 55 are trials
 of the tile's clock tree on run 52's scan database, judged on global routes. Run 56 is the top
 rebuilt from synthesis through make with its frame on run 52's routed views
-(the clock stage is its last finished stage at this commit). Runs 57 to 65 are more trials of the tile's clock tree on the
+(global routing is its last finished stage at this commit). Runs 57 to 65 are more trials of the tile's clock tree on the
 same database, judged on global routes; runs 58 and 59 were stopped once
 their clock stages had shown what they tried. Runs 66 and 67 are the tile's
 routed repair stage tried on run 52's routed database; their figures are the

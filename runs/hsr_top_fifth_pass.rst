@@ -65,3 +65,36 @@ inside the hold repair's buffer insertion, which routes the changed nets
 globally again for every buffer it places, so the run was stopped and the
 stage started again with the margin at 5 ps. Hold that is left after routing
 belongs to a repair on the routed database.
+
+The second start (09:35) ran the stage as run 53 did. No overflow at any of
+the three routes (6:30, 3:32 and 3:48 minutes), and no antenna violation::
+
+    summary stage 5_1_grt_before_repair wns_ps -297.7 tns_ps -34033.1 hold_slack_ps -49.4 cells 59424
+    summary stage 5_1_grt_second_route  wns_ps -125.1 tns_ps -9821.5  hold_slack_ps -83.6 cells 61565
+    summary stage 5_1_grt               wns_ps -111.4 tns_ps -7941.4  hold_slack_ps -33.7 cells 63293
+
+The stage took 1 hour 40 minutes, against run 53's 94 minutes; its first
+hold repair again spent most of it rerouting after each buffer. Against run
+53's global routes (-213.5 ps, -20,327 ps in all, hold -14.1 ps), setup is
+better by 102 ps, and the scan ports are gone from the worst paths. The
+worst setup paths now end at memories (``u_hub/u_prim_in.skid_valid`` into
+``u_prim_ram1`` at -111.4 ps, the right spine's ``evict_valid_out`` into
+``u_store/u_sample_ram0`` at -98.5 ps), and the path-delay group's worst is
+the core reset into its synchroniser (-5.7 ps). The denser M5 straps over
+the memories leave fewer M5 tracks above their pins, which may lengthen
+those routes; no run has measured it. Hold is worse: -33.7 ps inside the hub
+(``u_dispatch.bus_pair_record`` into ``u_prim_in.skid_record``), after -83.6
+ps on the second routes. ``u_spine_right/pair_issued_out[9]_reg/D`` again
+has the worst slew (759 ps against 320 ps).
+
+Detailed routing started at 11:15 on eleven threads and had not ended when
+this record was written; run 56 has no routed database, GDS or sign-off
+figure yet.
+
+What is left
+------------
+
+- Run 56's detailed routing, final stage and sign-off groups (routing,
+  macros and lvs first, to see the tiles' edge bands clear).
+- The hold misses inside the hub and the memory paths above, the spine's
+  slew, and a routed repair stage for the top.

@@ -30,9 +30,11 @@ shorted to metal inside `u_tile0` and `u_tile1` there, among 9 shorts.
 The flow at this commit builds the top's frame on the routed tile's abstract,
 takes the right arm's scan ports to the bottom edge under its spine, and puts
 M5 straps at 1.08 um over the memories. Run 56 took it through the clock
-stage (-71.9 ps on placement estimates, against -154.7 ps for run 53), and its
-global routing had not ended when this README was written, so every routed
-figure of the top below is still run 53's (run record "Top: fifth pass").
+stage (-71.9 ps on placement estimates, against -154.7 ps for run 53) and
+global routing (-111.4 ps and hold -33.7 ps on the global routes, against
+-213.5 ps and -14.1 ps for run 53). Its detailed routing had not ended when
+this README was written, so every routed figure of the top below is still
+run 53's (run record "Top: fifth pass").
 
 ![hsr_tile of run 52 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
@@ -55,7 +57,7 @@ README's commit. Run 56 is the top rebuilt from synthesis through make with
 the flow of this README's commit, whose global-routing stage it started
 again after a first start with the hold margin that commit dde5b4e had
 raised. make finds every tile stage up to date at this README's commit, and
-the top's up to the clock stage.
+the top's up to global routing.
 
 | target | specification | measured | run |
 |---|---|---|---|
