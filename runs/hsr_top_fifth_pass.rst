@@ -87,6 +87,14 @@ those routes; no run has measured it. Hold is worse: -33.7 ps inside the hub
 ps on the second routes. ``u_spine_right/pair_issued_out[9]_reg/D`` again
 has the worst slew (759 ps against 320 ps).
 
+Sign-off's own drop scripts from run 53's timing group, pointed at run 56's
+global-route database (a scratch copy, not committed), read the memories at
+0.99% of VDD and 0.70% of VSS, where run 53's sign-off had read 2.33% and
+2.05%. Those scripts carry run 53's power for each instance by name, and
+the clock and repair buffers that run 56 added or renamed take another
+cell's power, so their own figures (1.25% and 2.14% at leaf clock buffers)
+say nothing yet; sign-off's ir check on a final database will.
+
 Detailed routing started at 11:15 on eleven threads and had not ended when
 this record was written; run 56 has no routed database, GDS or sign-off
 figure yet.

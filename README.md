@@ -145,7 +145,9 @@ Open, each listed in signoff/pending with its figure:
   against 2% (3.67% and 2.82% on run 42, on the same grid); the memories'
   own drop, which sets that figure, fell from 2.32% to 0.99% with the M5
   straps that the flow now puts over them (a scratch analysis of run 53's
-  floorplan with the memories' power alone)
+  floorplan with the memories' power alone), and sign-off's drop scripts
+  pointed at run 56's global routes read the memories at 0.99% of VDD and
+  0.70% of VSS
 - the top's whole sign-off run, which outgrows this machine's memory (a
   `tool:` row, with no own check standing in), and its drc, which takes about
   four hours and has not reached a verdict in any group run; lvs ends when it
