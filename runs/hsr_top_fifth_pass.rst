@@ -34,7 +34,11 @@ The pins came out 363 on the left edge, 284 on the bottom edge (16 of them
 the right arm's scan pins, 53 tracks apart), 133 and 128 on the notch's
 edges, and the layout targets on the floorplan pass. Placement read -136.0 ps,
 all of it on ``scan_en`` into the far tiles, which the flow leaves free until
-the clock stage; the shift simulation through the new chains passes.
+the clock stage; the shift simulation through the new chains passes. The
+project's layout targets pass on the scan database (utilisation 53.6% over
+the L, plain channels of 0.012 um, SLVT 1.8% of 45,345 cells, every pin on
+its side), and their self-test still fails on its bad database, with
+``prim_valid`` moved to the bottom edge.
 
 Clock stage
 -----------
