@@ -83,6 +83,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 65   tile, rev. 6, N  global route      -108.4    -3,816    -8.1       0         n/a     6,434       `tile_clock_trials`_
 66   tile, rev. 6, N  routed repair     -83.5     n/a       -28.7      n/a       n/a     n/a         `tile_routed_repair`_
 67   tile, rev. 6, N  routed repair     -83.5     n/a       -28.7      n/a       n/a     n/a         `tile_routed_repair`_
+68   tile, rev. 6, N  final, 10 rounds  -101.4    -5,264    -14.3      0         215     6,460       `tile_fourth_route`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on
@@ -172,3 +173,4 @@ repair was stopped before it ended.
 .. _hsr_top_fourth_pass: hsr_top_fourth_pass.rst
 .. _hsr_top_fifth_pass: hsr_top_fifth_pass.rst
 .. _tile_routed_repair: tile_routed_repair.rst
+.. _tile_fourth_route: tile_fourth_route.rst

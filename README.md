@@ -11,32 +11,35 @@ nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
-taken to GDS. The tile's latest pass was routed in ten router rounds to 124
-markers, all but one in the register file's strip (run 52; five rounds had
-left 1,012, run 46), streamed to GDS, and had a whole sign-off run, which ends
-SIGNOFF OPEN: 20 checks pass, and routing, drc, lvs, slack, clocks and
-electrical are open, each on the pending list (run record "Tile routing:
-third pass"). The top was routed on that tile's views and taken to GDS (run
-53: 87 router markers, -126.2 ps and hold -19.0 ps in the flow on extracted
-parasitics). No whole sign-off run of the top ends on this machine, because
-the sign-off process outgrows its 47 GB (run record "Top sign-off: first
-runs"), so the top's checks ran in groups on run 53 (run record "Top: fourth
-pass"). Run 53's database carries the tile abstract of the tile's placement
-stage, which leaves bands along the tiles' bottom and top edges free where
-the routed tile has metal, and lvs of its GDS, which now runs on this machine
-when nothing large runs beside it (1,077 s, about 22 GB), finds top nets
-shorted to metal inside `u_tile0` and `u_tile1` there, among 9 shorts.
+taken to GDS. Every product was rebuilt from this repository on a new
+machine, since the build folder of the runs before did not survive. The
+tile's latest pass (run 68) carries the deeper clock tree that runs 57 to 65
+tried: its insertion is 192.8 ps from the port at SS once routed, within the
+200 ps budget, against 258.2 ps on run 52. It was routed in ten router rounds
+to 215 markers, all in the register file's strip, streamed to GDS, and had a
+whole sign-off run, which ends SIGNOFF OPEN: 20 checks pass, and routing,
+drc, lvs, slack, clocks and electrical are open, each on the pending list
+(run record "Tile: fourth pass"). The top was last routed on run 52's tile
+views and taken to GDS (run 53: 87 router markers, -126.2 ps and hold -19.0
+ps in the flow on extracted parasitics). No whole sign-off run of the top
+ends on this machine, because the sign-off process outgrows its 47 GB (run
+record "Top sign-off: first runs"), so the top's checks ran in groups on run
+53 (run record "Top: fourth pass"). Run 53's database carries the tile
+abstract of the tile's placement stage, which leaves bands along the tiles'
+bottom and top edges free where the routed tile has metal, and lvs of its
+GDS finds top nets shorted to metal inside `u_tile0` and `u_tile1` there,
+among 9 shorts.
 
 The flow at this commit builds the top's frame on the routed tile's abstract,
 takes the right arm's scan ports to the bottom edge under its spine, and puts
-M5 straps at 1.08 um over the memories. Run 56 took it through the clock
-stage (-71.9 ps on placement estimates, against -154.7 ps for run 53) and
-global routing (-111.4 ps and hold -33.7 ps on the global routes, against
--213.5 ps and -14.1 ps for run 53). Its detailed routing had not ended when
-this README was written, so every routed figure of the top below is still
-run 53's (run record "Top: fifth pass").
+M5 straps at 1.08 um over the memories. Run 56 took it through global
+routing on run 52's tile (-111.4 ps and hold -33.7 ps on the global routes,
+against -213.5 ps and -14.1 ps for run 53; run record "Top: fifth pass"), and
+its detailed routing never ended. Run 69, the top on run 68's tile, had not
+reached global routing when this README was written, so every routed figure
+of the top below is still run 53's, on run 52's tile.
 
-![hsr_tile of run 52 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
+![hsr_tile of run 68 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
 ## Targets and measured results
 
@@ -54,32 +57,34 @@ and sign-off through make. Run 53 is the top from run 50's scan database
 through make with the flow of commit 8522ed9 (two stamps set by hand, as its
 record says), and its checks ran in groups with the configuration of this
 README's commit. Run 56 is the top rebuilt from synthesis through make with
-the flow of this README's commit, whose global-routing stage it started
-again after a first start with the hold margin that commit dde5b4e had
-raised. make finds every tile stage up to date at this README's commit, and
-the top's up to global routing.
+the flow of commit 3bef4bf, whose global-routing stage it started again after
+a first start with the hold margin that commit dde5b4e had raised. Run 68 is
+the tile rebuilt from synthesis through make in an empty build folder with
+the flow of commit 00ec0f6, and its sign-off ran with the configuration of
+this README's commit; make finds every tile stage up to date at this
+README's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained throughput, all pairs ambiguous | at least 87.5% of peak | 95.3% | top bench, run `workload` |
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
-| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -111.1 ps routed and extracted (sign-off; 381 endpoints), no routed repair | run 52 |
-| tile hold at FF | met | -19.0 ps (sign-off, 343 endpoints) | run 52 |
+| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -101.4 ps routed and extracted (sign-off; 176 endpoints), outputs -57.7 ps (69 of 280), no routed repair | run 68 |
+| tile hold at FF | met | -14.3 ps (sign-off, 105 endpoints) | run 68 |
 | top setup at SS, same conditions | met at 888.8 ps | -116.1 ps routed and extracted (sign-off's slack check; `scan_in[15]` into `u_tile7`, 102 endpoints), against the tile's Liberty | run 53 |
 | top hold | met | -19.0 ps at FF (294 endpoints, a tile output into the right spine), -7.7 ps at TT | run 53 |
-| tile clock insertion at SS | at most 200 ps | 253.8 ps (own check), 241.7 ps in the tile's Liberty; 198.6 ps at the clock stage | run 52 (clock stage: run 46) |
-| tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (49,655 in all) | sign-off's size check, run 52 |
+| tile clock insertion at SS | at most 200 ps | 192.8 ps from the port (final stage; own check passes), 183.2 to 189.4 ps in the tile's Liberty; 174.3 ps at the clock stage | run 68 |
+| tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (48,323 in all) | sign-off's size check, run 68 |
 | top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,692 | sign-off's size check on the synthesis of runs 50 and 53 |
-| SLVT share | at most 35% at each level | tile 5.9% routed, top 5.9% routed | layout targets on runs 52 and 53 |
-| tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 52 |
+| SLVT share | at most 35% at each level | tile 5.4% routed, top 5.9% routed | layout targets on runs 68 and 53 |
+| tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 68 |
 | top utilisation | 54% over the L | 53.6% routed (layout targets), L die 201,553.9 um² in a 518.40 um box | run 53 |
 | plain channels between tiles | at most 12 um | 0.012 um | layout targets on run 53 |
-| register-file region | within half the tile core | 31% of the core | layout targets on run 52 |
+| register-file region | within half the tile core | 31% of the core | layout targets on run 68 |
 | scan | full scan, chains per domain | tile: two chains of 3,300 (run 46); top: 4,409 + 4,408 (core) and 147 (APB), synchronisers off the chains; all shift clean | `make scan-shift`, `make hsr_top-scan-shift` |
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.53% on VDD, 0.52% on VSS (sign-off, run 52); top 2.33% on VDD and 2.05% on VSS at a hub SRAM (sign-off, run 53) | runs 52 and 53 |
-| DRC, LVS, routing, antennas | clean | tile: 124 router rule markers and 39 shorts, 6 DRC markers, 22 shorts in the GDS (run 52); top: 79 rule markers and 7 shorts (sign-off's routing check, run 53), 14 wire segments within 20 nm of a tile's metal at the tiles' edges (scratch check), DRC not judged, 9 shorts in the GDS, two of them into tile metal at the tiles' edges (sign-off's lvs); no antenna rules in the kit | runs 52 and 53 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.27% on VSS (sign-off, run 68); top 2.33% on VDD and 2.05% on VSS at a hub SRAM (sign-off, run 53) | runs 68 and 53 |
+| DRC, LVS, routing, antennas | clean | tile: 215 router rule markers and 44 shorts, 1 DRC marker in 36 of 121 windows, 25 shorts in the GDS (run 68); top: 79 rule markers and 7 shorts (sign-off's routing check, run 53), 14 wire segments within 20 nm of a tile's metal at the tiles' edges (scratch check), DRC not judged, 9 shorts in the GDS, two of them into tile metal at the tiles' edges (sign-off's lvs); no antenna rules in the kit | runs 68 and 53 |
 
 ## Closed and open
 
@@ -90,13 +95,12 @@ testbenches, mutants and coverage above the bars at both levels, the
 constraints of both levels in both modes, placement and scan of both levels,
 and the project's own checks (four-state reset, layout and clock targets, scan
 shift at both levels, flat timing), each with a self-test that fails on a bad
-input. On the routed tile of run 52, sign-off's whole run ends SIGNOFF OPEN:
-it passes 20 checks, among them rtl (all 280 outputs and 6,924 of 6,944
-registers' next states proved equal to the RTL, and 64 random runs of 20,000
-cycles found no difference), equivalence, gate-level simulation, crossings,
-placement, grid, IR drop, power, corners, parasitics and all the constraint
-checks, and every check that fails is on the pending list (run record "Tile
-routing: third pass"). The layout targets pass on it.
+input. On the routed tile of run 68, sign-off's whole run ends SIGNOFF OPEN:
+it passes 20 checks, among them rtl, equivalence, gate-level simulation,
+crossings, placement, grid, IR drop, power, corners, parasitics and all the
+constraint checks, and every check that fails is on the pending list (run
+record "Tile: fourth pass"). The layout targets and, for the first time, the
+clock targets with the tree's insertion pass on it.
 On the routed top of run 53, checked in groups, sign-off passes lock, size,
 design, bench, coverage, mutants, goals, equivalence, gate-level simulation,
 rtl, structure (with the unread input bits listed), crossings (with the
@@ -108,24 +112,17 @@ Open, each listed in signoff/pending with its figure:
 
 - the tile's routing: the register file's read and evict multiplexers gather
   in the middle of its strip, with about 44 signal pins per um² of their own
-  area; the router left 124 markers and 39 shorts there after ten rounds (run
-  52), falling in every round after the fifth (1,012, then 627, 429, 259,
-  203 and 124; run 46 stopped at five); placement padding did not lower the pin density, and a
-  taller region left the lanes too full to legalise the clock stage's hold
-  buffers (runs 44 and 45)
-- the tile's timing with no routed repair: setup -111.1 ps and hold -19.0 ps
-  on run 52, 904 slew misses in the register file; the routed repair stage
-  reruns every router round over the tile and is off until the routing is
-  closed
-- the tile's clock insertion, 253.8 ps from the port against 200 ps (241.7 ps
-  in its Liberty), and TT clock-pin slew on 67 pins: the tree read 198.6 ps at
-  the clock stage, and the routed wires of the register file's gate copies
-  added the rest; trials on run 52's scan database (runs 57 to 65, run record
-  "Tile clock tree: where the routed insertion goes") brought the figure on
-  global routes from 265.3 ps down to 196.9 ps with a deeper upper tree and
-  smaller tree buffers (run 65), none of which is in the flow yet; the tile's
-  routed repair stage stopped in its global or detailed routing when tried
-  on run 52 (runs 66 and 67, run record "Tile: routed repair on run 52")
+  area; the router left 215 markers and 44 shorts there after ten rounds (run
+  68; run 52, with the shallower tree, left 124 and 39); placement padding
+  did not lower the pin density, and a taller region left the lanes too full
+  to legalise the clock stage's hold buffers (runs 44 and 45)
+- the tile's timing with no routed repair: setup -101.4 ps, the evict_data
+  outputs -57.7 ps against their budget, hold -14.3 ps on run 68, and 962
+  slew misses in the register file; the routed repair stage stopped in its
+  global or detailed routing when tried on run 52 (runs 66 and 67, run record
+  "Tile: routed repair on run 52") and is off
+- the tile's TT clock-pin slew, up to 70.4 ps against 60 ps on 13 pins of the
+  register file (run 68)
 - the top's database carries the tile abstract of the tile's placement stage,
   which blocks M1 to M5 from 1.057 to 106.403 um of the tile's height, while
   the routed tile uses 0.031 to 106.619 um: 14 of run 53's signal wire
