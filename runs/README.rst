@@ -84,6 +84,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 66   tile, rev. 6, N  routed repair     -83.5     n/a       -28.7      n/a       n/a     n/a         `tile_routed_repair`_
 67   tile, rev. 6, N  routed repair     -83.5     n/a       -28.7      n/a       n/a     n/a         `tile_routed_repair`_
 68   tile, rev. 6, N  final, 10 rounds  -101.4    -5,264    -14.3      0         215     6,460       `tile_fourth_route`_
+70   tile, rev. 6, N  routed repair     -79.3     -3,116    -6.3       n/a       394     6,488       `tile_routed_repair`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on

@@ -108,7 +108,14 @@ stage, Liberty up to 189.4 ps), the clock-pin slew misses fell from 67 pins
 to 13, setup inside the tile improved by 9.7 ps and hold by 4.7 ps. The
 router's strip in the register file left 215 markers against 124, and the
 output ports ``evict_data`` now miss their budget by up to 57.7 ps, against
-1.0 ps before; the port budgets are tied to the tree's mean arrival, and
-why those paths grew has not been traced yet. No routed repair ran; a trial of the
+1.0 ps before. The flow's own report on the final database (SS, extracted)
+reads -54.6 ps on ``evict_data[166]``: the register's clock arrives at 210.3
+ps, where the port budget's reference register sits at 210.8 ps, so the
+clock is not the cause; the path is 68.7 ps from clock to QN, 77.1 ps
+through an INVx1 that drives 9.6 fF of wire to the output buffer (a 152 ps
+slew), and 68.8 ps through that buffer, against 161.8 ps left by the 700 ps
+output delay and the uncertainty. Timing repair on the global routes did not
+size that inverter up; a repair on the routed database would see it. No
+routed repair ran; a trial of the
 routed repair stage with every wire routed again is recorded in "Tile:
 routed repair on run 68" when it ends.
