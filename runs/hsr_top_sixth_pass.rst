@@ -1,0 +1,73 @@
+Top: sixth pass, on the tile with the deeper clock tree
+=======================================================
+
+Run 69 rebuilt the top from synthesis with ``make hsr_top-final`` and the
+flow of commit 00ec0f6, against the routed tile of run 68 (run record "Tile:
+fourth pass"), in an empty build folder on a new machine of the same kind.
+Its flow is run 56's; what changed is the tile under it, whose Liberty at SS
+now gives clock tree paths of 111.2 to 189.4 ps, where run 52's gave up to
+241.7 ps. The synthesised netlist has the same SHA-256 as runs 53 and 56
+(prefix 25bb5a986c78).
+
+Frame
+-----
+
+The pins came out as run 56's: 363 on the left edge, 284 on the bottom
+edge, 133 and 128 on the notch's edges. Each stage's summary line::
+
+    summary stage 2_floorplan wns_ps 0.0 tns_ps 0.0 hold_slack_ps -17.3 cells 39986
+    summary stage 3_place wns_ps -100.0 tns_ps -580.9 hold_slack_ps -13.0 cells 45109
+    summary stage 3_scan wns_ps -99.9 tns_ps -569.4 hold_slack_ps -8.0 cells 45660
+
+``make hsr_top-scan-shift`` passes (chains of 4,409, 4,408 and 147 flops and
+the 16 tile links, 9,360 bits shifted through). The layout targets pass on
+the scan database: utilisation 53.6% over the L, plain channels of 0.012 um,
+SLVT 1.8% of 45,643 cells, and every pin on its side.
+
+Clock stage
+-----------
+
+::
+
+    balance round 0: top registers 461.7 ps, tile flops 544.2 ps
+    balance round 3: top registers 536.9 ps, tile flops 542.2 ps
+    clock core_clk at SS: insertion 599.5 ps from the port loads (port 8.9 ps), spread 416.0 ps over 8995 sinks
+    summary stage 4_cts wns_ps -14.4 tns_ps -110.9 hold_slack_ps -3.2 cells 58034
+
+Run 56 had read -71.9 ps (-166.5 ps in all) with an insertion of 672.2 ps,
+balancing its registers to tile flops at 599.6 ps in five rounds; the
+tiles' flops now sit 57 ps earlier, the balance took three rounds, and the
+top's tree is 73 ps shorter. The worst path is
+now ``depth_st_ready`` into ``u_vis/depth_st_data[90]`` at -14.4 ps.
+
+Global routing
+--------------
+
+The stage ran as run 56's second start did (mode 3, hold margin 5 ps), in
+1 hour 38 minutes; each of its three global routes needed extra iterations
+and ended with no overflow, and no antenna violation was found::
+
+    summary stage 5_1_grt_before_repair wns_ps -237.7 tns_ps -51666.1 hold_slack_ps -58.7 cells 58034
+    summary stage 5_1_grt_second_route  wns_ps -103.6 tns_ps -17702.6 hold_slack_ps -57.6 cells 60710
+    summary stage 5_1_grt               wns_ps -203.3 tns_ps -16358.1 hold_slack_ps -36.6 cells 61722
+
+Both setup repairs ended with setup met on the routes they were timed on
+(+0.138 and +0.093 ns in the resizer's table); the hold repairs inserted 92
+and then 685 buffers, the first stopping at -26.5 ps on a memory's write
+data (RSZ-0064), the second meeting its margin. Each global route from the
+start then undid part of the repair before it, as run 51 had shown. After
+the third route, the five worst paths in the stage's report (-203.3 to
+-195.5 ps) all run from ``u_spine_right/evict_valid_out`` into the write
+data of ``u_store/u_sample_ram0``; on it, a buffer that setup repair had
+cloned (``clone40370``, BUFx8, at the top level) drives 23 pins within 30 um
+of one another and reads 337.6 ps of delay, on 23.3 fF. Other paths in the
+report read less: the APB core's ``u_apb/request_index[1]`` into ``u_apb_core/pair_sums[8]``
+(-36.9 ps) and ``u_store/port_depths[39]`` into ``u_sample_ram3`` (-36.6
+ps). Against run 56 (-111.4 ps, -7,941 ps in all, hold -33.7 ps) the worst
+path is worse by 92 ps and the sum by twice as much, though the clock stage
+had started 57 ps better.
+
+The repairs on the first two routes are lost to the route after them; a
+repair on the last routes in an incremental global route (mode 1) stopped
+with GRT-0228 at the top on run 42, and a routed repair stage is what the
+top lacks.

@@ -35,9 +35,11 @@ takes the right arm's scan ports to the bottom edge under its spine, and puts
 M5 straps at 1.08 um over the memories. Run 56 took it through global
 routing on run 52's tile (-111.4 ps and hold -33.7 ps on the global routes,
 against -213.5 ps and -14.1 ps for run 53; run record "Top: fifth pass"), and
-its detailed routing never ended. Run 69, the top on run 68's tile, had not
-reached global routing when this README was written, so every routed figure
-of the top below is still run 53's, on run 52's tile.
+its detailed routing never ended. Run 69, the top on run 68's tile, read -14.4
+ps at its clock stage and -203.3 ps with hold -36.6 ps on its last global
+routes; its detailed routing had not ended when this README was written, so
+every routed figure of the top below is still run 53's, on run 52's tile
+(run record "Top: sixth pass").
 
 ![hsr_tile of run 68 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
@@ -62,7 +64,10 @@ a first start with the hold margin that commit dde5b4e had raised. Run 68 is
 the tile rebuilt from synthesis through make in an empty build folder with
 the flow of commit 00ec0f6, and its sign-off ran with the configuration of
 this README's commit; make finds every tile stage up to date at this
-README's commit.
+README's commit. Run 69 is the top rebuilt from synthesis through make on
+run 68's tile with the same flow, up to date through global routing at
+this README's commit. Run 70 is a trial of the routed repair stage on run
+68, in a scratch checkout, not in the flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -130,12 +135,16 @@ Open, each listed in signoff/pending with its figure:
   on the DEF and the tile's GDS, run record "Top: fourth pass"), and the
   macros check finds the two abstracts different, and lvs finds two of those
   wires shorted to tile metal; the flow now builds the top's frame on the
-  routed tile's abstract (run 56, not yet routed)
+  routed tile's abstract (runs 56 and 69, neither yet routed in detail)
 - the top's timing on run 53: setup -116.1 ps at SS, on the scan inputs into
   the far tiles in func (102 endpoints), hold -19.0 ps at FF (294 endpoints,
   a tile output into the right spine) and -7.7 ps at TT, and slew on 58 pins
   at SS; the right arm's scan ports now leave on the bottom edge (run 56's
-  clock stage: -71.9 ps against run 53's -154.7 ps)
+  clock stage: -71.9 ps against run 53's -154.7 ps), and on run 68's tile
+  the clock stage reads -14.4 ps (run 69); on run 69's last global routes
+  setup reads -203.3 ps and hold -36.6 ps, since each global route from the
+  start undoes part of the repair timed on the routes before it, and the top
+  has no routed repair stage (run record "Top: sixth pass")
 - the top's routing on run 53: 79 rule markers and 7 shorts after four router
   rounds (run 42 left 38 and 4), with no routed repair or ECO stage yet
 - the top's IR drop, 2.33% on VDD and 2.05% on VSS at a hub SRAM on run 53
