@@ -84,7 +84,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 66   tile, rev. 6, N  routed repair     -83.5     n/a       -28.7      n/a       n/a     n/a         `tile_routed_repair`_
 67   tile, rev. 6, N  routed repair     -83.5     n/a       -28.7      n/a       n/a     n/a         `tile_routed_repair`_
 68   tile, rev. 6, N  final, 10 rounds  -101.4    -5,264    -14.3      0         215     6,460       `tile_fourth_route`_
-69   top              global route      -203.3    -16,358   -36.6      0         n/a     9,023       `hsr_top_sixth_pass`_
+69   top              final (4 rounds)  -255.7    -25,353   -14.8      0         85      9,023       `hsr_top_sixth_pass`_
 70   tile, rev. 6, N  routed repair     -79.3     -3,116    -6.3       n/a       394     6,488       `tile_routed_repair`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 

@@ -44,7 +44,7 @@ Global routing
 --------------
 
 The stage ran as run 56's second start did (mode 3, hold margin 5 ps), in
-1 hour 38 minutes; each of its three global routes needed extra iterations
+1 hour 16 minutes (run 56: 1 hour 40 minutes); each of its three global routes needed extra iterations
 and ended with no overflow, and no antenna violation was found::
 
     summary stage 5_1_grt_before_repair wns_ps -237.7 tns_ps -51666.1 hold_slack_ps -58.7 cells 58034
@@ -71,3 +71,51 @@ The repairs on the first two routes are lost to the route after them; a
 repair on the last routes in an incremental global route (mode 1) stopped
 with GRT-0228 at the top on run 42, and a routed repair stage is what the
 top lacks.
+
+Detailed routing
+----------------
+
+The router ran rounds 0 to 3 on eleven threads, from 16:57 to 18:27, with
+a peak of 27.0 GB::
+
+    [INFO DRT-0199]   Number of violations = 17139.
+    [INFO DRT-0199]   Number of violations = 2807.
+    [INFO DRT-0199]   Number of violations = 1845.
+    [INFO DRT-0199]   Number of violations = 85.
+    detailed route: 85 DRC markers, 0 signal nets without wires
+
+Run 53 had ended at 87. The 85 markers are end-of-line keep-out and
+spacing (41, most on M2), metal spacing (20, most on M3), shorts (13) and
+the router's rechecks (14); by the nets they name, 29 lie between top-level
+nets, 23 in the upper spine, 14 in the right spine, 11 in ``u_vis`` and 9 in
+``u_store``.
+
+Final stage
+-----------
+
+The final stage (18:27 to 18:44) extracted the routed top and streamed the
+GDS with the routed tile's GDS (3,063,938 instances)::
+
+    clock core_clk at SS: insertion 578.8 ps from the port loads (port 6.8 ps), spread 411.8 ps over 8995 sinks
+    summary stage 6_final wns_ps -255.7 tns_ps -25352.9 hold_slack_ps -14.8 cells 61722
+
+The five worst paths of the report again run from
+``u_spine_right/evict_valid_out`` into ``u_store/u_sample_ram0``'s write
+data (-255.7 to -245.6 ps), where the cloned buffer ``clone40370`` now reads
+402.3 ps on 22.5 fF; why that one cell is so slow has not been traced. The
+report's next paths read -14.8 ps (``u_hub/u_dispatch.bus_pair_record[163]``
+into ``[155]``) and -10.6 ps (``vis_ready``). Hold at FF is -14.8 ps, against
+run 53's -19.0 ps. The layout targets pass on the final database
+(utilisation 53.6% over the L, plain channels of 0.012 um, SLVT 4.9% of
+61,705 cells, every pin on its side).
+
+No sign-off group had run on run 69 when this record was written.
+
+What is left
+------------
+
+- Sign-off on run 69: routing and macros, lvs, the timing group, the logic
+  group and flat timing, then drc.
+- A routed repair stage for the top: the repairs on the first two global
+  routes are lost to the route after them, and the worst path of the final
+  database runs through a buffer that setup repair cloned there.

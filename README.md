@@ -7,7 +7,7 @@ pixel dispatcher the tag of the visible primitive for every sample. The macro,
 `hsr_top`, holds eight copies of one hardened depth-test tile, `hsr_tile`, and
 nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![hsr_top after routing (run 53): the L-shaped die with the notch at the top right (drawn as its blockages on every layer), tiles 0-3 in the upper arm and 4-7 in the right arm, the spines between them and the hub at the inner corner; signal wires on every layer](runs/hsr_top_final.png)
+![hsr_top after routing (run 69): the L-shaped die with the notch at the top right (drawn as its blockages on every layer), tiles 0-3 in the upper arm and 4-7 in the right arm, the spines between them and the hub at the inner corner; signal wires on every layer](runs/hsr_top_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
@@ -37,9 +37,11 @@ routing on run 52's tile (-111.4 ps and hold -33.7 ps on the global routes,
 against -213.5 ps and -14.1 ps for run 53; run record "Top: fifth pass"), and
 its detailed routing never ended. Run 69, the top on run 68's tile, read -14.4
 ps at its clock stage and -203.3 ps with hold -36.6 ps on its last global
-routes; its detailed routing had not ended when this README was written, so
-every routed figure of the top below is still run 53's, on run 52's tile
-(run record "Top: sixth pass").
+routes, was routed in four router rounds to 85 markers (run 53: 87), and
+its final stage reads -255.7 ps and hold -14.8 ps on extracted parasitics,
+the worst paths through one buffer that setup repair had cloned (run record
+"Top: sixth pass"). No sign-off group has run on run 69 yet, so every
+sign-off figure of the top below is still run 53's, on run 52's tile.
 
 ![hsr_tile of run 68 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
@@ -65,8 +67,8 @@ the tile rebuilt from synthesis through make in an empty build folder with
 the flow of commit 00ec0f6, and its sign-off ran with the configuration of
 this README's commit; make finds every tile stage up to date at this
 README's commit. Run 69 is the top rebuilt from synthesis through make on
-run 68's tile with the same flow, up to date through global routing at
-this README's commit. Run 70 is a trial of the routed repair stage on run
+run 68's tile with the same flow, to GDS; make finds its stages up to date
+at this README's commit. Run 70 is a trial of the routed repair stage on run
 68, in a scratch checkout, not in the flow.
 
 | target | specification | measured | run |
@@ -135,7 +137,7 @@ Open, each listed in signoff/pending with its figure:
   on the DEF and the tile's GDS, run record "Top: fourth pass"), and the
   macros check finds the two abstracts different, and lvs finds two of those
   wires shorted to tile metal; the flow now builds the top's frame on the
-  routed tile's abstract (runs 56 and 69, neither yet routed in detail)
+  routed tile's abstract (run 69, routed, not yet checked by sign-off)
 - the top's timing on run 53: setup -116.1 ps at SS, on the scan inputs into
   the far tiles in func (102 endpoints), hold -19.0 ps at FF (294 endpoints,
   a tile output into the right spine) and -7.7 ps at TT, and slew on 58 pins
@@ -144,7 +146,8 @@ Open, each listed in signoff/pending with its figure:
   the clock stage reads -14.4 ps (run 69); on run 69's last global routes
   setup reads -203.3 ps and hold -36.6 ps, since each global route from the
   start undoes part of the repair timed on the routes before it, and the top
-  has no routed repair stage (run record "Top: sixth pass")
+  has no routed repair stage; its final stage reads -255.7 ps and hold -14.8
+  ps (run record "Top: sixth pass")
 - the top's routing on run 53: 79 rule markers and 7 shorts after four router
   rounds (run 42 left 38 and 4), with no routed repair or ECO stage yet
 - the top's IR drop, 2.33% on VDD and 2.05% on VSS at a hub SRAM on run 53
