@@ -109,12 +109,22 @@ run 53's -19.0 ps. The layout targets pass on the final database
 (utilisation 53.6% over the L, plain channels of 0.012 um, SLVT 4.9% of
 61,705 cells, every pin on its side).
 
-No sign-off group had run on run 69 when this record was written.
+Sign-off's lvs alone (``signoff run signoff/hsr_top.toml --only lvs``, 1,110
+s, beside the CI run) on run 69's GDS::
+
+    OPEN  lvs          6 of 7 items passed, 1110 s
+            fail shorts: 6 shorts: VDD to net28614 to scan_enable_0_88 to u_spine_right/_0968_, VSS to u_vis/net21901, u_store/_05557_ to u_vis/net21201 to u_vis/net21908, u_spine_upper/net25904 to u_spine_upper/net26088, u_spine_upper/_1220_ to u_spine_upper/net26050 and 1 more
+
+None of the six joins top metal to a tile, where run 53's GDS had three such
+shorts in the tiles' edge bands; no net is open. The project's clock targets
+pass on the final database (the tile Liberty's insertion 183.2 ps against
+200 ps; the tiles' flops at 444.4 to 505.5 ps from the top's port). No other
+sign-off group had run on run 69 when this record was written.
 
 What is left
 ------------
 
-- Sign-off on run 69: routing and macros, lvs, the timing group, the logic
+- Sign-off on run 69: routing and macros, the timing group, the logic
   group and flat timing, then drc.
 - A routed repair stage for the top: the repairs on the first two global
   routes are lost to the route after them, and the worst path of the final

@@ -40,7 +40,8 @@ ps at its clock stage and -203.3 ps with hold -36.6 ps on its last global
 routes, was routed in four router rounds to 85 markers (run 53: 87), and
 its final stage reads -255.7 ps and hold -14.8 ps on extracted parasitics,
 the worst paths through one buffer that setup repair had cloned (run record
-"Top: sixth pass"). No sign-off group has run on run 69 yet, so every
+"Top: sixth pass"). Of sign-off, only lvs has run on run 69: 6 shorts,
+none into a tile, where run 53 had three into tile metal. Every other
 sign-off figure of the top below is still run 53's, on run 52's tile.
 
 ![hsr_tile of run 68 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
@@ -160,7 +161,7 @@ Open, each listed in signoff/pending with its figure:
 - the top's whole sign-off run, which outgrows this machine's memory (a
   `tool:` row, with no own check standing in), and its drc, which takes about
   four hours and has not reached a verdict in any group run; lvs ends when it
-  runs alone, with 9 shorts on run 53
+  runs alone, with 6 shorts on run 69, none of them into a tile (9 on run 53)
 - the top's clocks on run 53: port registers up to 52.6 ps from the mean
   arrival (44.4 ps allowed, 62 of 787 over) and clock-pin slew at TT up to
   88.5 ps on 2 pins
