@@ -30,9 +30,17 @@ if {[info exists place_repair_timing] && $place_repair_timing} {
     estimate_parasitics -placement
 }
 
-# Legal placement
+# Legal placement. The padding served global placement and this
+# legalisation only, and comes off before the legality check: a padded cell
+# that the legaliser could not give its full room is still legal, and
+# check_placement would count it. Placement does not repeat exactly
+# from run to run at a fixed thread count (three builds of the tile
+# through placement from the same netlist gave three different DEFs), and in one CI run of
+# five the legalised tile kept one register-file cell inside its neighbour's
+# padding (DPL-0011, u_sample_regs/_21543_), which stopped the stage.
 claim_region_cells
 detailed_placement
+unpad_region_logic
 optimize_mirroring
 global_connect
 check_legal

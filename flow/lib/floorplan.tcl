@@ -226,9 +226,11 @@ proc claim_region_cells {} {
 # stage, so that their pins spread out. Flops, clock gates and fixed cells are
 # left as they are. Later legalisations leave the padding out: with it, the
 # hold buffers of the clock stage found no room in the region (DPL-0036).
-# Returns the number of cells padded.
+# Returns the number of cells padded; unpad_region_logic takes the padding
+# off those cells again.
 proc pad_region_logic {} {
     global region_padding
+    set ::padded_region_cells {}
     if {![info exists region_padding]} { return 0 }
     set block [ord::get_db_block]
     set padded 0
@@ -243,6 +245,7 @@ proc pad_region_logic {} {
             set cell [sta::find_instance [$inst getName]]
             if {$cell eq "NULL"} { error "the timer has no instance [$inst getName]" }
             lappend cells $cell
+            lappend ::padded_region_cells [$inst getName]
         }
         if {[llength $cells]} {
             set_placement_padding -instances $cells -left $sites -right $sites
@@ -251,6 +254,20 @@ proc pad_region_logic {} {
         incr padded [llength $cells]
     }
     return $padded
+}
+
+proc unpad_region_logic {} {
+    if {![info exists ::padded_region_cells]} { return 0 }
+    set cells {}
+    foreach name $::padded_region_cells {
+        set cell [sta::find_instance $name]
+        if {$cell ne "NULL"} { lappend cells $cell }
+    }
+    if {[llength $cells]} {
+        set_placement_padding -instances $cells -left 0 -right 0
+    }
+    puts "padding taken off [llength $cells] of [llength $::padded_region_cells] padded cells"
+    return [llength $cells]
 }
 
 proc padded_logic {inst} {

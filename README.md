@@ -66,11 +66,16 @@ the flow of commit 3bef4bf, whose global-routing stage it started again after
 a first start with the hold margin that commit dde5b4e had raised. Run 68 is
 the tile rebuilt from synthesis through make in an empty build folder with
 the flow of commit 00ec0f6, and its sign-off ran with the configuration of
-this README's commit; make finds every tile stage up to date at this
-README's commit. Run 69 is the top rebuilt from synthesis through make on
-run 68's tile with the same flow, to GDS; make finds its stages up to date
-at this README's commit. Run 70 is a trial of the routed repair stage on run
-68, in a scratch checkout, not in the flow.
+commit a95f296. Run 69 is the top rebuilt from synthesis through make on
+run 68's tile with the same flow, to GDS. Run 70 is a trial of the routed
+repair stage on run 68, in a scratch checkout, not in the flow. This
+README's commit then takes the register file's placement padding off after
+the placement stage's legalisation and before its legality check, since
+placement does not repeat exactly from run to run and one CI run in
+five stopped there on a padded cell (flow/lib/3_place.tcl); that changes
+the inputs of every stage from the floorplan on, so make would rebuild
+both levels from the tile's floorplan, and no run has been made with it
+beyond the tile's placement.
 
 | target | specification | measured | run |
 |---|---|---|---|
