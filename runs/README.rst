@@ -86,12 +86,13 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 68   tile, rev. 6, N  final, 10 rounds  -101.4    -5,264    -14.3      0         215     6,460       `tile_fourth_route`_
 69   top              final (4 rounds)  -255.7    -25,353   -14.8      0         85      9,023       `hsr_top_sixth_pass`_
 70   tile, rev. 6, N  routed repair     -79.3     -3,116    -6.3       n/a       394     6,488       `tile_routed_repair`_
+71   tile, rev. 6, N  global route      -88.5     -3,238    -6.1       0         n/a     6,440       `tile_mux_spread`_
+72   tile, rev. 6, N  clock tree        -27.6     -1,077    +2.7       n/a       n/a     6,390       `tile_mux_spread`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on
-run 52, written by ``signoff run --record``; sign-off's record check compares
-later runs with it. The top has no row there, since no whole run of it ends
-on this machine.
+run 68 and of the top's on run 69, written by ``signoff run --record``;
+sign-off's record check compares later runs with them.
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
 by the next run.
@@ -143,6 +144,12 @@ their clock stages had shown what they tried. Runs 66 and 67 are the tile's
 routed repair stage tried on run 52's routed database; their figures are the
 repair's on extracted parasitics, before their routing stopped.
 
+Runs 71 and 72 are trials of the tile's placement, each from synthesis in a
+scratch checkout; run 71's figures are its global routes' after repair (its
+detailed routing was stopped by a memory guard), and run 72's its clock
+stage's, since its global routing overflowed. The top's whole
+sign-off run on run 69 is recorded in `hsr_top_whole_signoff`_.
+
 Run 42 routed the top of run 41 in detail and took it through the final stage
 to GDS; its figures are the flow's on extracted parasitics, and its DRC count
 is the router's; its sign-off runs are in `hsr_top_signoff`_. Run 43 is the tile rebuilt from synthesis with each flop named
@@ -177,3 +184,5 @@ repair was stopped before it ended.
 .. _tile_routed_repair: tile_routed_repair.rst
 .. _tile_fourth_route: tile_fourth_route.rst
 .. _hsr_top_sixth_pass: hsr_top_sixth_pass.rst
+.. _tile_mux_spread: tile_mux_spread.rst
+.. _hsr_top_whole_signoff: hsr_top_whole_signoff.rst

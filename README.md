@@ -11,38 +11,28 @@ nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
-taken to GDS. Every product was rebuilt from this repository on a new
-machine, since the build folder of the runs before did not survive. The
-tile's latest pass (run 68) carries the deeper clock tree that runs 57 to 65
-tried: its insertion is 192.8 ps from the port at SS once routed, within the
-200 ps budget, against 258.2 ps on run 52. It was routed in ten router rounds
-to 215 markers, all in the register file's strip, streamed to GDS, and had a
-whole sign-off run, which ends SIGNOFF OPEN: 20 checks pass, and routing,
-drc, lvs, slack, clocks and electrical are open, each on the pending list
-(run record "Tile: fourth pass"). The top was last routed on run 52's tile
-views and taken to GDS (run 53: 87 router markers, -126.2 ps and hold -19.0
-ps in the flow on extracted parasitics). No whole sign-off run of the top
-ends on this machine, because the sign-off process outgrows its 47 GB (run
-record "Top sign-off: first runs"), so the top's checks ran in groups on run
-53 (run record "Top: fourth pass"). Run 53's database carries the tile
-abstract of the tile's placement stage, which leaves bands along the tiles'
-bottom and top edges free where the routed tile has metal, and lvs of its
-GDS finds top nets shorted to metal inside `u_tile0` and `u_tile1` there,
-among 9 shorts.
+taken to GDS and through a whole sign-off run.
 
-The flow at this commit builds the top's frame on the routed tile's abstract,
-takes the right arm's scan ports to the bottom edge under its spine, and puts
-M5 straps at 1.08 um over the memories. Run 56 took it through global
-routing on run 52's tile (-111.4 ps and hold -33.7 ps on the global routes,
-against -213.5 ps and -14.1 ps for run 53; run record "Top: fifth pass"), and
-its detailed routing never ended. Run 69, the top on run 68's tile, read -14.4
-ps at its clock stage and -203.3 ps with hold -36.6 ps on its last global
-routes, was routed in four router rounds to 85 markers (run 53: 87), and
-its final stage reads -255.7 ps and hold -14.8 ps on extracted parasitics,
-the worst paths through one buffer that setup repair had cloned (run record
-"Top: sixth pass"). Of sign-off, only lvs has run on run 69: 6 shorts,
-none into a tile, where run 53 had three into tile metal. Every other
-sign-off figure of the top below is still run 53's, on run 52's tile.
+The tile's latest pass (run 68) carries the deeper clock tree that runs 57 to
+65 tried: its insertion is 192.8 ps from the port at SS once routed, within
+the 200 ps budget. It was routed in ten router rounds to 215 markers, all in
+the register file's strip, and its whole sign-off run ends SIGNOFF OPEN: 20
+checks pass, and routing, drc, lvs, slack, clocks and electrical are open,
+each on the pending list (run record "Tile: fourth pass").
+
+The top's latest pass (run 69, on run 68's tile) was routed in four router
+rounds and streamed to GDS (run record "Top: sixth pass"). Its whole sign-off
+run ended on this machine for the first time (run record "Top: whole
+sign-off run"): 20 checks pass, and so does every item of the macros check
+now that the top is built on the routed tile's abstract, while routing, drc,
+lvs, slack, clocks, electrical, ir and levels are open, each on the pending
+list. The verdict line reads SIGNOFF FAIL, since the pending list still held
+a row for macros under which nothing failed any more; this commit removes
+that row. The top's drc reached a verdict for the first time: besides 14
+router markers it finds the power grid's via stacks from M5 to M8 breaking
+the M6 width and V7 enclosure rules. Setup misses by 255.7 ps on the
+store's write-data nets and hold by 14.8 ps on the hub's scan paths, and
+the top has no routed repair yet.
 
 ![hsr_tile of run 68 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
@@ -60,22 +50,24 @@ the flow of commit c9a20a4. Run 52 is run 46's global routes routed in ten
 rounds, the setting that commit 942bc9a made the flow's, then the final stage
 and sign-off through make. Run 53 is the top from run 50's scan database
 through make with the flow of commit 8522ed9 (two stamps set by hand, as its
-record says), and its checks ran in groups with the configuration of this
-README's commit. Run 56 is the top rebuilt from synthesis through make with
+record says), and its checks ran in groups (run record "Top: fourth pass"). Run 56 is the top rebuilt from synthesis through make with
 the flow of commit 3bef4bf, whose global-routing stage it started again after
 a first start with the hold margin that commit dde5b4e had raised. Run 68 is
 the tile rebuilt from synthesis through make in an empty build folder with
 the flow of commit 00ec0f6, and its sign-off ran with the configuration of
 commit a95f296. Run 69 is the top rebuilt from synthesis through make on
 run 68's tile with the same flow, to GDS. Run 70 is a trial of the routed
-repair stage on run 68, in a scratch checkout, not in the flow. This
-README's commit then takes the register file's placement padding off after
-the placement stage's legalisation and before its legality check, since
-placement does not repeat exactly from run to run and one CI run in
-five stopped there on a padded cell (flow/lib/3_place.tcl); that changes
-the inputs of every stage from the floorplan on, so make would rebuild
-both levels from the tile's floorplan, and no run has been made with it
-beyond the tile's placement.
+repair stage on run 68, in a scratch checkout, not in the flow. Commit
+fa185b0 then took the register file's placement padding off after the
+placement stage's legalisation and before its legality check, since
+placement does not repeat exactly from run to run and one CI run in five
+stopped there on a padded cell (flow/lib/3_place.tcl); that changes the
+inputs of every stage from the floorplan on, so make would rebuild both
+levels from the tile's floorplan, and no run has been made with it beyond
+the tile's placement. The top's whole sign-off run on run 69 ran with the
+configuration of commit fa185b0, and flat timing on the same run folders.
+Runs 71 and 72 are trials of the tile's placement in a scratch checkout of
+commit fa185b0, not in the flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -83,21 +75,21 @@ beyond the tile's placement.
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
 | tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -101.4 ps routed and extracted (sign-off; 176 endpoints), outputs -57.7 ps (69 of 280), no routed repair | run 68 |
 | tile hold at FF | met | -14.3 ps (sign-off, 105 endpoints) | run 68 |
-| top setup at SS, same conditions | met at 888.8 ps | -116.1 ps routed and extracted (sign-off's slack check; `scan_in[15]` into `u_tile7`, 102 endpoints), against the tile's Liberty | run 53 |
-| top hold | met | -19.0 ps at FF (294 endpoints, a tile output into the right spine), -7.7 ps at TT | run 53 |
+| top setup at SS, same conditions | met at 888.8 ps | -255.7 ps routed and extracted (sign-off's slack check; `u_spine_right/evict_valid_out` into `u_store/u_sample_ram0` write data, 246 endpoints), against the tile's Liberty; flat timing the same, and across the tile boundaries only `scan_in[2]` into `u_tile1` misses, by 4.7 ps | run 69 |
+| top hold | met | -14.8 ps at FF (70 endpoints, the hub's scan paths), -6.9 ps at TT; flat timing meets hold across every tile boundary | run 69 |
 | tile clock insertion at SS | at most 200 ps | 192.8 ps from the port (final stage; own check passes), 183.2 to 189.4 ps in the tile's Liberty; 174.3 ps at the clock stage | run 68 |
 | tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (48,323 in all) | sign-off's size check, run 68 |
-| top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,692 | sign-off's size check on the synthesis of runs 50 and 53 |
-| SLVT share | at most 35% at each level | tile 5.4% routed, top 5.9% routed | layout targets on runs 68 and 53 |
+| top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,692 | sign-off's size check, run 69 |
+| SLVT share | at most 35% at each level | tile 5.4% routed, top 4.9% routed | layout targets on runs 68 and 69 |
 | tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 68 |
-| top utilisation | 54% over the L | 53.6% routed (layout targets), L die 201,553.9 um² in a 518.40 um box | run 53 |
-| plain channels between tiles | at most 12 um | 0.012 um | layout targets on run 53 |
+| top utilisation | 54% over the L | 53.6% routed (layout targets), L die 201,553.9 um² in a 518.40 um box | run 69 |
+| plain channels between tiles | at most 12 um | 0.012 um | layout targets on run 69 |
 | register-file region | within half the tile core | 31% of the core | layout targets on run 68 |
 | scan | full scan, chains per domain | tile: two chains of 3,300 (run 46); top: 4,409 + 4,408 (core) and 147 (APB), synchronisers off the chains; all shift clean | `make scan-shift`, `make hsr_top-scan-shift` |
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.27% on VSS (sign-off, run 68); top 2.33% on VDD and 2.05% on VSS at a hub SRAM (sign-off, run 53) | runs 68 and 53 |
-| DRC, LVS, routing, antennas | clean | tile: 215 router rule markers and 44 shorts, 1 DRC marker in 36 of 121 windows, 25 shorts in the GDS (run 68); top: 79 rule markers and 7 shorts (sign-off's routing check, run 53), 14 wire segments within 20 nm of a tile's metal at the tiles' edges (scratch check), DRC not judged, 9 shorts in the GDS, two of them into tile metal at the tiles' edges (sign-off's lvs); no antenna rules in the kit | runs 68 and 53 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.27% on VSS (sign-off, run 68); top within 2% on VDD, 2.82% on VSS by the hub and the clock root (sign-off, run 69) | runs 68 and 69 |
+| DRC, LVS, routing, antennas | clean | tile: 215 router rule markers and 44 shorts, 1 DRC marker in 36 of 121 windows, 25 shorts in the GDS (run 68); top: 70 rule markers and 11 shorts (sign-off's routing check), DRC 2,256 M6 width and 315 V7 enclosure markers at the power grid's via stacks and 14 router markers in 541 of 2,704 windows, 6 shorts in the GDS, none into a tile (run 69); no antenna rules in the kit | runs 68 and 69 |
 
 ## Closed and open
 
@@ -114,66 +106,48 @@ crossings, placement, grid, IR drop, power, corners, parasitics and all the
 constraint checks, and every check that fails is on the pending list (run
 record "Tile: fourth pass"). The layout targets and, for the first time, the
 clock targets with the tree's insertion pass on it.
-On the routed top of run 53, checked in groups, sign-off passes lock, size,
-design, bench, coverage, mutants, goals, equivalence, gate-level simulation,
-rtl, structure (with the unread input bits listed), crossings (with the
-crossings listed by the final netlist's names), placement, grid, power,
-corners, parasitics, sdc, constrained and exceptions; the project's layout
-targets pass on it.
+On the routed top of run 69, sign-off's whole run passes lock, size, design,
+structure (with the unread input bits listed), bench, equivalence, coverage,
+gate-level simulation, rtl, crossings (listed by the final netlist's names),
+mutants, placement, grid, parasitics, corners, power, constrained,
+exceptions, sdc and goals, and every item of macros (run record "Top: whole
+sign-off run"); the project's layout and clock targets pass on it.
 
 Open, each listed in signoff/pending with its figure:
 
-- the tile's routing: the register file's read and evict multiplexers gather
-  in the middle of its strip, with about 44 signal pins per um² of their own
-  area; the router left 215 markers and 44 shorts there after ten rounds (run
-  68; run 52, with the shallower tree, left 124 and 39); placement padding
-  did not lower the pin density, and a taller region left the lanes too full
-  to legalise the clock stage's hold buffers (runs 44 and 45)
+- the tile's routing: the register file's read multiplexers gather in one
+  20 x 20 um window of its strip, with 444 to 548 signal pins in each 5 um
+  bin there; the router left 215 markers and 44 shorts in the strip after
+  ten rounds, 173 of them in that window (run 68). Placement padding (runs
+  44 and 71, the second with three sites for cells of five pins or more)
+  and a placement run on to 3% overflow (run 72) left the window's pin
+  density as it was, run 72 overflowed global routing, and a taller region
+  left the lanes too full for the clock stage's hold buffers (run 45; run
+  record "Tile: spreading the register file's read multiplexers")
 - the tile's timing with no routed repair: setup -101.4 ps, the evict_data
   outputs -57.7 ps against their budget, hold -14.3 ps on run 68, and 962
-  slew misses in the register file; the routed repair stage stopped in its
-  global or detailed routing when tried on run 52 (runs 66 and 67, run record
-  "Tile: routed repair on run 52") and is off
+  slew misses in the register file; the routed repair stage is off for the
+  tile, since routing every wire again after it (run 70) nearly doubled the
+  strip's markers (run record "Tile: routed repair on run 52")
 - the tile's TT clock-pin slew, up to 70.4 ps against 60 ps on 13 pins of the
   register file (run 68)
-- the top's database carries the tile abstract of the tile's placement stage,
-  which blocks M1 to M5 from 1.057 to 106.403 um of the tile's height, while
-  the routed tile uses 0.031 to 106.619 um: 14 of run 53's signal wire
-  segments run within 20 nm of a tile's metal in those bands (scratch checks
-  on the DEF and the tile's GDS, run record "Top: fourth pass"), and the
-  macros check finds the two abstracts different, and lvs finds two of those
-  wires shorted to tile metal; the flow now builds the top's frame on the
-  routed tile's abstract (run 69, routed, not yet checked by sign-off)
-- the top's timing on run 53: setup -116.1 ps at SS, on the scan inputs into
-  the far tiles in func (102 endpoints), hold -19.0 ps at FF (294 endpoints,
-  a tile output into the right spine) and -7.7 ps at TT, and slew on 58 pins
-  at SS; the right arm's scan ports now leave on the bottom edge (run 56's
-  clock stage: -71.9 ps against run 53's -154.7 ps), and on run 68's tile
-  the clock stage reads -14.4 ps (run 69); on run 69's last global routes
-  setup reads -203.3 ps and hold -36.6 ps, since each global route from the
-  start undoes part of the repair timed on the routes before it, and the top
-  has no routed repair stage; its final stage reads -255.7 ps and hold -14.8
-  ps (run record "Top: sixth pass")
-- the top's routing on run 53: 79 rule markers and 7 shorts after four router
-  rounds (run 42 left 38 and 4), with no routed repair or ECO stage yet
-- the top's IR drop, 2.33% on VDD and 2.05% on VSS at a hub SRAM on run 53
-  against 2% (3.67% and 2.82% on run 42, on the same grid); the memories'
-  own drop, which sets that figure, fell from 2.32% to 0.99% with the M5
-  straps that the flow now puts over them (a scratch analysis of run 53's
-  floorplan with the memories' power alone), and sign-off's drop scripts
-  pointed at run 56's global routes read the memories at 0.99% of VDD and
-  0.70% of VSS
-- the top's whole sign-off run, which outgrows this machine's memory (a
-  `tool:` row, with no own check standing in), and its drc, which takes about
-  four hours and has not reached a verdict in any group run; lvs ends when it
-  runs alone, with 6 shorts on run 69, none of them into a tile (9 on run 53)
-- the top's clocks on run 53: port registers up to 52.6 ps from the mean
-  arrival (44.4 ps allowed, 62 of 787 over) and clock-pin slew at TT up to
-  88.5 ps on 2 pins
-- flat timing of run 53 with the routed tile of run 52 in place fails: func
-  setup -195.8 ps at SS (scan inputs into the far tiles, tile outputs into
-  the scan outputs) and hold -29.4 ps at FF (the tile output into the right
-  spine)
+- the top's timing on run 69: setup -255.7 ps at SS (246 endpoints, the
+  store's write-data nets, through a buffer that setup repair cloned on the
+  global routes) and -71.4 ps at TT, hold -14.8 ps at FF (70 endpoints, the
+  hub's scan paths) and -6.9 ps at TT, and slew on 145 pins at SS; flat
+  timing gives the same figures
+- the top's routing on run 69: 70 rule markers and 11 shorts after four
+  router rounds, no opens
+- the top's drc on run 69: the power grid's via stacks from M5 to M8 break
+  the M6 width rule (2,256 markers) and the V7 enclosure rule (315), and the
+  router left 14 markers, in 541 of the die's 2,704 windows; lvs finds 6
+  shorts, none into a tile
+- the top's IR drop on VSS, 2.82% against 2% by the hub and the clock root
+  (VDD is within 2%)
+- the top's clocks on run 69: port registers up to 61.0 ps from the mean
+  arrival (44.4 ps allowed, 93 of 786 over) and clock-pin slew at TT up to
+  92.0 ps on 13 pins
+- the top's levels check, which needs the tile's whole run to pass
 - cell counts above the plan, within the allowed size at both levels
 - `make signoff` has not been run end to end; the CI floorplan check holds the
   placed tile only
