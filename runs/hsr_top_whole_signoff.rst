@@ -11,7 +11,8 @@ record's commit, from the repository's root::
 
 The first attempt ran for 58 minutes and was then stopped by the kernel's
 out-of-memory killer at 16.1 GB of resident memory in the sign-off process,
-because a scratch trial of the top's routed repair (run 73, below) had been
+because a scratch trial of the top's routed repair (run 73, run record
+"Top: routed repair on run 69") had been
 started beside it and its router had grown to 29.8 GB. Its verdict lines
 up to then agree with the second attempt's. The second attempt ran alone,
 apart from the project's flat timing, which was started once sign-off had

@@ -11,7 +11,7 @@ set routed_repair 0
 # routing stage. On the first pass the routing stage's rounds 0 to 3 left
 # 28,548, 11,128, 10,233 and 1,768 markers on the tile.
 set repair_last_round 4
-# The changed nets' global routes come from a global route from the start
-# after the repair, since timing repair in the incremental global route
-# stopped with GRT-0229 in the global routing stage of run 46.
+# The changed nets' global routes come from a global route after the repair,
+# since timing repair in the incremental global route stopped with GRT-0229
+# in the global routing stage of run 46.
 set repair_global_route full

@@ -16,6 +16,9 @@ if {!$routed_repair} {
     exit 0
 }
 
+# A block may pin its own thread count for this stage (repair_threads in its
+# repair.tcl), since the router's result repeats only at the same count
+if {[info exists repair_threads]} { set_thread_count $repair_threads }
 set ::clock_tree_built 1
 open_stage 5_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -38,18 +41,28 @@ foreach inst [$db_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair. Nets whose cells do not change keep their extracted parasitics.
-# The block's repair_global_route says how the changed nets get their global
-# routes: in an incremental global route around the repair, or, where timing
-# repair in the incremental route stops with an edge usage of 65535 (GRT-0228,
-# GRT-0229), in a global route from the start after it, whose guides the
-# router follows for the nets that have no wires.
+# Repair. The block's repair_global_route says how the changed nets get
+# their global routes: in an incremental global route around the repair, or
+# ("full") in a global route after it, which on a routed database routes only
+# the nets that have no wires, against the tracks that the other wires leave.
+# Timing repair in the incremental route stopped with an edge usage of 65535
+# (GRT-0228, GRT-0229) in the global routing stage, and on the routed top with
+# a net whose stored routes reach 5 of its 6 pins (RSZ-0074).
 set incremental [expr {$repair_global_route eq "incremental"}]
 if {$repair_global_route ni {incremental full}} { error "repair_global_route must be incremental or full" }
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 if {$incremental} { global_route -start_incremental }
+
+# The resizer estimates each net that it changes from the global routes or
+# from placement, and every other net keeps its extracted parasitics, read
+# again over the estimates. With no estimate at all it fell back on
+# wire-load models for the nets that it changed (EST-0027), and the kit has
+# none.
+estimate_parasitics [expr {$incremental ? "-global_routing" : "-placement"}]
+foreach corner {SS FF} { read_spef -corner $corner $block_dir/5_2_routed.spef }
+report_stage 5_2_repair_start
 repair_design -max_wire_length 150
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
@@ -75,6 +88,7 @@ set rerouted 0
 dict for {name net} $dirty {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        $net clearGuides
         incr rerouted
     }
 }
@@ -82,8 +96,30 @@ puts "routed repair: [dict size $dirty] nets touched, $rerouted wires removed"
 if {$incremental} {
     global_route -end_incremental
 } else {
-    global_route
+    global_route -verbose
 }
+
+# The block's repair_rewire says which wires the router gets to route:
+# "touched", the nets above, or "all", every wire but the supplies', so that
+# the block is routed again from its guides. With the touched nets alone,
+# the router stopped in its first round on a net that the repair had not
+# touched on the tile (checkConnectivity break, run 67), and on the top it
+# counted 2.86 million markers at 70% of its first round (run 73, routed in
+# a session of its own from the saved database); with every wire, the tile
+# routed to its last round (run 70).
+if {![info exists repair_rewire]} { set repair_rewire touched }
+if {$repair_rewire ni {touched all}} { error "repair_rewire must be touched or all" }
+if {$repair_rewire eq "all"} {
+    foreach net [$db_block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "routed repair: $rerouted wires removed in all"
+}
+save_stage 5_2_repaired
 set drc_file $block_dir/reports/5_2_eco_drc.rpt
 detailed_route -output_drc $drc_file -drc_report_iter_step 1 -droute_end_iter $repair_last_round -verbose 1
 save_stage 5_2_eco
