@@ -82,9 +82,11 @@ What the run shows
   Every M6.W.2 and V7.M7.EN.1 marker lies within a row of M8 straps, and
   980 of the 2,571 on a core-grid M5 strap of the same net (a scratch script
   on drc/violations.txt). By their places they are the M6 and M7 pads of
-  the via stacks from M5 to M8 (the M8 straps are 1.6 um wide, and M6 allows
-  640 nm); the pads' shapes were not measured. The other 14 markers are the
-  router's.
+  the via stacks from M5 to M8. At the first M6.W.2 marker (60.97, 190.58
+  um) the GDS holds an M6 pad 0.054 x 1.536 um and an M7 pad 0.032 x 1.592
+  um over a 0.12 um M5 strap, under the 1.6 um M8 strap: the stack's pads
+  take the M8 strap's height, where M6 allows 640 nm. Only that one place
+  was measured. The other 14 markers are the router's.
 - The worst setup paths and the worst slew pins meet on the store's
   write-data nets, at ``clone40370``, a buffer that setup repair cloned on
   the global routes, whose input slews to 654 ps.
