@@ -88,6 +88,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 70   tile, rev. 6, N  routed repair     -79.3     -3,116    -6.3       n/a       394     6,488       `tile_routed_repair`_
 71   tile, rev. 6, N  global route      -88.5     -3,238    -6.1       0         n/a     6,440       `tile_mux_spread`_
 72   tile, rev. 6, N  clock tree        -27.6     -1,077    +2.7       n/a       n/a     6,390       `tile_mux_spread`_
+73   top              routed repair     -32.5     -182      -5.1       n/a       69      9,046       `hsr_top_routed_repair`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on
@@ -147,7 +148,9 @@ repair's on extracted parasitics, before their routing stopped.
 Runs 71 and 72 are trials of the tile's placement, each from synthesis in a
 scratch checkout; run 71's figures are its global routes' after repair (its
 detailed routing was stopped by a memory guard), and run 72's its clock
-stage's, since its global routing overflowed. The top's whole
+stage's, since its global routing overflowed. Run 73 is the top's routed
+repair stage tried on run 69's routed database; its figures are the stage's
+own on extracted parasitics of its routed database. The top's whole
 sign-off run on run 69 is recorded in `hsr_top_whole_signoff`_.
 
 Run 42 routed the top of run 41 in detail and took it through the final stage
@@ -186,3 +189,4 @@ repair was stopped before it ended.
 .. _hsr_top_sixth_pass: hsr_top_sixth_pass.rst
 .. _tile_mux_spread: tile_mux_spread.rst
 .. _hsr_top_whole_signoff: hsr_top_whole_signoff.rst
+.. _hsr_top_routed_repair: hsr_top_routed_repair.rst

@@ -85,4 +85,64 @@ eleven threads::
 
     routed repair: 61970 wires removed (all)
 
-ROUTING_RESULT
+The router ran rounds 0 to 3 in 1 hour 2 minutes, with a peak of 27.0 GB,
+and ended close to run 69's own routing (17,139, 2,807, 1,845 and 85)::
+
+    [INFO DRT-0199]   Number of violations = 17150.
+    [INFO DRT-0199]   Number of violations = 2689.
+    [INFO DRT-0199]   Number of violations = 1752.
+    [INFO DRT-0199]   Number of violations = 69.
+    [INFO DRT-0267] cpu time = 09:08:49, elapsed time = 01:01:48, memory = 21410.98 (MB), peak = 26977.85 (MB)
+    routed repair: 69 DRC markers
+    summary stage 5_2_eco wns_ps -32.5 tns_ps -181.7 setup_slack_ps -32.5 hold_slack_ps -5.1 cells 61928
+
+==========================  ======================  ======================
+on extracted parasitics     run 69 (final stage)    run 73 (routed repair)
+==========================  ======================  ======================
+setup at SS                 -255.7 ps               -32.5 ps
+setup TNS                   -25,352.9 ps            -181.7 ps
+hold at FF                  -14.8 ps                -5.1 ps
+router markers              85                      69
+cells                       61,722                  61,928
+==========================  ======================  ======================
+
+The worst paths are no longer the store's write data but the depth store
+port of ``u_vis`` (``store_valid_before`` into ``depth_st_data[113]``, then
+``depth_st_ready`` into other bits of ``depth_st_data``, -24.8 to -16.5
+ps). Routing every wire again moved setup from the repair's +2.1 ps on its
+estimates to -32.5 ps, and hold from +5.0 to -5.1 ps.
+
+Sign-off's timing checks
+------------------------
+
+``signoff run signoff/hsr_top.toml --only slack,electrical`` ran on run
+73's routed database (in the scratch checkout, whose configuration is
+commit fa185b0's), with no final stage, filler or GDS::
+
+    OPEN  electrical   7 of 13 items passed, 108 s
+            fail slew/func/SS: 13 pins over; worst u_spine_right/pair_issued_out[9]_reg/D 0.4022 ns (at most 0.32),
+                 u_apb/request_data[18]_reg/D 0.3967 ns (at most 0.32)
+            fail slew/func/TT: 6 pins over ...
+            fail slew/func/FF: 7 pins over ...
+    OPEN  slack        33 of 36 items passed, 108 s
+            fail setup/func/SS: -0.032531 ns (at least 0), u_vis/store_valid_before_reg/QN to
+                 u_vis/depth_st_data[113]_reg/D; 20 of 23437 endpoints miss, by 0.219 ns in all
+            fail hold/func/FF: -0.002222 ns (at least 0), vis_ready to u_vis/vis_data[141]_reg/D;
+                 3 of 23398 endpoints miss, by 0.006364 ns in all
+            (hold the same in shift)
+
+==========================  ======================  ======================
+sign-off                    run 69                  run 73
+==========================  ======================  ======================
+setup at SS                 -255.7 ps, 246 ends     -32.5 ps, 20 ends
+setup at TT                 -71.4 ps, 71 ends       met
+hold at FF                  -14.8 ps, 70 ends       -2.2 ps, 3 ends
+hold at TT                  -6.9 ps, 8 ends         met
+slew over 320 ps at SS      145 pins                13 pins
+==========================  ======================  ======================
+
+The routing, drc, lvs and clock checks did not run on run 73, and it has
+no final stage or GDS. The flow now turns the stage on for the top with
+these settings (flow/hsr_top/repair.tcl: repair_global_route full,
+repair_rewire all, last round 3, eleven threads); make has not run it.
+

@@ -21,6 +21,8 @@ TOP_GRT_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_1_grt.tcl fl
 	flow/hsr_top/scan_enable.tcl
 TOP_ROUTE_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_route.tcl flow/hsr_top/route.tcl \
 	flow/hsr_top/scan_enable.tcl
+TOP_ECO_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/5_2_eco.tcl flow/hsr_top/repair.tcl \
+	flow/hsr_top/route.tcl flow/hsr_top/scan_enable.tcl
 TOP_FINAL_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/6_final.tcl flow/lib/6_stream.py flow/hsr_top/repair.tcl \
 	flow/hsr_top/scan_enable.tcl \
 	$(wildcard build/hsr_tile/6_final.gds)
@@ -28,16 +30,19 @@ TOP_FINAL_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/6_final.tcl 
 TOP_CTS_KEY := $(call key,$(TOP_SCAN_KEY) $(TILE_FINAL_VIEW_KEY),$(TOP_CTS_INPUTS))
 TOP_GRT_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_GRT_INPUTS))
 TOP_ROUTE_KEY := $(call key,$(TOP_GRT_KEY),$(TOP_ROUTE_INPUTS))
-TOP_FINAL_KEY := $(call key,$(TOP_ROUTE_KEY),$(TOP_FINAL_INPUTS))
+TOP_ECO_KEY := $(call key,$(TOP_ROUTE_KEY),$(TOP_ECO_INPUTS))
+TOP_FINAL_KEY := $(call key,$(TOP_ECO_KEY),$(TOP_FINAL_INPUTS))
 
 TOP_CTS_STAMP := $(TOP_B)/.4_cts.$(TOP_CTS_KEY)
 TOP_GRT_STAMP := $(TOP_B)/.5_1_grt.$(TOP_GRT_KEY)
 TOP_ROUTE_STAMP := $(TOP_B)/.5_route.$(TOP_ROUTE_KEY)
+TOP_ECO_STAMP := $(TOP_B)/.5_2_eco.$(TOP_ECO_KEY)
 TOP_FINAL_STAMP := $(TOP_B)/.6_final.$(TOP_FINAL_KEY)
 
 $(if $(wildcard $(TOP_B)/4_cts.odb),,$(shell rm -f $(TOP_B)/.4_cts.*))
 $(if $(wildcard $(TOP_B)/5_1_grt.odb),,$(shell rm -f $(TOP_B)/.5_1_grt.*))
 $(if $(wildcard $(TOP_B)/5_route.odb),,$(shell rm -f $(TOP_B)/.5_route.*))
+$(if $(wildcard $(TOP_B)/5_2_eco.odb $(TOP_B)/5_2_eco.none),,$(shell rm -f $(TOP_B)/.5_2_eco.*))
 $(if $(wildcard $(TOP_B)/6_final.gds),,$(shell rm -f $(TOP_B)/.6_final.*))
 
 TOP_MACRO_LEFS := $(TILE_VIEWS)/hsr_tile.lef \
@@ -90,8 +95,15 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 		|| { tail -n 40 $(TOP_B)/5_route.log; exit 1; }
 	touch $@
 
+$(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
+	rm -f $(TOP_B)/.5_2_eco.*
+	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/5_2_eco.log flow/lib/5_2_eco.tcl > /dev/null \
+		|| { tail -n 40 $(TOP_B)/5_2_eco.log; exit 1; }
+	if [ ! -f $(TOP_B)/5_2_eco.odb ]; then touch $(TOP_B)/5_2_eco.none; fi
+	touch $@
+
 # The memories have no layout in the kit, so the GDS holds their outlines only
-$(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP)
+$(TOP_FINAL_STAMP): $(TOP_ECO_STAMP)
 	rm -f $(TOP_B)/.6_final.*
 	BLOCK=hsr_top $(OPENROAD) -log $(TOP_B)/6_final.log flow/lib/6_final.tcl > /dev/null \
 		|| { tail -n 40 $(TOP_B)/6_final.log; exit 1; }

@@ -1,8 +1,21 @@
 # hsr_top: whether the routed repair stage runs, read by it and by the final stage
 
-# No repair on the routed top: its incremental global route stops with
-# GRT-0228 when timing repair runs in it
-set routed_repair 0
+# Timing and electrical repair on the routed top with its extracted
+# parasitics, then every wire routed again from the guides. On run 69's
+# routed database this took setup from -255.7 to -32.5 ps and hold from
+# -14.8 to -5.1 ps, with 69 router markers after four rounds against the
+# routing stage's 85 (run 73). With only the touched nets routed again, the
+# router counted 2.86 million markers in its first round there. The repair
+# estimates the nets that it changes from placement, because timing repair
+# in the incremental global route stopped with RSZ-0074 on the routed top.
+set routed_repair 1
+set repair_global_route full
+set repair_rewire all
+set repair_last_round 3
+
+# Eleven threads, as in the routing stage, since the result repeats only at
+# a fixed count
+set repair_threads 11
 
 # scan_en bounded by the shift period in the flow from the clock stage on
 source flow/hsr_top/scan_enable.tcl

@@ -32,7 +32,19 @@ that row. The top's drc reached a verdict for the first time: besides 14
 router markers it finds the power grid's via stacks from M5 to M8 breaking
 the M6 width and V7 enclosure rules. Setup misses by 255.7 ps on the
 store's write-data nets and hold by 14.8 ps on the hub's scan paths, and
-the top has no routed repair yet.
+run 69 had no routed repair.
+
+A first routed repair of the top (run 73, a scratch trial on run 69's
+routed database; run record "Top: routed repair on run 69") read -32.5 ps
+and hold -5.1 ps on extracted parasitics once every wire had been routed
+again, with 69 router markers after four rounds. The flow's routed
+repair stage now gives the resizer estimates for the nets that it changes
+and routes every wire again, and this commit turns it on for the top (it
+stays off for the tile, where routing every wire again nearly doubled the
+register file's markers on run 70). Make has not run the stage yet.
+Sign-off's slack and electrical checks on run 73's routed database read
+setup -32.5 ps at SS (20 endpoints), hold -2.2 ps at FF (3 endpoints) and 13
+slew misses at SS; its other checks were not run on it.
 
 ![hsr_tile of run 68 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
@@ -67,7 +79,9 @@ levels from the tile's floorplan, and no run has been made with it beyond
 the tile's placement. The top's whole sign-off run on run 69 ran with the
 configuration of commit fa185b0, and flat timing on the same run folders.
 Runs 71 and 72 are trials of the tile's placement in a scratch checkout of
-commit fa185b0, not in the flow.
+commit fa185b0, not in the flow. Run 73 is the top's routed repair stage tried
+on run 69's routed database in a scratch checkout of commit fa185b0, with
+the changes that commit db2c18a then made to the stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,8 +89,8 @@ commit fa185b0, not in the flow.
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
 | tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -101.4 ps routed and extracted (sign-off; 176 endpoints), outputs -57.7 ps (69 of 280), no routed repair | run 68 |
 | tile hold at FF | met | -14.3 ps (sign-off, 105 endpoints) | run 68 |
-| top setup at SS, same conditions | met at 888.8 ps | -255.7 ps routed and extracted (sign-off's slack check; `u_spine_right/evict_valid_out` into `u_store/u_sample_ram0` write data, 246 endpoints), against the tile's Liberty; flat timing the same, and across the tile boundaries only `scan_in[2]` into `u_tile1` misses, by 4.7 ps | run 69 |
-| top hold | met | -14.8 ps at FF (70 endpoints, the hub's scan paths), -6.9 ps at TT; flat timing meets hold across every tile boundary | run 69 |
+| top setup at SS, same conditions | met at 888.8 ps | -255.7 ps routed and extracted (sign-off's slack check; `u_spine_right/evict_valid_out` into `u_store/u_sample_ram0` write data, 246 endpoints), against the tile's Liberty; flat timing the same, and across the tile boundaries only `scan_in[2]` into `u_tile1` misses, by 4.7 ps; after the routed repair -32.5 ps (sign-off's slack check on run 73's routed database, scratch; 20 endpoints, `u_vis` depth store data) | runs 69 and 73 |
+| top hold | met | -14.8 ps at FF (70 endpoints, the hub's scan paths), -6.9 ps at TT; flat timing meets hold across every tile boundary; after the routed repair -2.2 ps at FF (3 endpoints, run 73) | runs 69 and 73 |
 | tile clock insertion at SS | at most 200 ps | 192.8 ps from the port (final stage; own check passes), 183.2 to 189.4 ps in the tile's Liberty; 174.3 ps at the clock stage | run 68 |
 | tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (48,323 in all) | sign-off's size check, run 68 |
 | top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,692 | sign-off's size check, run 69 |
@@ -135,7 +149,8 @@ Open, each listed in signoff/pending with its figure:
   store's write-data nets, through a buffer that setup repair cloned on the
   global routes) and -71.4 ps at TT, hold -14.8 ps at FF (70 endpoints, the
   hub's scan paths) and -6.9 ps at TT, and slew on 145 pins at SS; flat
-  timing gives the same figures
+  timing gives the same figures. The routed repair of run 73 (scratch)
+  read -32.5 ps and hold -5.1 ps in the flow on extracted parasitics
 - the top's routing on run 69: 70 rule markers and 11 shorts after four
   router rounds, no opens
 - the top's drc on run 69: the power grid's via stacks from M5 to M8 break
@@ -195,7 +210,7 @@ in `$FLOW_HOME`. `build/` holds every product.
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 | `make final BLOCK=hsr_tile` | the tile through scan, clock tree, global and detailed routing, the routed repair (`make eco`, where the block's repair.tcl turns it on; off for the tile now) and the final stage to GDS |
 | `make hsr_tile-views` | the routed tile's LEF and Liberty at SS, TT and FF, each corner in a session of its own, in build/hsr_tile/views |
-| `make hsr_top-final` | the top through scan, clock trees, global and detailed routing and the final stage: its floorplan, placement and scan on the tile views of `TILE_VIEW_STAGE` (the routed tile's, 6_final, by default; 3_place serves a trial frame only, since the top keeps the abstract that its floorplan read), its tree and later stages on the routed tile's views |
+| `make hsr_top-final` | the top through scan, clock trees, global and detailed routing, the routed repair (`flow/hsr_top/repair.tcl`) and the final stage: its floorplan, placement and scan on the tile views of `TILE_VIEW_STAGE` (the routed tile's, 6_final, by default; 3_place serves a trial frame only, since the top keeps the abstract that its floorplan read), its tree and later stages on the routed tile's views |
 | `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, layout and clock targets at both levels, scan shift at both levels, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
 | `make checks-selftest` | each own check on a bad input; passes only if every check fails on it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, and the tile's pin order, in build/handoff |
