@@ -27,8 +27,8 @@ sign-off run"): 20 checks pass, and so does every item of the macros check
 now that the top is built on the routed tile's abstract, while routing, drc,
 lvs, slack, clocks, electrical, ir and levels are open, each on the pending
 list. The verdict line reads SIGNOFF FAIL, since the pending list still held
-a row for macros under which nothing failed any more; this commit removes
-that row. The top's drc reached a verdict for the first time: besides 14
+a row for macros under which nothing failed any more; that row is now
+removed. The top's drc reached a verdict for the first time: besides 14
 router markers it finds the power grid's via stacks from M5 to M8 breaking
 the M6 width and V7 enclosure rules. Setup misses by 255.7 ps on the
 store's write-data nets and hold by 14.8 ps on the hub's scan paths, and
@@ -39,7 +39,7 @@ routed database; run record "Top: routed repair on run 69") read -32.5 ps
 and hold -5.1 ps on extracted parasitics once every wire had been routed
 again, with 69 router markers after four rounds. The flow's routed
 repair stage now gives the resizer estimates for the nets that it changes
-and routes every wire again, and this commit turns it on for the top (it
+and routes every wire again, and the flow now turns it on for the top (it
 stays off for the tile, where routing every wire again nearly doubled the
 register file's markers on run 70). Make has not run the stage yet.
 Sign-off's slack and electrical checks on run 73's routed database read
