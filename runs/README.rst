@@ -86,7 +86,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 68   tile, rev. 6, N  final, 10 rounds  -101.4    -5,264    -14.3      0         215     6,460       `tile_fourth_route`_
 69   top              final (4 rounds)  -255.7    -25,353   -14.8      0         85      9,023       `hsr_top_sixth_pass`_
 70   tile, rev. 6, N  routed repair     -79.3     -3,116    -6.3       n/a       394     6,488       `tile_routed_repair`_
-71   tile, rev. 6, N  global route      -88.5     -3,238    -6.1       0         n/a     6,440       `tile_mux_spread`_
+71   tile, rev. 6, N  detailed route    -88.5     -3,238    -6.1       0         165     6,440       `tile_mux_spread`_
 72   tile, rev. 6, N  clock tree        -27.6     -1,077    +2.7       n/a       n/a     6,390       `tile_mux_spread`_
 73   top              routed repair     -32.5     -182      -5.1       n/a       69      9,046       `hsr_top_routed_repair`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
@@ -146,8 +146,8 @@ routed repair stage tried on run 52's routed database; their figures are the
 repair's on extracted parasitics, before their routing stopped.
 
 Runs 71 and 72 are trials of the tile's placement, each from synthesis in a
-scratch checkout; run 71's figures are its global routes' after repair (its
-detailed routing was stopped by a memory guard), and run 72's its clock
+scratch checkout; run 71's timing figures are its global routes' after
+repair and its DRC count the router's after ten rounds, and run 72's its clock
 stage's, since its global routing overflowed. Run 73 is the top's routed
 repair stage tried on run 69's routed database; its figures are the stage's
 own on extracted parasitics of its routed database. The top's whole

@@ -53,9 +53,21 @@ global routes before repair   -240.5 ps             -347.5 ps
 global routes after repair    -95.6 ps, hold -12.6  -88.5 ps, hold -6.1
 ============================  ====================  ====================
 
-Its detailed routing was started beside the top's whole sign-off run and
-stopped by our memory guard after five minutes, before its first round
-ended, so run 71 has no marker count.
+Its detailed routing was first started beside the top's whole sign-off run
+and stopped by our memory guard after five minutes. Started again alone
+later (same thread count as the flow's, twelve), it ran its ten rounds in
+about 40 minutes::
+
+    run 68: 26429  9233  9195  2183  1196  657  433  341  253  215
+    run 71: 25546  8978  8658  1988   859  538  354  211  185  165
+    detailed route: 165 DRC markers, 0 signal nets without wires
+
+All 165 lie in the strip, 101 of them in the window (run 68: 173 of 215).
+The mix moved towards shorts: 60 of the markers are shorts (42 on M2),
+against 46 on run 68, and M2 end-of-line keep-out fell from 81 to 51. So
+the wider padding took some pressure off the window's pin access, but the
+window still holds most markers, and more of them are shorts, which lvs
+counts. Run 71 was not taken further (no final stage, GDS or sign-off).
 
 Run 72: placement run on to 3% overflow
 ---------------------------------------

@@ -135,7 +135,8 @@ Open, each listed in signoff/pending with its figure:
   ten rounds, 173 of them in that window (run 68). Placement padding (runs
   44 and 71, the second with three sites for cells of five pins or more)
   and a placement run on to 3% overflow (run 72) left the window's pin
-  density as it was, run 72 overflowed global routing, and a taller region
+  density as it was; run 71's router still left 165 markers (101 in the
+  window, 60 of them shorts), run 72 overflowed global routing, and a taller region
   left the lanes too full for the clock stage's hold buffers (run 45; run
   record "Tile: spreading the register file's read multiplexers")
 - the tile's timing with no routed repair: setup -101.4 ps, the evict_data
