@@ -195,3 +195,143 @@ detailed_placement
 # The top's registers are balanced against the tiles' flops through the tile
 # view's insertion delay, and the top has no insertion budget of its own.
 set clock_insertion_limit 1000.0
+
+# Port registers
+#
+# Sign-off holds the registers on port paths within 5% of the period (44.4 ps)
+# of the mean clock arrival. The tree's leaves along the die's edges hang on
+# long wires from their last branch buffer: on run 69 the vis_data registers
+# along the bottom edge came up to 61 ps after the mean, 102 ps after their
+# branch buffer 137 um away (run record Top: whole sign-off run). Moving such
+# leaves up their branch did not help, since the long wire stayed (a scratch
+# trial on run 69's scan database). Here each group of late leaves under one
+# branch buffer gets a branch of its own from the register tree's root, which
+# is then delayed until its port registers stand near the mean. In a scratch
+# trial on run 69's scan database this took the port registers from 70.1 ps
+# after the mean to within 22.0 ps after and 30.8 ps before it, on the clock
+# stage's placement estimates.
+proc port_register_clock_pins {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] in {scan_en scan_mode}} continue
+        lappend inputs $port
+    }
+    set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set names {}
+    foreach cell $cells { dict set names [get_full_name $cell] 1 }
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[dict exists $names [get_full_name [get_cells -of_objects $pin]]]} { lappend pins $pin }
+    }
+    return $pins
+}
+proc pin_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} { return "" }
+    return [sta::time_sta_ui [$path arrival]]
+}
+proc iterm_of {pin} {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        # The database keeps bus brackets in names escaped
+        set inst [[ord::get_db_block] findInst [string map {\[ \\[ \] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} { error "no instance for $name" }
+    return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return "NULL"
+}
+set port_pins [port_register_clock_pins]
+puts "[llength $port_pins] port register clock pins"
+
+# Leaves that clock a port register more than the window after the mean, by
+# their branch buffer
+proc late_port_leaves {port_pins mean window} {
+    set groups {}
+    foreach pin $port_pins {
+        set arrival [pin_arrival $pin]
+        if {$arrival eq "" || $arrival <= $mean + $window} continue
+        set leaf [driver_of [[iterm_of $pin] getNet]]
+        if {$leaf eq "NULL" || ![string match clkbuf_leaf_* [$leaf getName]]} continue
+        set parent [driver_of [[$leaf findITerm A] getNet]]
+        if {$parent eq "NULL"} continue
+        if {![dict exists $groups [$parent getName]] || $leaf ni [dict get $groups [$parent getName]]} {
+            dict lappend groups [$parent getName] $leaf
+        }
+    }
+    return $groups
+}
+# Earliest and latest arrival at the port registers under some leaves
+proc port_range {port_pins leaves} {
+    set low ""
+    set high ""
+    foreach pin $port_pins {
+        set leaf [driver_of [[iterm_of $pin] getNet]]
+        if {$leaf ni $leaves} continue
+        set arrival [pin_arrival $pin]
+        if {$arrival eq ""} continue
+        set low [expr {$low eq "" ? $arrival : min($low, $arrival)}]
+        set high [expr {$high eq "" ? $arrival : max($high, $arrival)}]
+    }
+    return [list $low $high]
+}
+
+# Each group of late leaves gets a branch of its own from the register tree's
+# root: a buffer there, and one at the leaves' centre that drives them. The
+# branch is then delayed a buffer at a time, as the tiles' branch is above,
+# for as long as its port registers stay within the window of the mean.
+set port_window 30.0
+sta::worst_slack_cmd max
+set mean [register_mean]
+set groups [late_port_leaves $port_pins $mean $port_window]
+puts [format "port registers: mean %.1f ps, %d groups of late leaves" $mean [dict size $groups]]
+set register_root [$db_block findInst clkbuf_0_core_clk_regs]
+if {$register_root eq "NULL"} { error "no register tree root clkbuf_0_core_clk_regs" }
+set register_root_net [[$register_root findITerm Y] getNet]
+set branch 0
+dict for {parent leaves} $groups {
+    lassign [port_range $port_pins $leaves] low high
+    set x 0
+    set y 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        incr x $lx
+        incr y $ly
+    }
+    set centre [list [expr {$x / [llength $leaves]}] [expr {$y / [llength $leaves]}]]
+    set head_net [clock_buffer port_branch_${branch}_head BUFx24_ASAP7_75t_SL [$register_root getLocation] $register_root_net]
+    set leaf_net [clock_buffer port_branch_${branch} BUFx24_ASAP7_75t_SL $centre $head_net]
+    foreach leaf $leaves {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $leaf_net
+    }
+    estimate_parasitics -placement
+    repair_clock_nets
+    estimate_parasitics -placement
+    set head [$db_block findInst port_branch_${branch}_head]
+    for {set delay 0} {$delay < 12} {incr delay} {
+        sta::worst_slack_cmd max
+        set mean [register_mean]
+        lassign [port_range $port_pins $leaves] new_low new_high
+        puts [format "port branch %d (%d leaves under %s, %.1f to %.1f ps): %.1f to %.1f ps against a mean of %.1f ps" \
+            $branch [llength $leaves] $parent $low $high $new_low $new_high $mean]
+        if {$new_high + 23.0 > $mean + $port_window || $new_low >= $mean - 10.0} break
+        set net [clock_buffer port_branch_${branch}_delay_$delay BUFx24_ASAP7_75t_SL [$head getLocation] \
+            [[$head findITerm A] getNet]]
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $net
+        estimate_parasitics -placement
+    }
+    incr branch
+}
+claim_region_cells
+detailed_placement
+estimate_parasitics -placement
