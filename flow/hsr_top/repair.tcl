@@ -13,6 +13,12 @@ set repair_global_route full
 set repair_rewire all
 set repair_last_round 3
 
+# Hold margin of this stage's repair, over the 5 ps of the stages before it:
+# routing every wire again took run 73's hold from the resizer's +5.0 ps to
+# -5.1 ps on extracted parasitics (sign-off: -2.2 ps at FF), so the repair
+# aims 10 ps higher.
+set hold_margin 15
+
 # Eleven threads, as in the routing stage, since the result repeats only at
 # a fixed count
 set repair_threads 11
