@@ -50,10 +50,17 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
     -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable -repair_clock_nets
 
-# Memories on the nearest leaf of their clock's register tree. The builder
+# Memories beside the nearest leaf of their clock's register tree, each clock
+# pin on a buffer of its own that the leaf's input net drives. The builder
 # names the leaves that drive registers *_regs, and the others drive clock
-# gates.
+# gates. Hung on the leaf's own net, as up to run 69, a memory up to 34 um away
+# slowed the leaf's other clock pins: two registers on the leaf of the primary
+# memories read 93 and 107 ps of slew at the clock stage (scratch trial on run
+# 69's scan database), against sign-off's 60 ps at TT; on their own buffers
+# the worst clock pin read 30.8 ps there, and the setup slack at the end of
+# the clock stage went from -7.4 to -3.8 ps.
 set db_block [ord::get_db_block]
+set memory_buffer 0
 foreach {iterm root} $memory_clocks {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -73,8 +80,17 @@ foreach {iterm root} $memory_clocks {
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
     }
     if {$best eq ""} { error "no leaf buffer of $root for [[$iterm getInst] getName]" }
-    $iterm connect [[[lindex $best 1] findITerm Y] getNet]
-    puts [format "memory %s on %s, %.1f um away" [[$iterm getInst] getName] [[lindex $best 1] getName] \
+    set leaf [lindex $best 1]
+    set buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] memory_clock_$memory_buffer]
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set net [odb::dbNet_create $db_block memory_clock_${memory_buffer}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr memory_buffer
+    puts [format "memory %s on a buffer from the input of %s, %.1f um away" [[$iterm getInst] getName] [$leaf getName] \
         [expr {[lindex $best 0] / double([$db_block getDbUnitsPerMicron])}]]
 }
 
