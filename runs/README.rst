@@ -89,6 +89,11 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 71   tile, rev. 6, N  detailed route    -88.5     -3,238    -6.1       0         165     6,440       `tile_mux_spread`_
 72   tile, rev. 6, N  clock tree        -27.6     -1,077    +2.7       n/a       n/a     6,390       `tile_mux_spread`_
 73   top              routed repair     -32.5     -182      -5.1       n/a       69      9,046       `hsr_top_routed_repair`_
+74   top              floorplan         +2.9      0         -17.3      n/a       n/a     n/r         `hsr_top_grid`_
+75   tile, rev. 6, N  final, 10 rounds  -85.2     -4,222    -13.6      0         249     6,444       `tile_fifth_pass`_
+76   top              clock tree        -12.3     -76       -3.2       n/a       n/a     n/r         `hsr_top_clock_ports`_
+77   top              clock tree        -7.4      -33       -3.2       n/a       n/a     n/r         `hsr_top_clock_ports`_
+78   top              clock tree        -3.8      -21       -3.2       n/a       n/a     n/r         `hsr_top_clock_ports`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on
@@ -190,3 +195,6 @@ repair was stopped before it ended.
 .. _tile_mux_spread: tile_mux_spread.rst
 .. _hsr_top_whole_signoff: hsr_top_whole_signoff.rst
 .. _hsr_top_routed_repair: hsr_top_routed_repair.rst
+.. _hsr_top_grid: hsr_top_grid.rst
+.. _tile_fifth_pass: tile_fifth_pass.rst
+.. _hsr_top_clock_ports: hsr_top_clock_ports.rst

@@ -13,40 +13,48 @@ The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
 taken to GDS and through a whole sign-off run.
 
-The tile's latest pass (run 68) carries the deeper clock tree that runs 57 to
-65 tried: its insertion is 192.8 ps from the port at SS once routed, within
-the 200 ps budget. It was routed in ten router rounds to 215 markers, all in
-the register file's strip, and its whole sign-off run ends SIGNOFF OPEN: 20
-checks pass, and routing, drc, lvs, slack, clocks and electrical are open,
-each on the pending list (run record "Tile: fourth pass").
+The tile's latest pass (run 75) is the tile rebuilt by make from its
+floorplan on the flow of commit 9520202. Its clock stage repeats run 68's
+(insertion 174.3 ps, 191.9 ps once routed, within the 200 ps budget); the
+router left 249 markers after ten rounds, all but one in the register file's
+strip, and its whole sign-off run ends SIGNOFF OPEN: 20 checks pass, and
+routing, drc, lvs, slack, clocks and electrical are open, each on the
+pending list (run record "Tile: fifth pass"). Setup misses by 82.1 ps at SS
+and hold by 15.7 ps at FF; the routed repair stays off for the tile.
 
-The top's latest pass (run 69, on run 68's tile) was routed in four router
-rounds and streamed to GDS (run record "Top: sixth pass"). Its whole sign-off
-run ended on this machine for the first time (run record "Top: whole
-sign-off run"): 20 checks pass, and so does every item of the macros check
-now that the top is built on the routed tile's abstract, while routing, drc,
-lvs, slack, clocks, electrical, ir and levels are open, each on the pending
-list. The verdict line reads SIGNOFF FAIL, since the pending list still held
-a row for macros under which nothing failed any more; that row is now
-removed. The top's drc reached a verdict for the first time: besides 14
-router markers it finds the power grid's via stacks from M5 to M8 breaking
-the M6 width and V7 enclosure rules. Setup misses by 255.7 ps on the
-store's write-data nets and hold by 14.8 ps on the hub's scan paths, and
-run 69 had no routed repair.
+The top's latest finished pass (run 69, on run 68's tile) was routed in four
+router rounds and streamed to GDS (run record "Top: sixth pass"), and its
+whole sign-off run (run record "Top: whole sign-off run") passes 20 checks
+and every item of the macros check, while routing, drc, lvs, slack, clocks,
+electrical, ir and levels are open, each on the pending list. Its drc finds
+the power grid's via stacks from M5 to M8 breaking the M6 width and V7
+enclosure rules besides 14 router markers; setup misses by 255.7 ps on the
+store's write-data nets and hold by 14.8 ps on the hub's scan paths, with no
+routed repair. A routed repair of it in a scratch checkout (run 73, run
+record "Top: routed repair on run 69") read -32.5 ps and hold -5.1 ps on
+extracted parasitics once every wire had been routed again, and the flow
+now runs that stage at the top.
 
-A first routed repair of the top (run 73, a scratch trial on run 69's
-routed database; run record "Top: routed repair on run 69") read -32.5 ps
-and hold -5.1 ps on extracted parasitics once every wire had been routed
-again, with 69 router markers after four rounds. The flow's routed
-repair stage now gives the resizer estimates for the nets that it changes
-and routes every wire again, and the flow now turns it on for the top (it
-stays off for the tile, where routing every wire again nearly doubled the
-register file's markers on run 70). Make has not run the stage yet.
-Sign-off's slack and electrical checks on run 73's routed database read
-setup -32.5 ps at SS (20 endpoints), hold -2.2 ps at FF (3 endpoints) and 13
-slew misses at SS; its other checks were not run on it.
+Since run 69 the top's flow has changed at three places, each tried on run
+69's databases in a scratch build and none yet through routing or sign-off:
 
-![hsr_tile of run 68 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
+- the power grid (commit 9520202, run record "Top grid: straps on M6 and
+  M7"): M6 straps under the M8 straps and M7 straps across them, each via
+  between neighbouring layers, so that no via stack draws M6 or M7 pads out
+  of the rules; and the core's straps reach the memories' top and bottom
+  edges, where the row that dropped 2.82% of VSS had no strap over it;
+- the clock stage (commits 5589139 and c2f9150, run record "Top clock
+  stage: port registers and memory clock pins"): late port registers get a
+  branch of their own from the register tree's root, which took them from
+  70.1 ps after the mean to within 22 ps at the clock stage, and each
+  memory clock pin a buffer of its own, which took the worst clock-pin slew
+  there from 107 to 31 ps;
+- the routed repair's hold margin, 15 ps at the top (commit 30b8bbe).
+
+Run 79, the top rebuilt by make on run 75's tile with the flow of commit
+c2f9150, was still running at this commit; none of its figures stand here.
+
+![hsr_tile of run 75 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
 ## Targets and measured results
 
@@ -81,29 +89,36 @@ configuration of commit fa185b0, and flat timing on the same run folders.
 Runs 71 and 72 are trials of the tile's placement in a scratch checkout of
 commit fa185b0, not in the flow. Run 73 is the top's routed repair stage tried
 on run 69's routed database in a scratch checkout of commit fa185b0, with
-the changes that commit db2c18a then made to the stage.
+the changes that commit db2c18a then made to the stage. Run 74 is the top's
+floorplan stage with the grid of commit 9520202, in a scratch build folder.
+Run 75 is the tile rebuilt by make from its floorplan with the flow of
+commit 9520202 (its synthesis stamp was current), in the build folder that
+held runs 68 and 69, and its sign-off ran with the configuration of commit
+c2f9150. Runs 76 to 78 are the top's clock stage tried on run 69's scan
+database in a scratch build folder, run 77 with the clock stage of commit
+5589139 and run 78 with that of commit c2f9150.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained throughput, all pairs ambiguous | at least 87.5% of peak | 95.3% | top bench, run `workload` |
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
-| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -101.4 ps routed and extracted (sign-off; 176 endpoints), outputs -57.7 ps (69 of 280), no routed repair | run 68 |
-| tile hold at FF | met | -14.3 ps (sign-off, 105 endpoints) | run 68 |
+| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -82.1 ps routed and extracted (sign-off; 185 endpoints), outputs -21.2 ps (50 of 280), no routed repair | run 75 |
+| tile hold at FF | met | -15.7 ps (sign-off, 188 endpoints); -9.9 ps at TT, -7.4 ps at SS | run 75 |
 | top setup at SS, same conditions | met at 888.8 ps | -255.7 ps routed and extracted (sign-off's slack check; `u_spine_right/evict_valid_out` into `u_store/u_sample_ram0` write data, 246 endpoints), against the tile's Liberty; flat timing the same, and across the tile boundaries only `scan_in[2]` into `u_tile1` misses, by 4.7 ps; after the routed repair -32.5 ps (sign-off's slack check on run 73's routed database, scratch; 20 endpoints, `u_vis` depth store data) | runs 69 and 73 |
 | top hold | met | -14.8 ps at FF (70 endpoints, the hub's scan paths), -6.9 ps at TT; flat timing meets hold across every tile boundary; after the routed repair -2.2 ps at FF (3 endpoints, run 73) | runs 69 and 73 |
-| tile clock insertion at SS | at most 200 ps | 192.8 ps from the port (final stage; own check passes), 183.2 to 189.4 ps in the tile's Liberty; 174.3 ps at the clock stage | run 68 |
-| tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (48,323 in all) | sign-off's size check, run 68 |
+| tile clock insertion at SS | at most 200 ps | 190.9 ps from the port (own clock targets check, passes), 181.8 to 187.6 ps in the tile's Liberty; 174.3 ps at the clock stage | run 75 |
+| tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (48,102 in all) | sign-off's size check, run 75 |
 | top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,692 | sign-off's size check, run 69 |
-| SLVT share | at most 35% at each level | tile 5.4% routed, top 4.9% routed | layout targets on runs 68 and 69 |
-| tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 68 |
+| SLVT share | at most 35% at each level | tile 5.8% routed, top 4.9% routed | layout targets on runs 75 and 69 |
+| tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 75 |
 | top utilisation | 54% over the L | 53.6% routed (layout targets), L die 201,553.9 um² in a 518.40 um box | run 69 |
 | plain channels between tiles | at most 12 um | 0.012 um | layout targets on run 69 |
-| register-file region | within half the tile core | 31% of the core | layout targets on run 68 |
+| register-file region | within half the tile core | 31% of the core | layout targets on run 75 |
 | scan | full scan, chains per domain | tile: two chains of 3,300 (run 46); top: 4,409 + 4,408 (core) and 147 (APB), synchronisers off the chains; all shift clean | `make scan-shift`, `make hsr_top-scan-shift` |
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.27% on VSS (sign-off, run 68); top within 2% on VDD, 2.82% on VSS by the hub and the clock root (sign-off, run 69) | runs 68 and 69 |
-| DRC, LVS, routing, antennas | clean | tile: 215 router rule markers and 44 shorts, 1 DRC marker in 36 of 121 windows, 25 shorts in the GDS (run 68); top: 70 rule markers and 11 shorts (sign-off's routing check), DRC 2,256 M6 width and 315 V7 enclosure markers at the power grid's via stacks and 14 router markers in 541 of 2,704 windows, 6 shorts in the GDS, none into a tile (run 69); no antenna rules in the kit | runs 68 and 69 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.31% on VSS (sign-off, run 75); top within 2% on VDD, 2.82% on VSS in the row under the upper memories by the hub (sign-off, run 69) | runs 75 and 69 |
+| DRC, LVS, routing, antennas | clean | tile: 249 router rule markers and 61 shorts, 3 DRC markers in 36 of 121 windows, 31 shorts in the GDS (run 75); top: 70 rule markers and 11 shorts (sign-off's routing check), DRC 2,256 M6 width and 315 V7 enclosure markers at the power grid's via stacks and 14 router markers in 541 of 2,704 windows, 6 shorts in the GDS, none into a tile (run 69); no antenna rules in the kit | runs 75 and 69 |
 
 ## Closed and open
 
@@ -114,12 +129,12 @@ testbenches, mutants and coverage above the bars at both levels, the
 constraints of both levels in both modes, placement and scan of both levels,
 and the project's own checks (four-state reset, layout and clock targets, scan
 shift at both levels, flat timing), each with a self-test that fails on a bad
-input. On the routed tile of run 68, sign-off's whole run ends SIGNOFF OPEN:
+input. On the routed tile of run 75, sign-off's whole run ends SIGNOFF OPEN:
 it passes 20 checks, among them rtl, equivalence, gate-level simulation,
 crossings, placement, grid, IR drop, power, corners, parasitics and all the
 constraint checks, and every check that fails is on the pending list (run
-record "Tile: fourth pass"). The layout targets and, for the first time, the
-clock targets with the tree's insertion pass on it.
+record "Tile: fifth pass"). The layout targets and the clock targets with the
+tree's insertion pass on it.
 On the routed top of run 69, sign-off's whole run passes lock, size, design,
 structure (with the unread input bits listed), bench, equivalence, coverage,
 gate-level simulation, rtl, crossings (listed by the final netlist's names),
@@ -131,21 +146,23 @@ Open, each listed in signoff/pending with its figure:
 
 - the tile's routing: the register file's read multiplexers gather in one
   20 x 20 um window of its strip, with 444 to 548 signal pins in each 5 um
-  bin there; the router left 215 markers and 44 shorts in the strip after
-  ten rounds, 173 of them in that window (run 68). Placement padding (runs
+  bin there (run 68); the router left 249 markers and 61 shorts after ten
+  rounds on run 75, all but one in the strip and 167 in that window (run
+  68: 215 and 44, 173 in the window). Placement padding (runs
   44 and 71, the second with three sites for cells of five pins or more)
   and a placement run on to 3% overflow (run 72) left the window's pin
   density as it was; run 71's router still left 165 markers (101 in the
   window, 60 of them shorts), run 72 overflowed global routing, and a taller region
   left the lanes too full for the clock stage's hold buffers (run 45; run
   record "Tile: spreading the register file's read multiplexers")
-- the tile's timing with no routed repair: setup -101.4 ps, the evict_data
-  outputs -57.7 ps against their budget, hold -14.3 ps on run 68, and 962
-  slew misses in the register file; the routed repair stage is off for the
-  tile, since routing every wire again after it (run 70) nearly doubled the
-  strip's markers (run record "Tile: routed repair on run 52")
-- the tile's TT clock-pin slew, up to 70.4 ps against 60 ps on 13 pins of the
-  register file (run 68)
+- the tile's timing with no routed repair: setup -82.1 ps, the evict_data
+  outputs -21.2 ps against their budget, hold -15.7 ps at FF and -7.4 ps at
+  SS on run 75, and 650 slew misses in the register file; the routed repair
+  stage is off for the tile, since routing every wire again after it (run
+  70) nearly doubled the strip's markers (run record "Tile: routed repair
+  on run 52")
+- the tile's TT clock-pin slew, up to 77.5 ps against 60 ps on 22 pins of the
+  register file (run 75)
 - the top's timing on run 69: setup -255.7 ps at SS (246 endpoints, the
   store's write-data nets, through a buffer that setup repair cloned on the
   global routes) and -71.4 ps at TT, hold -14.8 ps at FF (70 endpoints, the
@@ -157,16 +174,21 @@ Open, each listed in signoff/pending with its figure:
 - the top's drc on run 69: the power grid's via stacks from M5 to M8 break
   the M6 width rule (2,256 markers) and the V7 enclosure rule (315), and the
   router left 14 markers, in 541 of the die's 2,704 windows; lvs finds 6
-  shorts, none into a tile
-- the top's IR drop on VSS, 2.82% against 2% by the hub and the clock root
-  (VDD is within 2%)
+  shorts, none into a tile. The flow's grid is now drawn without such
+  stacks (commit 9520202), checked on the floorplan's shapes only
+- the top's IR drop on VSS, 2.82% against 2% in the row under the upper
+  memories by the hub, which no strap reached (VDD is within 2%); the flow's
+  grid now reaches it, not yet analysed
 - the top's clocks on run 69: port registers up to 61.0 ps from the mean
   arrival (44.4 ps allowed, 93 of 786 over) and clock-pin slew at TT up to
-  92.0 ps on 13 pins
+  92.0 ps on 13 pins; the clock stage's changes (commits 5589139 and
+  c2f9150) address the port registers and the six pins on leaves that also drove memories, not
+  the seven on the gated tree of the dispatcher's records
 - the top's levels check, which needs the tile's whole run to pass
 - cell counts above the plan, within the allowed size at both levels
 - `make signoff` has not been run end to end; the CI floorplan check holds the
-  placed tile only
+  placed tile only. The top's rebuild on the flow of commit c2f9150 (run 79)
+  had not finished at this commit
 
 ## RTL freeze
 
