@@ -94,6 +94,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 76   top              clock tree        -12.3     -76       -3.2       n/a       n/a     n/r         `hsr_top_clock_ports`_
 77   top              clock tree        -7.4      -33       -3.2       n/a       n/a     n/r         `hsr_top_clock_ports`_
 78   top              clock tree        -3.8      -21       -3.2       n/a       n/a     n/r         `hsr_top_clock_ports`_
+79   top              global route      -77.5     -2,291    -26.5      0         n/a     n/r         `hsr_top_seventh_pass`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on
@@ -198,3 +199,4 @@ repair was stopped before it ended.
 .. _hsr_top_grid: hsr_top_grid.rst
 .. _tile_fifth_pass: tile_fifth_pass.rst
 .. _hsr_top_clock_ports: hsr_top_clock_ports.rst
+.. _hsr_top_seventh_pass: hsr_top_seventh_pass.rst

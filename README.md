@@ -52,7 +52,12 @@ Since run 69 the top's flow has changed at three places, each tried on run
 - the routed repair's hold margin, 15 ps at the top (commit 30b8bbe).
 
 Run 79, the top rebuilt by make on run 75's tile with the flow of commit
-c2f9150, was still running at this commit; none of its figures stand here.
+c2f9150, was still running at this commit (run record "Top: seventh pass,
+the new grid and clock stage"): its last global routes read -77.5 ps and
+hold -26.5 ps (run 69: -203.3 and -36.6 ps), worst on the reset
+synchroniser's paths into the tiles, with no overflow on the new grid; it
+had not reached detailed routing's end, the routed repair, GDS or sign-off,
+so none of its figures stand in the table below.
 
 ![hsr_tile of run 75 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
