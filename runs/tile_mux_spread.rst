@@ -89,3 +89,23 @@ cells around the window, but the window itself is the multiplexers'
 connectivity, and the placer keeps it together at any density that the
 rest of the tile allows (runs 44 and 45 had shown the same with one site
 for every cell and with a taller region).
+
+Run 80: less routing room in the window
+---------------------------------------
+
+Run 80 took run 75's clock-stage database (the flow of commit 9520202)
+through the global routing stage in a scratch checkout with one change: a
+region adjustment over the hot window (x 40 to 60 um, y 10 to 30 um) of 0.5
+on M2 and 0.4 on M3, over the flow's 0.25 on every layer, so that nets
+passing through would route round it. The stage's global routes needed 84
+extra iterations in all (run 75's: 31) and ended with no overflow, but the
+first one with 537,503 um of wire against run 75's 455,412 um,
+and M3 at 66.25% and M5 at 38.78% (run 75: 53.87% and 26.82%). Timing lost
+what the detours cost::
+
+    summary stage 5_1_grt_before_repair wns_ps -382.2 tns_ps -71768.8 setup_slack_ps -382.2 hold_slack_ps -44.8 cells 47879
+    summary stage 5_1_grt wns_ps -396.9 tns_ps -14898.2 setup_slack_ps -396.9 hold_slack_ps -3.3 cells 49039
+
+(run 75: -237.3 ps and -102.7 ps). Its detailed routing was stopped before
+the end of its first round, to leave the cores to run 79's router, so its
+markers were not counted. Not taken.
