@@ -351,3 +351,48 @@ dict for {parent leaves} $groups {
 claim_region_cells
 detailed_placement
 estimate_parasitics -placement
+
+# The tiles' reset on a net of its own
+#
+# The core reset's synchroniser stands by its pin at the left edge, and its
+# net also reaches the hub's and the store's registers, so the repair's
+# buffer tree carried the tiles' core_rst_n pins through the hub's branches:
+# on run 79 the clock stage ended at -80.7 ps on the paths into u_tile7
+# (753 ps of data path across the die), where run 78 had ended at -3.8 ps.
+# A buffer beside the reset's last gate now drives the eight tile pins alone,
+# and the clock stage's electrical repair buffers that net by itself: the
+# same stage on run 79's scan database then ended at -13.0 ps, on input
+# paths (run 81, run record Top clock stage: port registers and memory clock
+# pins). This is not a clock matter; it stands here, the top's own hook
+# nearest before that repair, so that a change to it rebuilds the top from
+# the clock stage on.
+proc reset_root {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { error "no driver for [$net getName]" }
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master]} { return [list $driver $net] }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set tile_resets {}
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ne "hsr_tile"} continue
+    lappend tile_resets [$inst findITerm core_rst_n]
+}
+lassign [reset_root [lindex $tile_resets 0]] reset_driver reset_net
+puts "tile resets from [$reset_driver getName] on [$reset_net getName]"
+set reset_buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] tile_reset_root]
+[$reset_buffer findITerm A] connect $reset_net
+set tile_reset_net [odb::dbNet_create $db_block tile_reset]
+[$reset_buffer findITerm Y] connect $tile_reset_net
+$reset_buffer setLocation {*}[$reset_driver getLocation]
+$reset_buffer setPlacementStatus PLACED
+foreach iterm $tile_resets {
+    $iterm disconnect
+    $iterm connect $tile_reset_net
+}
+claim_region_cells
+detailed_placement
+estimate_parasitics -placement
