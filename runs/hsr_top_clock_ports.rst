@@ -5,9 +5,9 @@ Run 69's sign-off found two misses in the top's clocks (run record "Top:
 whole sign-off run"): 93 of 786 port registers more than 44.4 ps (5% of the
 period) from the mean clock arrival, up to 61.0 ps after it at
 u_vis/vis_data[113]_reg, and clock-pin slew at TT up to 92.0 ps against 60
-ps on 13 pins. Runs 76 to 78 tried changes to the top's clock stage
-(flow/hsr_top/clock.tcl) on run 69's scan database, in a scratch build
-folder, each through the whole clock stage (flow/lib/4_cts.tcl, about 12
+ps on 13 pins. Runs 76 to 78 and 81 tried changes to the top's clock stage
+(flow/hsr_top/clock.tcl) on run 69's scan database, and run 81 on run 79's,
+in a scratch build folder, each through the whole clock stage (flow/lib/4_cts.tcl, about 12
 minutes). Two earlier starts stopped on errors of the new script (an
 instance name with escaped brackets, and EST-0104 from repair_clock_nets
 after nets had been reconnected without a new estimate) and are not
@@ -98,6 +98,40 @@ from 47.7 to 29.4 ps), and all but one (the first summary memory, 2.5 ps
 before it) still after the mean; the port registers
 were unchanged (-31.0 to +21.8 ps). Commit c2f9150 put this into the flow.
 
+Run 81: the tiles' reset on a net of its own
+--------------------------------------------
+
+Run 79, the top's rebuild through make with runs 77 and 78's clock stage
+on run 75's tile (run record "Top: seventh pass, the new grid and clock
+stage"), ended its clock stage at -80.7 ps, on the reset synchroniser's
+paths into the tiles' core_rst_n::
+
+    u_core_reset_sync.stage2_reg  DFFHQNx1   at 70.6, 174.7
+    _11_                          AO21x2     at 70.5, 173.9   (the reset's last gate)
+    place23950 BUFx5 (70.7, 172.5) -> wire26742 BUFx16f (108.4, 204.4) -> place23948 BUFx6f (198.8, 171.7)
+      -> place23947 BUFx3 (233.6, 170.9) -> place23945 BUFx5 (256.4, 174.7) -> wire27061 BUFx16f (314.8, 217.9)
+      -> max_length27060 BUFx16f (368.1, 175.0) -> u_tile7/core_rst_n
+    1298.8 ps data arrival against 1218.1 ps required
+
+The tiles' pins shared the repair's buffer tree with the hub's and the
+store's reset loads (place23947 drives 16 of them around x 233 um), and
+the path to the right arm's far tile took 753 ps from the clock pin. The
+clock stage's setup repair had reached +1.3 ps before its hold repair (6,270
+buffers) and legalisation. Run 81 ran the clock stage again on run 79's
+scan database with one more step at the end of the top's clock.tcl: a
+BUFx16f beside the reset's last gate, found by walking back from a tile's
+core_rst_n through buffers, drives the eight tile pins alone, and the
+stage's electrical repair then buffers that net by itself::
+
+    tile resets from _11_ on core_reset_n
+    summary stage 4_cts wns_ps -13.0 tns_ps -34.3 setup_slack_ps -13.0 hold_slack_ps -4.7 cells 56285
+
+The worst paths are then input paths (depth_st_ready into
+u_vis/depth_st_data registers, -13.0 ps; scan_in[7] into u_tile3, -7.1
+ps). Commit 23a59cf put the step into the flow, and run 79 was stopped in
+detailed routing so that the top could be rebuilt from its clock stage with
+it (run 82).
+
 What these runs did not show
 ----------------------------
 
@@ -106,5 +140,5 @@ seven of the 13 pins over the TT slew limit in sign-off hang on a gated
 clock's small tree (clkbuf_1_0__f_u_hub/u_dispatch.record_clk_copy13, a
 BUFx24 whose seven registers lie within 26 um) whose slew at the clock
 stage was under 60 ps; its routed slew (93 ps at SS in the STA script) was
-not traced to a cause, and these changes do not address it. Routing, the
-tile's new views and sign-off come with the top's rebuild (run 79).
+not traced to a cause, and these changes do not address it. Routing and
+sign-off come with the top's rebuild (run 82).

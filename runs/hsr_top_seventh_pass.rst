@@ -10,8 +10,8 @@ registers and memory clock pins"), the routed repair stage on, with a hold
 margin of 15 ps (commit 30b8bbe). The top's synthesis stamp was current, so
 its netlist is run 69's.
 
-Stages so far
--------------
+Stages
+------
 
 Each stage's summary line, from its log::
 
@@ -52,5 +52,8 @@ resource went from 2,762,653 to 2,480,458 and M7's from 3,713,908 to
 2,934,461, and the routes used 8.28% and 2.46% of them (run 69: 6.36% and
 2.15%); the stage took 44 minutes (run 69: 77).
 
-Not yet run at this commit: detailed routing, the routed repair, the final
-stage and GDS, and sign-off.
+Detailed routing started and was stopped after its first round (16,109
+violations), when commit 23a59cf put the tiles' reset on a net of its own
+in the clock stage (run 81, run record "Top clock stage: port registers and
+memory clock pins"); run 82 rebuilds the top from its clock stage with it.
+Run 79 has no routed repair, GDS or sign-off.

@@ -35,8 +35,8 @@ record "Top: routed repair on run 69") read -32.5 ps and hold -5.1 ps on
 extracted parasitics once every wire had been routed again, and the flow
 now runs that stage at the top.
 
-Since run 69 the top's flow has changed at three places, each tried on run
-69's databases in a scratch build and none yet through routing or sign-off:
+Since run 69 the top's flow has changed at four places, each tried in a
+scratch build and none yet through routing or sign-off:
 
 - the power grid (commit 9520202, run record "Top grid: straps on M6 and
   M7"): M6 straps under the M8 straps and M7 straps across them, each via
@@ -49,15 +49,20 @@ Since run 69 the top's flow has changed at three places, each tried on run
   70.1 ps after the mean to within 22 ps at the clock stage, and each
   memory clock pin a buffer of its own, which took the worst clock-pin slew
   there from 107 to 31 ps;
-- the routed repair's hold margin, 15 ps at the top (commit 30b8bbe).
+- the routed repair's hold margin, 15 ps at the top (commit 30b8bbe);
+- the tiles' reset pins on a net of their own (commit 23a59cf, same run
+  record), which took the clock stage from -80.7 to -13.0 ps on run 79's
+  scan database, where the tiles' reset had shared the hub's and the
+  store's buffer tree.
 
 Run 79, the top rebuilt by make on run 75's tile with the flow of commit
-c2f9150, was still running at this commit (run record "Top: seventh pass,
-the new grid and clock stage"): its last global routes read -77.5 ps and
-hold -26.5 ps (run 69: -203.3 and -36.6 ps), worst on the reset
-synchroniser's paths into the tiles, with no overflow on the new grid; it
-had not reached detailed routing's end, the routed repair, GDS or sign-off,
-so none of its figures stand in the table below.
+c2f9150 (run record "Top: seventh pass, the new grid and clock stage"),
+reached its last global routes at -77.5 ps and hold -26.5 ps (run 69:
+-203.3 and -36.6 ps), worst on the tiles' reset paths, with no overflow on
+the new grid; it was stopped in detailed routing when the reset change went
+in. Run 82, the top rebuilt by make from its clock stage with the flow of
+commit 23a59cf, was still running at this commit; none of its figures stand
+here, and neither do run 79's in the table below.
 
 ![hsr_tile of run 75 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
@@ -101,7 +106,12 @@ commit 9520202 (its synthesis stamp was current), in the build folder that
 held runs 68 and 69, and its sign-off ran with the configuration of commit
 c2f9150. Runs 76 to 78 are the top's clock stage tried on run 69's scan
 database in a scratch build folder, run 77 with the clock stage of commit
-5589139 and run 78 with that of commit c2f9150.
+5589139 and run 78 with that of commit c2f9150. Run 79 is the top rebuilt by
+make from its floorplan on run 75's tile with the flow of commit c2f9150,
+stopped in detailed routing. Run 80 is a trial of the tile's global routing
+in a scratch checkout. Run 81 is the top's clock stage of commit 23a59cf
+tried on run 79's scan database in a scratch build folder, and run 82 the
+top rebuilt by make from its clock stage with the flow of commit 23a59cf.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -192,7 +202,7 @@ Open, each listed in signoff/pending with its figure:
 - the top's levels check, which needs the tile's whole run to pass
 - cell counts above the plan, within the allowed size at both levels
 - `make signoff` has not been run end to end; the CI floorplan check holds the
-  placed tile only. The top's rebuild on the flow of commit c2f9150 (run 79)
+  placed tile only. The top's rebuild on the flow of commit 23a59cf (run 82)
   had not finished at this commit
 
 ## RTL freeze
