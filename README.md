@@ -129,7 +129,7 @@ top rebuilt by make from its clock stage with the flow of commit 23a59cf.
 | top utilisation | 54% over the L | 53.6% routed (layout targets), L die 201,553.9 um² in a 518.40 um box | run 69 |
 | plain channels between tiles | at most 12 um | 0.012 um | layout targets on run 69 |
 | register-file region | within half the tile core | 31% of the core | layout targets on run 75 |
-| scan | full scan, chains per domain | tile: two chains of 3,300 (run 46); top: 4,409 + 4,408 (core) and 147 (APB), synchronisers off the chains; all shift clean | `make scan-shift`, `make hsr_top-scan-shift` |
+| scan | full scan, chains per domain | tile: two chains of 3,300 (run 75); top: 4,409 + 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains (the scan database of runs 79 and 82); all shift clean | the shift simulations of `make scan-shift` and `make hsr_top-scan-shift`, run on those databases |
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
 | static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.31% on VSS (sign-off, run 75); top within 2% on VDD, 2.82% on VSS in the row under the upper memories by the hub (sign-off, run 69) | runs 75 and 69 |
