@@ -97,6 +97,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 79   top              global route      -77.5     -2,291    -26.5      0         n/a     n/r         `hsr_top_seventh_pass`_
 80   tile, rev. 6, N  global route      -396.9    -14,898   -3.3       0         n/a     n/r         `tile_mux_spread`_
 81   top              clock tree        -13.0     -34       -4.7       n/a       n/a     n/r         `hsr_top_clock_ports`_
+82   top              global route      -76.1     -787      -2.9       0         n/a     n/r         `hsr_top_eighth_pass`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on
@@ -202,3 +203,4 @@ repair was stopped before it ended.
 .. _tile_fifth_pass: tile_fifth_pass.rst
 .. _hsr_top_clock_ports: hsr_top_clock_ports.rst
 .. _hsr_top_seventh_pass: hsr_top_seventh_pass.rst
+.. _hsr_top_eighth_pass: hsr_top_eighth_pass.rst

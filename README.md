@@ -61,8 +61,11 @@ reached its last global routes at -77.5 ps and hold -26.5 ps (run 69:
 -203.3 and -36.6 ps), worst on the tiles' reset paths, with no overflow on
 the new grid; it was stopped in detailed routing when the reset change went
 in. Run 82, the top rebuilt by make from its clock stage with the flow of
-commit 23a59cf, was still running at this commit; none of its figures stand
-here, and neither do run 79's in the table below.
+commit 23a59cf (run record "Top: eighth pass, the tiles' reset on a net of
+its own"), reached its last global routes at -76.1 ps, TNS -786.5 ps and
+hold -2.9 ps, and was in detailed routing at this commit; its figures and
+run 79's stay out of the table below until it has been through the routed
+repair, GDS and sign-off.
 
 ![hsr_tile of run 75 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
