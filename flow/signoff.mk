@@ -2,7 +2,9 @@
 # the project's own checks, with a summary of every step
 #
 # Each step runs even when an earlier one missed, so that one summary shows
-# everything that is left. Logs go to build/signoff/steps/.
+# everything that is left. Logs go to build/signoff/steps/. The two sign-off
+# runs take 8 and 12 cores, one after the other, and write their figures to
+# runs/signoff.csv.
 
 SIGNOFF_LOGS := build/signoff/steps
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
@@ -15,8 +17,8 @@ SIGNOFF_STEPS := tile_build top_build tile_signoff top_signoff four_state tile_l
 
 step_tile_build = $(MAKE) final BLOCK=hsr_tile
 step_top_build = $(MAKE) hsr_top-views TILE_VIEW_STAGE=6_final && $(MAKE) hsr_top-final TILE_VIEW_STAGE=6_final
-step_tile_signoff = signoff run signoff/hsr_tile.toml -j 4 --out build/signoff/hsr_tile
-step_top_signoff = signoff run signoff/hsr_top.toml -j 4 --out build/signoff/hsr_top
+step_tile_signoff = signoff run signoff/hsr_tile.toml -j 8 --record --out build/signoff/hsr_tile
+step_top_signoff = signoff run signoff/hsr_top.toml -j 12 --record --out build/signoff/hsr_top
 step_four_state = $(PYTHON) flow/checks/four_state.py
 step_tile_layout = BLOCK=hsr_tile CHECK_DB=build/hsr_tile/$(CHECK_STAGE).odb $(CHECKS_OPENROAD) flow/checks/layout_targets.tcl
 step_top_layout = BLOCK=hsr_top CHECK_DB=build/hsr_top/$(CHECK_STAGE).odb $(CHECKS_OPENROAD) flow/checks/layout_targets.tcl
