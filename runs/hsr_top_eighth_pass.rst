@@ -41,5 +41,19 @@ put in 115 and 35 buffers (the clock stage's: 6,270). Global routing
 overflowed nowhere; M6 and M7 carried 8.16% and 2.34% of their resource.
 The clock stage took 14 minutes and global routing 55.
 
-Detailed routing started at 07:10 and had not ended at this commit; the
-routed repair, the final stage, GDS and sign-off follow it.
+Detailed routing and the routed repair
+--------------------------------------
+
+Detailed routing ended after 68 minutes with 93 markers and 1,301,747 um
+of wire, at a peak of 27.9 GB. The routed repair stage then read, on
+extracted parasitics, -44.6 ps of setup (TNS -305.7 ps) and -6.9 ps of
+hold; its design repair buffered 12 slew violations with 10 buffers, its
+setup repair worked on 27 endpoints (20 cells resized) and its hold repair
+on 2,799 endpoints with 505 hold buffers, after which it had removed
+62,393 wires in all (15,706 nets touched) and was routing them again.
+
+The machine that held run 82's build folder was replaced during that
+stage, and its build folder and logs went with it. The figures above were
+read off the logs while the run was going and cannot be read again; run 82
+has no final stage, GDS or sign-off. Its stages are rebuilt from an empty
+build folder by ``make signoff`` (run 83).
