@@ -98,10 +98,11 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 80   tile, rev. 6, N  global route      -396.9    -14,898   -3.3       0         n/a     n/r         `tile_mux_spread`_
 81   top              clock tree        -13.0     -34       -4.7       n/a       n/a     n/r         `hsr_top_clock_ports`_
 82   top              global route      -76.1     -787      -2.9       0         n/a     n/r         `hsr_top_eighth_pass`_
+83   tile, rev. 6, N  final, 10 rounds  -249.1    -6,180    -9.3       0         159     6,440       `tile_sixth_pass`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on
-run 68 and of the top's on run 69, written by ``signoff run --record``;
+run 83 (it held run 75's before) and of the top's on run 69, written by ``signoff run --record``;
 sign-off's record check compares later runs with them.
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
@@ -204,3 +205,4 @@ repair was stopped before it ended.
 .. _hsr_top_clock_ports: hsr_top_clock_ports.rst
 .. _hsr_top_seventh_pass: hsr_top_seventh_pass.rst
 .. _hsr_top_eighth_pass: hsr_top_eighth_pass.rst
+.. _tile_sixth_pass: tile_sixth_pass.rst

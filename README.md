@@ -13,6 +13,21 @@ The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
 taken to GDS and through a whole sign-off run.
 
+Run 83 is `make signoff` started in an empty build folder, after the
+machine that held the build folder of runs 75 to 82 was replaced and that
+folder lost with it (run 82 ended in its routed repair, run record "Top:
+eighth pass"). It rebuilt the tile from synthesis to GDS, 159 router
+markers after ten rounds, all in the register file's strip, and setup at
+-249.1 ps at SS; the tile's sign-off, run by hand with the target's command
+line, ends SIGNOFF FAIL: 20 checks pass, routing, lvs, slack, clocks and
+electrical are open on the pending list, and drc fails only because its
+pending row had nothing left to cover, and the row is gone (run record
+"Tile: sixth pass"). At this commit the target's top step was in detailed
+routing (global routing ended at -78.6 ps, hold -0.5 ps, no overflow), and
+none of its sign-off steps or own checks had run: `make signoff` has not
+yet run through. Run 75's figures below are the last whole tile pass with
+a record; run 83's stand in the run table and the pending list.
+
 The tile's latest pass (run 75) is the tile rebuilt by make from its
 floorplan on the flow of commit 9520202. Its clock stage repeats run 68's
 (insertion 174.3 ps, 191.9 ps once routed, within the 200 ps budget); the
@@ -204,9 +219,13 @@ Open, each listed in signoff/pending with its figure:
   the seven on the gated tree of the dispatcher's records
 - the top's levels check, which needs the tile's whole run to pass
 - cell counts above the plan, within the allowed size at both levels
-- `make signoff` has not been run end to end; the CI floorplan check holds the
-  placed tile only. The top's rebuild on the flow of commit 23a59cf (run 82)
-  had not finished at this commit
+- `make signoff` has not been run end to end: run 83 built the tile to GDS
+  and was in the top's detailed routing at this commit; the CI floorplan
+  check holds the placed tile only. Run 82 was lost with its machine in its
+  routed repair
+- mutant 101 (u_issue.starting stuck at 1 in 'issuing && starting', in
+  the logic of the pair gate's enable) survives the tile's mutation check
+  on run 83 and has no better test yet
 
 ## RTL freeze
 
