@@ -102,3 +102,4 @@ include flow/signoff.mk
 include flow/flat_timing.mk
 include flow/hsr_top/backend.mk
 include flow/handoff.mk
+include flow/proofs.mk

@@ -99,10 +99,11 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 81   top              clock tree        -13.0     -34       -4.7       n/a       n/a     n/r         `hsr_top_clock_ports`_
 82   top              global route      -76.1     -787      -2.9       0         n/a     n/r         `hsr_top_eighth_pass`_
 83   tile, rev. 6, N  final, 10 rounds  -249.1    -6,180    -9.3       0         159     6,440       `tile_sixth_pass`_
+84   tile, rev. 6, N  final, 10 rounds  -208.4    -16,366   -16.5      0         159     6,452       `make_signoff_run`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on
-run 83 (it held run 75's before) and of the top's on run 69, written by ``signoff run --record``;
+run 84 (it held run 83's before) and of the top's on run 69, written by ``signoff run --record``;
 sign-off's record check compares later runs with them.
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
@@ -206,3 +207,4 @@ repair was stopped before it ended.
 .. _hsr_top_seventh_pass: hsr_top_seventh_pass.rst
 .. _hsr_top_eighth_pass: hsr_top_eighth_pass.rst
 .. _tile_sixth_pass: tile_sixth_pass.rst
+.. _make_signoff_run: make_signoff_run.rst

@@ -1,0 +1,121 @@
+make signoff: steps side by side
+================================
+
+Run 84 is ``make signoff`` at commit 04d9b4b in an empty build folder, on
+a machine that had again been replaced, so run 83's build folder was gone.
+From that commit the target runs its steps side by side where none reads
+what another writes: the top's synthesis and the four-state run beside the
+tile's build, the tile's sign-off and its own checks beside the top's
+build, and the top's scan shift beside the top's sign-off. The stage inputs
+are those of commit 23a59cf, as in run 83. An earlier start of the same run
+at commit b91c2de, with the steps one after another, was stopped by hand in
+the tile's global routing, 12 minutes in, to take up the new order; the
+stamps of the stages it had finished were kept.
+
+The target's own log, up to the top's build::
+
+    == tile_build started 18:12:18
+    == top_synth started 18:12:18
+    == four_state started 18:12:18
+    == top_synth pass 18:12:19
+    == four_state pass 18:12:20
+    == tile_build pass 18:59:24
+    == top_build started 18:59:24
+    == tile_signoff started 18:59:24
+    == tile_signoff miss 19:07:49
+    == tile_layout started 19:07:49
+    == scan_shift started 19:07:49
+    == tile_clocks started 19:07:49
+    == tile_layout pass 19:07:54
+    == scan_shift pass 19:08:25
+    == tile_clocks pass 19:08:25
+
+The top's synthesis had finished beside the first start, so its step found
+nothing to do.
+
+Tile
+----
+
+Each stage's summary line, from its log::
+
+    summary stage 3_place wns_ps 0.0 tns_ps 0.0 setup_slack_ps 7.9 hold_slack_ps -5.1 cells 45333
+    summary stage 3_scan wns_ps -4.8 tns_ps -14.1 setup_slack_ps -4.8 hold_slack_ps -0.2 cells 45600
+    clock core_clk at SS: insertion 174.3 ps from the port loads (port 56.5 ps), spread 47.4 ps over 6600 sinks
+    summary stage 4_cts wns_ps -41.7 tns_ps -1110.8 setup_slack_ps -41.7 hold_slack_ps -0.4 cells 47879
+    summary stage 5_1_grt_before_repair wns_ps -230.5 tns_ps -33809.4 setup_slack_ps -230.5 hold_slack_ps -13.3 cells 47879
+    summary stage 5_1_grt wns_ps -123.1 tns_ps -6229.9 setup_slack_ps -123.1 hold_slack_ps -9.8 cells 48220
+    [INFO DRT-0199]   Number of violations = 159.
+    clock core_clk at SS: insertion 191.3 ps from the port loads (port 49.7 ps), spread 65.5 ps over 6600 sinks
+    summary stage 6_final wns_ps -208.4 tns_ps -16366.3 setup_slack_ps -208.4 hold_slack_ps -16.5 cells 48220
+
+Placement, scan and the clock stage repeat runs 75 and 83. Global routing
+does not: after its repair it read -102.7 ps in run 75, -154.3 ps in run 83
+and -123.1 ps here, each from a clock stage with the same summary line. To
+see whether the stage itself wanders, two copies of it were run at the same
+time from run 84's clock-stage database, each in a scratch folder on four
+threads. Both repeated run 84's two lines above to the last digit. The
+stage is therefore repeatable on one machine, and the spread between runs
+75, 83 and 84, each on a different machine, comes from something that the
+clock stage's summary does not show. The databases of runs 75 and 83 are
+gone, so that was not followed further.
+
+The router took 34 minutes (peak 18.5 GB) and left 159 markers after ten
+rounds, all in the register file's strip.
+
+The tile's sign-off step, in the tool's words (failing items shortened)::
+
+    PASS  lock, placement, size, structure, design, grid, equiv, coverage, parasitics,
+          corners, bench, crossings, rtl, exceptions, constrained, sdc, power, gatesim,
+          ir, drc, mutants
+    OPEN  electrical   7 of 13 items passed, 115 s
+            fail slew/func/SS: 823 pins over; worst u_sample_regs/_19494_/B 0.6642 ns (at most 0.32)
+            fail slew/func/TT: 523 pins over; ...   fail slew/func/FF: 555 pins over; ...
+    OPEN  slack        20 of 30 items passed, 116 s
+            fail setup/func/SS: -0.2084 ns (at least 0), u_ctrl/beat[1]_reg/QN to
+                 u_ctrl/evict_data[227]_reg/D; 436 of 13579 endpoints miss, by 15.98 ns in all
+            fail output_setup/func/SS: -0.023928 ns (at least 0), u_ctrl/evict_data[226]_reg/QN to
+                 evict_data[226]; 50 of 280 endpoints miss
+            fail setup/func/TT: -0.035277 ns, fill_data[221] to u_ctrl/fill_beat_data[221]_reg/D; 5 miss
+            fail setup/func/FF: -0.013266 ns, fill_data[221] to u_ctrl/fill_beat_data[221]_reg/D; 2 miss
+            fail hold/func/FF: -0.017295 ns (at least 0), fill_data[12] to u_ctrl/fill_beat_data[12]_reg/D;
+                 201 of 13579 endpoints miss
+            fail hold/func/TT: -0.01184 ns, 23 miss   fail hold/func/SS: -0.00758 ns, 6 miss
+            (shift the same for hold)
+    OPEN  lvs          6 of 7 items passed, 159 s
+            fail shorts: 23 shorts: VDD to u_sample_regs/_02214_ to u_sample_regs/_02360_, ...
+    OPEN  clocks       8 of 10 items passed, 302 s
+            fail slew/func/TT: 73.622 ps (at most 60), u_sample_regs/g_entry[16].value[13]_reg/CLK;
+                 20 of 6600 pins over
+    PASS  drc          3 of 3 items passed, 457 s
+            note: the deck ran on 36 of the die's 121 windows; --seed draws others
+    OPEN  routing      4 of 18 items passed, 466 s
+            fail rules/Lef58EolKeepOut/M2: 54, Short/M2: 40, Lef58SpacingEndOfLine/M2: 14,
+                 Metal_Spacing/M3: 12, Lef58EolKeepOut/M3: 10, Short/M3: 8, Metal_Spacing/M2: 7 and 7 more rules
+            fail shorts: 47 shorts: u_sample_regs/_02203_ to u_sample_regs/_02217_ on M2 at 43.857 22.833 um, ...
+    PASS  mutants      2 of 2 items passed, 502 s
+            note: survivor 101 (control): rtl/hsr_tile_issue.v:133: u_issue.starting stuck at 1 in
+                  'issuing && starting', in the logic of u_issue.u_pair_gate.enable
+    SIGNOFF OPEN hsr_tile (not signed off): 21 passed; open: routing, lvs, slack, clocks, electrical;
+            not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Every failing item falls under a pending row, so the run is OPEN and not
+FAIL. The worst setup path has moved from the register file (run 83) to the
+control block's evict data, and the worst hold path is the fill data input
+into its pin register, 17.3 ps short at FF (run 83: 9.3 ps). The tile's
+layout, clock and scan-shift checks passed.
+
+==============================  ===========  ===========
+figure                          run 83       run 84
+==============================  ===========  ===========
+setup at SS                     -249.1 ps    -208.4 ps
+endpoints missing setup at SS   224          436
+hold at FF                      -9.3 ps      -17.3 ps
+pins over the slew limit at SS  1,011        823
+router markers                  159          159
+shorts in the GDS (lvs)         29           23
+==============================  ===========  ===========
+
+Top
+---
+
+The top's step started at 18:59 on run 84's tile views.

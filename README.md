@@ -13,29 +13,19 @@ The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
 taken to GDS and through a whole sign-off run.
 
-Run 83 is `make signoff` started in an empty build folder, after the
-machine that held the build folder of runs 75 to 82 was replaced and that
-folder lost with it (run 82 ended in its routed repair, run record "Top:
-eighth pass"). It rebuilt the tile from synthesis to GDS, 159 router
-markers after ten rounds, all in the register file's strip, and setup at
--249.1 ps at SS; the tile's sign-off, run by hand with the target's command
-line, ends SIGNOFF FAIL: 20 checks pass, routing, lvs, slack, clocks and
-electrical are open on the pending list, and drc fails only because its
-pending row had nothing left to cover, and the row is gone (run record
-"Tile: sixth pass"). At this commit the target's top step was in detailed
-routing (global routing ended at -78.6 ps, hold -0.5 ps, no overflow), and
-none of its sign-off steps or own checks had run: `make signoff` has not
-yet run through. Run 75's figures below are the last whole tile pass with
-a record; run 83's stand in the run table and the pending list.
-
-The tile's latest pass (run 75) is the tile rebuilt by make from its
-floorplan on the flow of commit 9520202. Its clock stage repeats run 68's
-(insertion 174.3 ps, 191.9 ps once routed, within the 200 ps budget); the
-router left 249 markers after ten rounds, all but one in the register file's
-strip, and its whole sign-off run ends SIGNOFF OPEN: 20 checks pass, and
-routing, drc, lvs, slack, clocks and electrical are open, each on the
-pending list (run record "Tile: fifth pass"). Setup misses by 82.1 ps at SS
-and hold by 15.7 ps at FF; the routed repair stays off for the tile.
+Run 84 is `make signoff` (commit 04d9b4b) started in an empty build
+folder, after the machine that held run 83's build folder was replaced. It
+rebuilt the tile from synthesis to GDS: its clock stage repeats runs 75 and
+83 (insertion 174.3 ps, 190.6 ps once routed, within the 200 ps budget),
+the router left 159 markers after ten rounds, all in the register file's
+strip, and setup misses by 208.4 ps at SS and hold by 17.3 ps at FF, with
+no routed repair. The target's tile sign-off step ends SIGNOFF OPEN: 21
+checks pass, and routing, lvs, slack, clocks and electrical are open, each
+on the pending list; the tile's layout, clock and scan-shift checks and
+the four-state run pass (run record "make signoff: steps side by side").
+At this commit the target's top step was in its clock stage, and the
+top's sign-off, flat timing and the checks' self-test had not run: `make
+signoff` has not yet run through.
 
 The top's latest finished pass (run 69, on run 68's tile) was routed in four
 router rounds and streamed to GDS (run record "Top: sixth pass"), and its
@@ -82,7 +72,7 @@ hold -2.9 ps, and was in detailed routing at this commit; its figures and
 run 79's stay out of the table below until it has been through the routed
 repair, GDS and sign-off.
 
-![hsr_tile of run 75 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
+![hsr_tile of run 84 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
 ## Targets and measured results
 
@@ -135,23 +125,23 @@ top rebuilt by make from its clock stage with the flow of commit 23a59cf.
 |---|---|---|---|
 | sustained throughput, all pairs ambiguous | at least 87.5% of peak | 95.3% | top bench, run `workload` |
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
-| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -82.1 ps routed and extracted (sign-off; 185 endpoints), outputs -21.2 ps (50 of 280), no routed repair | run 75 |
-| tile hold at FF | met | -15.7 ps (sign-off, 188 endpoints); -9.9 ps at TT, -7.4 ps at SS | run 75 |
+| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -208.4 ps routed and extracted (sign-off; 436 endpoints, the control block's evict data), outputs -23.9 ps (50 of 280), no routed repair | run 84 |
+| tile hold at FF | met | -17.3 ps (sign-off, 201 endpoints, the fill data inputs); -11.8 ps at TT, -7.6 ps at SS | run 84 |
 | top setup at SS, same conditions | met at 888.8 ps | -255.7 ps routed and extracted (sign-off's slack check; `u_spine_right/evict_valid_out` into `u_store/u_sample_ram0` write data, 246 endpoints), against the tile's Liberty; flat timing the same, and across the tile boundaries only `scan_in[2]` into `u_tile1` misses, by 4.7 ps; after the routed repair -32.5 ps (sign-off's slack check on run 73's routed database, scratch; 20 endpoints, `u_vis` depth store data) | runs 69 and 73 |
 | top hold | met | -14.8 ps at FF (70 endpoints, the hub's scan paths), -6.9 ps at TT; flat timing meets hold across every tile boundary; after the routed repair -2.2 ps at FF (3 endpoints, run 73) | runs 69 and 73 |
-| tile clock insertion at SS | at most 200 ps | 190.9 ps from the port (own clock targets check, passes), 181.8 to 187.6 ps in the tile's Liberty; 174.3 ps at the clock stage | run 75 |
-| tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (48,102 in all) | sign-off's size check, run 75 |
+| tile clock insertion at SS | at most 200 ps | 190.6 ps from the port (own clock targets check, passes), 181.5 to 187.3 ps in the tile's Liberty; 174.3 ps at the clock stage | run 84 |
+| tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (48,220 in all) | sign-off's size check, run 84 |
 | top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,692 | sign-off's size check, run 69 |
-| SLVT share | at most 35% at each level | tile 5.8% routed, top 4.9% routed | layout targets on runs 75 and 69 |
-| tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 75 |
+| SLVT share | at most 35% at each level | tile 5.5% routed, top 4.9% routed | layout targets on runs 84 and 69 |
+| tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 84 |
 | top utilisation | 54% over the L | 53.6% routed (layout targets), L die 201,553.9 um² in a 518.40 um box | run 69 |
 | plain channels between tiles | at most 12 um | 0.012 um | layout targets on run 69 |
-| register-file region | within half the tile core | 31% of the core | layout targets on run 75 |
-| scan | full scan, chains per domain | tile: two chains of 3,300 (run 75); top: 4,409 + 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains (the scan database of runs 79 and 82); all shift clean | the shift simulations of `make scan-shift` and `make hsr_top-scan-shift`, run on those databases |
+| register-file region | within half the tile core | 31% of the core | layout targets on run 84 |
+| scan | full scan, chains per domain | tile: two chains of 3,300 (run 84); top: 4,409 + 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains (the scan database of runs 79 and 82); all shift clean | the shift simulations of `make scan-shift` and `make hsr_top-scan-shift`, run on those databases |
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.31% on VSS (sign-off, run 75); top within 2% on VDD, 2.82% on VSS in the row under the upper memories by the hub (sign-off, run 69) | runs 75 and 69 |
-| DRC, LVS, routing, antennas | clean | tile: 249 router rule markers and 61 shorts, 3 DRC markers in 36 of 121 windows, 31 shorts in the GDS (run 75); top: 70 rule markers and 11 shorts (sign-off's routing check), DRC 2,256 M6 width and 315 V7 enclosure markers at the power grid's via stacks and 14 router markers in 541 of 2,704 windows, 6 shorts in the GDS, none into a tile (run 69); no antenna rules in the kit | runs 75 and 69 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.27% on VSS (sign-off, run 84); top within 2% on VDD, 2.82% on VSS in the row under the upper memories by the hub (sign-off, run 69) | runs 84 and 69 |
+| DRC, LVS, routing, antennas | clean | tile: 159 router rule markers and 47 shorts, no DRC marker in 36 of 121 windows, 23 shorts in the GDS (run 84); top: 70 rule markers and 11 shorts (sign-off's routing check), DRC 2,256 M6 width and 315 V7 enclosure markers at the power grid's via stacks and 14 router markers in 541 of 2,704 windows, 6 shorts in the GDS, none into a tile (run 69); no antenna rules in the kit | runs 84 and 69 |
 
 ## Closed and open
 
@@ -162,12 +152,13 @@ testbenches, mutants and coverage above the bars at both levels, the
 constraints of both levels in both modes, placement and scan of both levels,
 and the project's own checks (four-state reset, layout and clock targets, scan
 shift at both levels, flat timing), each with a self-test that fails on a bad
-input. On the routed tile of run 75, sign-off's whole run ends SIGNOFF OPEN:
-it passes 20 checks, among them rtl, equivalence, gate-level simulation,
-crossings, placement, grid, IR drop, power, corners, parasitics and all the
+input. On the routed tile of run 84, the sign-off step of `make signoff`
+ends SIGNOFF OPEN: it passes 21 checks, among them rtl, equivalence,
+gate-level simulation, crossings, placement, grid, drc (on the deck's 36 of
+121 windows), IR drop, power, corners, parasitics, mutants and all the
 constraint checks, and every check that fails is on the pending list (run
-record "Tile: fifth pass"). The layout targets and the clock targets with the
-tree's insertion pass on it.
+record "make signoff: steps side by side"). The layout targets, the clock
+targets with the tree's insertion and the scan shift pass on it.
 On the routed top of run 69, sign-off's whole run passes lock, size, design,
 structure (with the unread input bits listed), bench, equivalence, coverage,
 gate-level simulation, rtl, crossings (listed by the final netlist's names),
@@ -179,23 +170,26 @@ Open, each listed in signoff/pending with its figure:
 
 - the tile's routing: the register file's read multiplexers gather in one
   20 x 20 um window of its strip, with 444 to 548 signal pins in each 5 um
-  bin there (run 68); the router left 249 markers and 61 shorts after ten
-  rounds on run 75, all but one in the strip and 167 in that window (run
-  68: 215 and 44, 173 in the window). Placement padding (runs
+  bin there (run 68); the router left 159 markers and 47 shorts after ten
+  rounds on run 84, all in the strip and 150 in that window (run 75: 249
+  and 61, 167 in the window), and lvs finds 23 shorts there. Placement padding (runs
   44 and 71, the second with three sites for cells of five pins or more)
   and a placement run on to 3% overflow (run 72) left the window's pin
   density as it was; run 71's router still left 165 markers (101 in the
   window, 60 of them shorts), run 72 overflowed global routing, and a taller region
   left the lanes too full for the clock stage's hold buffers (run 45; run
   record "Tile: spreading the register file's read multiplexers")
-- the tile's timing with no routed repair: setup -82.1 ps, the evict_data
-  outputs -21.2 ps against their budget, hold -15.7 ps at FF and -7.4 ps at
-  SS on run 75, and 650 slew misses in the register file; the routed repair
+- the tile's timing with no routed repair: setup -208.4 ps at SS on run 84
+  (run 75: -82.1 ps), the worst path a weak read-multiplexer gate of the
+  register file driving a long wire into the control block's evict data,
+  the evict_data outputs -23.9 ps against their budget, hold -17.3 ps at
+  FF and -7.6 ps at SS on the fill data inputs, and 823 slew misses at SS
+  in the register file; the routed repair
   stage is off for the tile, since routing every wire again after it (run
   70) nearly doubled the strip's markers (run record "Tile: routed repair
   on run 52")
-- the tile's TT clock-pin slew, up to 77.5 ps against 60 ps on 22 pins of the
-  register file (run 75)
+- the tile's TT clock-pin slew, up to 73.6 ps against 60 ps on 20 pins of the
+  register file (run 84)
 - the top's timing on run 69: setup -255.7 ps at SS (246 endpoints, the
   store's write-data nets, through a buffer that setup repair cloned on the
   global routes) and -71.4 ps at TT, hold -14.8 ps at FF (70 endpoints, the
@@ -219,13 +213,21 @@ Open, each listed in signoff/pending with its figure:
   the seven on the gated tree of the dispatcher's records
 - the top's levels check, which needs the tile's whole run to pass
 - cell counts above the plan, within the allowed size at both levels
-- `make signoff` has not been run end to end: run 83 built the tile to GDS
-  and was in the top's detailed routing at this commit; the CI floorplan
-  check holds the placed tile only. Run 82 was lost with its machine in its
-  routed repair
+- `make signoff` has not been run end to end: from an empty build folder
+  it takes about 8 hours (the tile's build 47 minutes, the top's about 5
+  hours, the top's sign-off about 1.7 hours), and the build folders of
+  runs 82 and 83 were lost with their machines before it ended. Run 84 was
+  in the top's build at this commit; the CI floorplan check holds the
+  placed tile only
 - mutant 101 (u_issue.starting stuck at 1 in 'issuing && starting', in
-  the logic of the pair gate's enable) survives the tile's mutation check
-  on run 83 and has no better test yet
+  the logic of the pair gate's enable) still survives the tile's mutation
+  check (run 84), whose own proof of it is undecided at the tile's size.
+  No bench can catch it, because it changes no output in function mode:
+  the setup stage holds its entry until the pair's last cycle, so the extra
+  loads write the values already held. `make mutant-proof` proves this by
+  k-induction on the tile with scan_en at 0, with a cover showing that the
+  later cycles of a pair are reached after reset; its self-test fails on a
+  setup stage that reloads its entry in the middle of a pair
 
 ## RTL freeze
 
@@ -256,12 +258,12 @@ lies in a 518.40 um box with a 259.20 um notch (201,553.9 um²).
 ## Building
 
 Tools needed: `signoff` (the project's sign-off command), Yosys, OpenROAD,
-Verilator, Icarus Verilog, Python 3, and OpenROAD-flow-scripts' ASAP7 platform
+Verilator, Icarus Verilog, SymbiYosys with Yices, Python 3, and OpenROAD-flow-scripts' ASAP7 platform
 in `$FLOW_HOME`. `build/` holds every product.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: lock, design, benches, mutants and coverage of both levels under `signoff`, the reference model's self-test and case check, the tile through global placement, the floorplan check, and `signoff run --early` at both levels |
+| `make check` | the test command: lock, design, benches, mutants and coverage of both levels under `signoff`, the reference model's self-test and case check, the pair hold proof and its self-test, the tile through global placement, the floorplan check, and `signoff run --early` at both levels |
 | `make place BLOCK=hsr_tile` | the tile through synthesis, floorplan, power grid and placement |
 | `make hsr_top-place` | the same for the top, on the tile's views of `TILE_VIEW_STAGE` (build/hsr_tile/views_frame) |
 | `make scan scan-shift` | the tile's scan chains and the shift simulation through them |
@@ -271,7 +273,8 @@ in `$FLOW_HOME`. `build/` holds every product.
 | `make final BLOCK=hsr_tile` | the tile through scan, clock tree, global and detailed routing, the routed repair (`make eco`, where the block's repair.tcl turns it on; off for the tile now) and the final stage to GDS |
 | `make hsr_tile-views` | the routed tile's LEF and Liberty at SS, TT and FF, each corner in a session of its own, in build/hsr_tile/views |
 | `make hsr_top-final` | the top through scan, clock trees, global and detailed routing, the routed repair (`flow/hsr_top/repair.tcl`) and the final stage: its floorplan, placement and scan on the tile views of `TILE_VIEW_STAGE` (the routed tile's, 6_final, by default; 3_place serves a trial frame only, since the top keeps the abstract that its floorplan read), its tree and later stages on the routed tile's views |
-| `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, layout and clock targets at both levels, scan shift at both levels, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
+| `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, the pair hold proof, layout and clock targets at both levels, scan shift at both levels, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
+| `make mutant-proof` | proves by k-induction that the tile's pair registers already hold the entry's values whenever the pair gate's extra enable of mutant 101 would load them (`make mutant-proof-selftest` runs it on a setup stage that reloads its entry mid-pair, where it must fail) |
 | `make checks-selftest` | each own check on a bad input; passes only if every check fails on it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, and the tile's pin order, in build/handoff |
 
