@@ -22,8 +22,9 @@ SIGNOFF_STEPS := tile_build top_synth top_build tile_signoff top_signoff four_st
 SIGNOFF_JOBS := 4
 
 # What each step waits for: what it reads, and where cores would otherwise run
-# short (the tile's own checks wait for its sign-off, the top's sign-off for
-# its own layout and clock checks, and the self-test for every other check)
+# short (the tile's own checks wait for its sign-off, and the self-test for
+# every other check). The top's layout and clock checks run on one core each
+# beside its sign-off; run 84's sign-off waited 14 minutes for them.
 after_top_build := tile_build top_synth
 after_tile_signoff := tile_build
 after_tile_layout := tile_signoff
@@ -31,7 +32,7 @@ after_tile_clocks := tile_signoff
 after_scan_shift := tile_signoff
 after_top_layout := top_build
 after_top_clocks := top_build
-after_top_signoff := top_build top_layout top_clocks
+after_top_signoff := top_build
 after_top_scan_shift := top_build
 after_flat_timing := tile_signoff top_signoff
 after_checks_selftest := flat_timing top_scan_shift tile_layout tile_clocks scan_shift

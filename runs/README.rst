@@ -100,6 +100,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 82   top              global route      -76.1     -787      -2.9       0         n/a     n/r         `hsr_top_eighth_pass`_
 83   tile, rev. 6, N  final, 10 rounds  -249.1    -6,180    -9.3       0         159     6,440       `tile_sixth_pass`_
 84   tile, rev. 6, N  final, 10 rounds  -208.4    -16,366   -16.5      0         159     6,452       `make_signoff_run`_
+84   top              final, repaired   -23.4     -113      +6.1       0         57      9,010       `make_signoff_run`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the tile's whole sign-off run on

@@ -118,4 +118,64 @@ shorts in the GDS (lvs)         29           23
 Top
 ---
 
-The top's step started at 18:59 on run 84's tile views.
+The top's step started at 18:59 on run 84's tile views and ended at
+22:33. Each stage's summary line, from its log::
+
+    summary stage 2_floorplan wns_ps -60.6 tns_ps -484.4 setup_slack_ps -60.6 hold_slack_ps -17.3 cells 39986
+    summary stage 3_place wns_ps -103.9 tns_ps -523.1 setup_slack_ps -103.9 hold_slack_ps -13.4 cells 45124
+    summary stage 3_scan wns_ps -155.7 tns_ps -736.7 setup_slack_ps -155.7 hold_slack_ps -8.7 cells 45675
+    clock core_clk at SS: insertion 568.3 ps from the port loads (port 7.8 ps), spread 383.7 ps over 8995 sinks
+    summary stage 4_cts wns_ps -6.9 tns_ps -109.2 setup_slack_ps -6.9 hold_slack_ps -1.2 cells 54991
+    summary stage 5_1_grt_before_repair wns_ps -254.6 tns_ps -28897.0 setup_slack_ps -254.6 hold_slack_ps -76.9 cells 54991
+    summary stage 5_1_grt_second_route wns_ps -95.4 tns_ps -6983.7 setup_slack_ps -95.4 hold_slack_ps -19.7 cells 57050
+    summary stage 5_1_grt wns_ps -74.4 tns_ps -7565.2 setup_slack_ps -74.4 hold_slack_ps -12.9 cells 57503
+    [INFO DRT-0199]   Number of violations = 49.
+    summary stage 5_2_routed wns_ps -56.3 tns_ps -2361.8 setup_slack_ps -56.3 hold_slack_ps -16.8 cells 57503
+    summary stage 5_2_eco wns_ps -23.4 tns_ps -113.1 setup_slack_ps -23.4 hold_slack_ps 6.1 cells 60711
+    clock core_clk at SS: insertion 571.2 ps from the port loads (port 6.3 ps), spread 398.2 ps over 8995 sinks
+    summary stage 6_final wns_ps -23.4 tns_ps -113.1 setup_slack_ps -23.4 hold_slack_ps 6.1 cells 60711
+
+Global routing overflowed nowhere (M6 and M7 at 8.26% and 2.43% of their
+resource). The router took 58 minutes over four rounds and left 49
+markers, at a peak of 27.1 GB. The routed repair read -56.3 ps of setup and
+-16.8 ps of hold on extracted parasitics, buffered 8 slew violations,
+resized 30 cells for setup, put in 57 hold buffers, removed 60,566 wires
+over 15,541 nets and routed them again in 59 minutes (peak 30.6 GB), with
+57 markers left. The final stage reads -23.4 ps of setup (TNS -113.1 ps)
+and +6.1 ps of hold, against run 82's -44.6 ps and -6.9 ps after the
+same stage, and this is the first top of the current flow with a final
+stage and GDS.
+
+======================================  ==============  ==============
+figure, from the flow's stage lines      run 82          run 84
+======================================  ==============  ==============
+setup at the last global routes          -76.1 ps        -74.4 ps
+hold at the last global routes           -2.9 ps         -12.9 ps
+router markers                           93              49
+setup after the routed repair            -44.6 ps        -23.4 ps
+hold after the routed repair             -6.9 ps         +6.1 ps
+final stage and GDS                      lost            yes
+======================================  ==============  ==============
+
+The target's log for the top::
+
+    == top_build pass 22:33:37
+    == top_layout started 22:33:37
+    == top_clocks started 22:33:37
+    == top_scan_shift started 22:33:37
+    == top_scan_shift pass 22:34:11
+    == top_layout pass 22:35:22
+    == top_clocks pass 22:47:29
+    == top_signoff started 22:47:29
+
+The top's layout targets pass on the final database (utilisation 53.6%
+against 54%, four plain channels of 0.012 um, SLVT 5.6%, pins on their
+sides), and the scan shift passes through chains of 4,409, 4,408 and 147
+flops and the 16 tile links. The clock targets pass: the top's registers
+see the clock from 462.9 to 567.2 ps, the memories' clock pins from 477.5
+to 520.4 ps, and the tiles' flops, through the 181.5 ps insertion of the
+tile's Liberty, from 450.0 to 515.9 ps. The top's sign-off waited 14
+minutes for the clock check, which runs on one core; from the next commit
+it no longer waits for it. The top's sign-off step was running at this
+commit, and flat timing and the checks' self-test had not started, so this
+record holds no sign-off verdict for the top.

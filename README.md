@@ -7,7 +7,7 @@ pixel dispatcher the tag of the visible primitive for every sample. The macro,
 `hsr_top`, holds eight copies of one hardened depth-test tile, `hsr_tile`, and
 nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-![hsr_top after routing (run 69): the L-shaped die with the notch at the top right (drawn as its blockages on every layer), tiles 0-3 in the upper arm and 4-7 in the right arm, the spines between them and the hub at the inner corner; signal wires on every layer](runs/hsr_top_final.png)
+![hsr_top after routing (run 84): the L-shaped die with the notch at the top right (drawn as its blockages on every layer), tiles 0-3 in the upper arm and 4-7 in the right arm, the spines between them and the hub at the inner corner; signal wires on every layer](runs/hsr_top_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
@@ -23,9 +23,15 @@ no routed repair. The target's tile sign-off step ends SIGNOFF OPEN: 21
 checks pass, and routing, lvs, slack, clocks and electrical are open, each
 on the pending list; the tile's layout, clock and scan-shift checks and
 the four-state run pass (run record "make signoff: steps side by side").
-At this commit the target's top step was in its clock stage, and the
-top's sign-off, flat timing and the checks' self-test had not run: `make
-signoff` has not yet run through.
+The target then built the top on that tile, from synthesis to GDS in 3.6
+hours, the first top of the current flow to reach GDS: the router left 49
+markers after four rounds, and the routed repair took setup on extracted
+parasitics from -56.3 ps to -23.4 ps (TNS -113.1 ps) and hold from -16.8 ps
+to +6.1 ps, with 57 markers after routing again (the flow's own figures).
+The top's layout, clock and scan-shift checks pass on it. At this commit
+the top's sign-off step was running, and flat timing and the checks'
+self-test had not run: `make signoff` has not yet run through, and the
+top's sign-off figures below are still run 69's.
 
 The top's latest finished pass (run 69, on run 68's tile) was routed in four
 router rounds and streamed to GDS (run record "Top: sixth pass"), and its
@@ -132,12 +138,12 @@ top rebuilt by make from its clock stage with the flow of commit 23a59cf.
 | tile clock insertion at SS | at most 200 ps | 190.6 ps from the port (own clock targets check, passes), 181.5 to 187.3 ps in the tile's Liberty; 174.3 ps at the clock stage | run 84 |
 | tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (48,220 in all) | sign-off's size check, run 84 |
 | top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,692 | sign-off's size check, run 69 |
-| SLVT share | at most 35% at each level | tile 5.5% routed, top 4.9% routed | layout targets on runs 84 and 69 |
+| SLVT share | at most 35% at each level | tile 5.5% routed, top 5.6% routed | layout targets on run 84 |
 | tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 84 |
-| top utilisation | 54% over the L | 53.6% routed (layout targets), L die 201,553.9 um² in a 518.40 um box | run 69 |
-| plain channels between tiles | at most 12 um | 0.012 um | layout targets on run 69 |
+| top utilisation | 54% over the L | 53.6% routed (layout targets), L die 201,553.9 um² in a 518.40 um box | run 84 |
+| plain channels between tiles | at most 12 um | 0.012 um | layout targets on run 84 |
 | register-file region | within half the tile core | 31% of the core | layout targets on run 84 |
-| scan | full scan, chains per domain | tile: two chains of 3,300 (run 84); top: 4,409 + 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains (the scan database of runs 79 and 82); all shift clean | the shift simulations of `make scan-shift` and `make hsr_top-scan-shift`, run on those databases |
+| scan | full scan, chains per domain | tile: two chains of 3,300 (run 84); top: 4,409 + 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains (run 84); all shift clean | the shift simulations of `make scan-shift` and `make hsr_top-scan-shift`, run on those databases |
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
 | static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.27% on VSS (sign-off, run 84); top within 2% on VDD, 2.82% on VSS in the row under the upper memories by the hub (sign-off, run 69) | runs 84 and 69 |
@@ -214,11 +220,12 @@ Open, each listed in signoff/pending with its figure:
 - the top's levels check, which needs the tile's whole run to pass
 - cell counts above the plan, within the allowed size at both levels
 - `make signoff` has not been run end to end: from an empty build folder
-  it takes about 8 hours (the tile's build 47 minutes, the top's about 5
-  hours, the top's sign-off about 1.7 hours), and the build folders of
-  runs 82 and 83 were lost with their machines before it ended. Run 84 was
-  in the top's build at this commit; the CI floorplan check holds the
-  placed tile only
+  it takes about 7 hours (run 84: the tile's build 47 minutes, the top's
+  3.6 hours, then the top's sign-off, about 1.6 hours on run 69, flat
+  timing and the self-test), and the build folders of runs 82 and 83 were
+  lost with their machines before it ended. Run 84 was in the top's
+  sign-off at this commit; the CI floorplan check holds the placed tile
+  only
 - mutant 101 (u_issue.starting stuck at 1 in 'issuing && starting', in
   the logic of the pair gate's enable) still survives the tile's mutation
   check (run 84), whose own proof of it is undecided at the tile's size.
