@@ -177,5 +177,30 @@ to 520.4 ps, and the tiles' flops, through the 181.5 ps insertion of the
 tile's Liberty, from 450.0 to 515.9 ps. The top's sign-off waited 14
 minutes for the clock check, which runs on one core; from the next commit
 it no longer waits for it. The top's sign-off step was running at this
-commit, and flat timing and the checks' self-test had not started, so this
-record holds no sign-off verdict for the top.
+commit, and flat timing and the checks' self-test had not started.
+
+Top sign-off so far
+-------------------
+
+The verdicts that the top's sign-off step had written 49 minutes in, in the
+tool's words (failing items shortened)::
+
+    PASS  lock, size, structure, bench, design, equiv, coverage, gatesim, rtl, mutants,
+          grid, placement, crossings, power, parasitics, corners
+    OPEN  lvs          6 of 7 items passed, 1179 s
+            fail shorts: 5 shorts: VDD to drain_data[54] to net26731 to scan_enable_0_86,
+                 scan_enable_0_164 to u_apb/_177_ to u_apb/_263_, u_spine_right/_1226_ to
+                 u_spine_right/net25659, u_spine_upper/_1164_ to u_spine_upper/net25999,
+                 u_hub/_00895_ to u_hub/_15930_
+    OPEN  electrical   7 of 13 items passed, 2868 s
+            fail slew/func/SS: 17 pins over; worst u_spine_right/pair_issued_out[10]_reg/D 0.5301 ns
+            fail slew/func/TT: 5 pins over   fail slew/func/FF: 28 pins over   (shift the same)
+    OPEN  slack        35 of 36 items passed, 2871 s
+            fail setup/func/SS: -0.025253 ns (at least 0), depth_ld_data[74] to
+                 u_store/port_depths[58]_reg/D; 22 of 23437 endpoints miss, by 0.1987 ns in all
+
+Every hold item passes at every corner and in both modes, and setup misses
+only at SS in function mode, by 25.3 ps on 22 endpoints (run 69: -255.7 ps
+on 246, with hold misses at FF and TT). The mutation check passes with
+survivors 28, 90 and 105, the three that the testbench README explains.
+Drc, routing, ir, clocks, levels and the record had not reported.

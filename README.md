@@ -29,9 +29,12 @@ markers after four rounds, and the routed repair took setup on extracted
 parasitics from -56.3 ps to -23.4 ps (TNS -113.1 ps) and hold from -16.8 ps
 to +6.1 ps, with 57 markers after routing again (the flow's own figures).
 The top's layout, clock and scan-shift checks pass on it. At this commit
-the top's sign-off step was running, and flat timing and the checks'
-self-test had not run: `make signoff` has not yet run through, and the
-top's sign-off figures below are still run 69's.
+the top's sign-off step was running: 16 checks had passed, and lvs (5
+shorts), electrical (17 slew pins at SS) and slack were open, with setup
+at SS -25.3 ps on 22 endpoints and every hold item met. Drc, routing, ir,
+clocks and levels had not reported, and flat timing and the checks'
+self-test had not run: `make signoff` has not yet run through. The top's
+figures in the table below are run 69's except where run 84 is named.
 
 The top's latest finished pass (run 69, on run 68's tile) was routed in four
 router rounds and streamed to GDS (run record "Top: sixth pass"), and its
@@ -133,8 +136,8 @@ top rebuilt by make from its clock stage with the flow of commit 23a59cf.
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
 | tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -208.4 ps routed and extracted (sign-off; 436 endpoints, the control block's evict data), outputs -23.9 ps (50 of 280), no routed repair | run 84 |
 | tile hold at FF | met | -17.3 ps (sign-off, 201 endpoints, the fill data inputs); -11.8 ps at TT, -7.6 ps at SS | run 84 |
-| top setup at SS, same conditions | met at 888.8 ps | -255.7 ps routed and extracted (sign-off's slack check; `u_spine_right/evict_valid_out` into `u_store/u_sample_ram0` write data, 246 endpoints), against the tile's Liberty; flat timing the same, and across the tile boundaries only `scan_in[2]` into `u_tile1` misses, by 4.7 ps; after the routed repair -32.5 ps (sign-off's slack check on run 73's routed database, scratch; 20 endpoints, `u_vis` depth store data) | runs 69 and 73 |
-| top hold | met | -14.8 ps at FF (70 endpoints, the hub's scan paths), -6.9 ps at TT; flat timing meets hold across every tile boundary; after the routed repair -2.2 ps at FF (3 endpoints, run 73) | runs 69 and 73 |
+| top setup at SS, same conditions | met at 888.8 ps | -25.3 ps routed, repaired and extracted (sign-off's slack check; `depth_ld_data[74]` into `u_store/port_depths[58]`, 22 endpoints), against the tile's Liberty; flat timing not yet run on it (run 69: -255.7 ps with no routed repair) | run 84 |
+| top hold | met | met at every corner in both modes (sign-off's slack check); flat timing not yet run on it (run 69: -14.8 ps at FF) | run 84 |
 | tile clock insertion at SS | at most 200 ps | 190.6 ps from the port (own clock targets check, passes), 181.5 to 187.3 ps in the tile's Liberty; 174.3 ps at the clock stage | run 84 |
 | tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (48,220 in all) | sign-off's size check, run 84 |
 | top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,692 | sign-off's size check, run 69 |
