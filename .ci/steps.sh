@@ -37,16 +37,21 @@ flow_checks() {
 step lock signoff lock
 step model_selftest python3 model/hsr_model.py --selftest
 step cases_current bash -c "rm -rf $out/cases && python3 model/gen_cases.py --out $out/cases && diff -r -q $out/cases tests/cases"
-step pair_hold_proof make mutant-proof PROOF_WORK="$out/proofs"
-step pair_hold_selftest make mutant-proof-selftest PROOF_WORK="$out/proofs"
+
+# Proofs of the mutants no bench can see, on at most three cores
+proof_checks() {
+    step mutant_proof make mutant-proof PROOF_WORK="$out/proofs"
+    step mutant_proof_selftest make mutant-proof-selftest PROOF_WORK="$out/proofs"
+}
 
 function_checks &
 flow_checks &
+proof_checks &
 wait
 
 passed=0
 failed=0
-for name in lock model_selftest cases_current pair_hold_proof pair_hold_selftest tile_function top_function tile_placement floorplan_check \
+for name in lock model_selftest cases_current mutant_proof mutant_proof_selftest tile_function top_function tile_placement floorplan_check \
             tile_early top_synthesis top_early; do
     read -r verdict seconds < "$out/status/$name" || verdict=missing
     if [ "$verdict" = pass ]; then

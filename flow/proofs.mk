@@ -2,51 +2,81 @@
 
 PROOF_WORK ?= $(or $(BUILD_DIR),$(CURDIR)/build)/proofs
 PROOF_LIMIT ?= 900
-PAIR_HOLD := flow/proofs/pair_hold.sby
-PAIR_HOLD_RUN := timeout $(PROOF_LIMIT) sby -f -j 3
+PROOF_RUN := timeout $(PROOF_LIMIT) sby -f -j 3
 
-.PHONY: mutant-proof mutant-proof-selftest
-
-# Pair register hold behind tile mutant 101
+# Surviving mutants that change no port in function mode
 #
-# Both tasks must end in PASS: the proof, and the cover that shows a pair
-# reaching its later cycles after reset.
+# pair_hold covers tile mutant 101, fill_pair3, accept_mask and start_seen
+# cover top mutants 105, 90 and 28.
+MUTANT_PROOFS := pair_hold fill_pair3 accept_mask start_seen
+
+.PHONY: mutant-proof mutant-proof-selftest $(MUTANT_PROOFS:%=%-selftest)
+
+# One proof after another
+#
+# Both tasks of each must end in PASS: the proof, and the cover that shows the
+# checked situation reached after reset.
 mutant-proof:
 	@mkdir -p $(PROOF_WORK)
-	@echo "pair hold proof in $(PROOF_WORK)/pair_hold_{prove,cover}"
-	@PROOF_RTL=rtl $(PAIR_HOLD_RUN) --prefix $(PROOF_WORK)/pair_hold $(PAIR_HOLD) prove cover \
-	    > $(PROOF_WORK)/pair_hold.log 2>&1 || true; \
-	grep -E 'summary: +(successful|reached|failed|engine)|induction in step|Temporal induction|DONE' $(PROOF_WORK)/pair_hold.log; \
-	for task in prove cover; do \
-	    status=$$(cut -d' ' -f1 $(PROOF_WORK)/pair_hold_$$task/status 2>/dev/null); \
-	    if [ "$$status" != PASS ]; then \
-	        echo "pair hold $$task: $${status:-no result}, see $(PROOF_WORK)/pair_hold.log" >&2; exit 1; \
-	    fi; \
-	done; \
-	echo "pair hold: PASS"
+	@for proof in $(MUTANT_PROOFS); do \
+	    echo "$$proof proof in $(PROOF_WORK)/$${proof}_{prove,cover}"; \
+	    start=$$(date +%s); \
+	    PROOF_RTL=rtl $(PROOF_RUN) --prefix $(PROOF_WORK)/$$proof flow/proofs/$$proof.sby prove cover \
+	        > $(PROOF_WORK)/$$proof.log 2>&1 || true; \
+	    grep -E 'summary: +(successful|reached|failed|engine)|induction in step|Temporal induction|DONE' $(PROOF_WORK)/$$proof.log; \
+	    for task in prove cover; do \
+	        status=$$(cut -d' ' -f1 $(PROOF_WORK)/$${proof}_$$task/status 2>/dev/null); \
+	        if [ "$$status" != PASS ]; then \
+	            echo "$$proof $$task: $${status:-no result}, see $(PROOF_WORK)/$$proof.log" >&2; exit 1; \
+	        fi; \
+	    done; \
+	    echo "$$proof: PASS in $$(( $$(date +%s) - start )) s"; \
+	done
 
-# Same proof on a setup stage whose entry reloads in the middle of a pair
+# Self-tests
 #
-# Passes only when the base case finds a trace that breaks a hold check. A
-# miss of the edited line stops it, so RTL edits cannot turn it into a no-op.
-SELFTEST_RTL := $(PROOF_WORK)/selftest_rtl
-
+# Each proof runs on a copy of rtl/ with one line edited, and passes only when
+# the base case finds a trace that breaks the named assertion. A miss of the
+# edited line stops it, so RTL edits cannot turn it into a no-op.
 mutant-proof-selftest:
-	@rm -rf $(SELFTEST_RTL) && mkdir -p $(SELFTEST_RTL)
-	@cp rtl/*.v $(SELFTEST_RTL)/
-	@sed -i 's/^\( *wire load3 = \)ready3 && s2_valid;$$/\1s2_valid;/' $(SELFTEST_RTL)/hsr_tile_setup.v
-	@if cmp -s rtl/hsr_tile_setup.v $(SELFTEST_RTL)/hsr_tile_setup.v; then \
-	    echo "selftest: load3 line not found in rtl/hsr_tile_setup.v" >&2; exit 1; \
+	@$(MAKE) --no-print-directory -j1 $(MUTANT_PROOFS:%=%-selftest)
+
+# Setup stage whose entry reloads in the middle of a pair
+pair_hold_file := hsr_tile_setup.v
+pair_hold_edit := s/^\( *wire load3 = \)ready3 && s2_valid;$$/\1s2_valid;/
+pair_hold_fails := u_pair_hold\.hold_(accept|tag|edge|depth)
+
+# Store that sends the fill beats in order 3 to 0
+fill_pair3_file := hsr_sample_store.v
+fill_pair3_edit := s/^\( *fill_next_pair <= \)reader_phase;$$/\1~reader_phase;/
+fill_pair3_fails := u_fill_pair3\.beats_in_order
+
+# Classifier that drops its verdict at index 1
+accept_mask_file := hsr_classify.v
+accept_mask_edit := s/^\( *flag_valid <= \)edge_run;$$/\1edge_run \&\& edge_index != 1;/
+accept_mask_fails := u_accept_mask\.mask_agrees
+
+# Store that takes a start on start_ready alone, as the mutated hub counts it
+start_seen_file := hsr_sample_store.v
+start_seen_edit := s/^\( *assign start_take = \)start_valid && start_ready;$$/\1start_ready;/
+start_seen_fails := u_start_seen\.pending_agrees
+
+$(MUTANT_PROOFS:%=%-selftest): %-selftest:
+	@rm -rf $(PROOF_WORK)/$*_rtl && mkdir -p $(PROOF_WORK)/$*_rtl
+	@cp rtl/*.v $(PROOF_WORK)/$*_rtl/
+	@sed -i '$($*_edit)' $(PROOF_WORK)/$*_rtl/$($*_file)
+	@if cmp -s rtl/$($*_file) $(PROOF_WORK)/$*_rtl/$($*_file); then \
+	    echo "$* selftest: edited line not found in rtl/$($*_file)" >&2; exit 1; \
 	fi
-	@diff rtl/hsr_tile_setup.v $(SELFTEST_RTL)/hsr_tile_setup.v || true
-	@PROOF_RTL=$(SELFTEST_RTL) $(PAIR_HOLD_RUN) --prefix $(PROOF_WORK)/pair_hold_selftest $(PAIR_HOLD) prove \
-	    > $(PROOF_WORK)/pair_hold_selftest.log 2>&1 || true; \
-	log=$(PROOF_WORK)/pair_hold_selftest.log; \
+	@diff rtl/$($*_file) $(PROOF_WORK)/$*_rtl/$($*_file) || true
+	@PROOF_RTL=$(PROOF_WORK)/$*_rtl $(PROOF_RUN) --prefix $(PROOF_WORK)/$*_selftest flow/proofs/$*.sby prove \
+	    > $(PROOF_WORK)/$*_selftest.log 2>&1 || true; \
+	log=$(PROOF_WORK)/$*_selftest.log; \
 	grep -E 'summary: +(successful|counterexample|failed|engine)|DONE' $$log; \
-	status=$$(cut -d' ' -f1 $(PROOF_WORK)/pair_hold_selftest_prove/status 2>/dev/null); \
+	status=$$(cut -d' ' -f1 $(PROOF_WORK)/$*_selftest_prove/status 2>/dev/null); \
 	if [ "$$status" = FAIL ] && grep -q 'returned FAIL for basecase' $$log \
-	    && grep -qE 'summary: +failed assertion .*u_pair_hold\.hold_(accept|tag|edge|depth) ' $$log; then \
-	    echo "pair hold selftest: hold check fails as expected"; \
+	    && grep -qE 'summary: +failed assertion .*$($*_fails) ' $$log; then \
+	    echo "$* selftest: the edit fails the proof as expected"; \
 	else \
-	    echo "pair hold selftest: expected a hold check to fail, got $${status:-no result}" >&2; exit 1; \
+	    echo "$* selftest: expected the edit to fail the proof, got $${status:-no result}" >&2; exit 1; \
 	fi

@@ -229,15 +229,19 @@ Open, each listed in signoff/pending with its figure:
   lost with their machines before it ended. Run 84 was in the top's
   sign-off at this commit; the CI floorplan check holds the placed tile
   only
-- mutant 101 (u_issue.starting stuck at 1 in 'issuing && starting', in
-  the logic of the pair gate's enable) still survives the tile's mutation
-  check (run 84), whose own proof of it is undecided at the tile's size.
-  No bench can catch it, because it changes no output in function mode:
-  the setup stage holds its entry until the pair's last cycle, so the extra
-  loads write the values already held. `make mutant-proof` proves this by
-  k-induction on the tile with scan_en at 0, with a cover showing that the
-  later cycles of a pair are reached after reset; its self-test fails on a
-  setup stage that reloads its entry in the middle of a pair
+- four mutants survive the mutation checks, whose own proofs of them are
+  undecided at these sizes: 101 in the tile (u_issue.starting stuck at 1
+  in the pair gate's enable), and 28, 90 and 105 at the top (the hub's
+  start taken from `start_ready` alone, the accept mask loaded without a
+  verdict, and the fill write of entry 25 of tile 6 on every beat). No
+  bench can catch them, since none changes an output in function mode, and
+  `make mutant-proof` proves this for each by k-induction with scan_en at
+  0, with a cover showing the checked case reached after reset and a
+  self-test that must fail on one edited RTL line (tb/README.rst, "Changes
+  no bench can see"). Two of them, 28 and 105, are visible at the hub or
+  the tile alone with free inputs and stay hidden only because of how the
+  sample store drives them, so their proofs run on the top with unrelated
+  blocks cut loose
 
 ## RTL freeze
 
@@ -273,7 +277,7 @@ in `$FLOW_HOME`. `build/` holds every product.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: lock, design, benches, mutants and coverage of both levels under `signoff`, the reference model's self-test and case check, the pair hold proof and its self-test, the tile through global placement, the floorplan check, and `signoff run --early` at both levels |
+| `make check` | the test command: lock, design, benches, mutants and coverage of both levels under `signoff`, the reference model's self-test and case check, the mutant proofs and their self-test, the tile through global placement, the floorplan check, and `signoff run --early` at both levels |
 | `make place BLOCK=hsr_tile` | the tile through synthesis, floorplan, power grid and placement |
 | `make hsr_top-place` | the same for the top, on the tile's views of `TILE_VIEW_STAGE` (build/hsr_tile/views_frame) |
 | `make scan scan-shift` | the tile's scan chains and the shift simulation through them |
@@ -283,8 +287,8 @@ in `$FLOW_HOME`. `build/` holds every product.
 | `make final BLOCK=hsr_tile` | the tile through scan, clock tree, global and detailed routing, the routed repair (`make eco`, where the block's repair.tcl turns it on; off for the tile now) and the final stage to GDS |
 | `make hsr_tile-views` | the routed tile's LEF and Liberty at SS, TT and FF, each corner in a session of its own, in build/hsr_tile/views |
 | `make hsr_top-final` | the top through scan, clock trees, global and detailed routing, the routed repair (`flow/hsr_top/repair.tcl`) and the final stage: its floorplan, placement and scan on the tile views of `TILE_VIEW_STAGE` (the routed tile's, 6_final, by default; 3_place serves a trial frame only, since the top keeps the abstract that its floorplan read), its tree and later stages on the routed tile's views |
-| `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, the pair hold proof, layout and clock targets at both levels, scan shift at both levels, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
-| `make mutant-proof` | proves by k-induction that the tile's pair registers already hold the entry's values whenever the pair gate's extra enable of mutant 101 would load them (`make mutant-proof-selftest` runs it on a setup stage that reloads its entry mid-pair, where it must fail) |
+| `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, the mutant proofs, layout and clock targets at both levels, scan shift at both levels, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
+| `make mutant-proof` | proves by k-induction that surviving mutants 101 (tile), 28, 90 and 105 (top) change no output in function mode, each with a cover (`make mutant-proof-selftest` runs each proof on one edited RTL line, where it must fail) |
 | `make checks-selftest` | each own check on a bad input; passes only if every check fails on it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, and the tile's pin order, in build/handoff |
 
