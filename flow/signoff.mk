@@ -4,7 +4,7 @@
 # Each step runs even when an earlier one missed, so that one summary shows
 # everything that is left. Logs go to build/signoff/steps/. Steps run side by
 # side where one does not read what another writes: the top's synthesis, the
-# four-state run and the pair hold proof beside the tile's build, the tile's
+# four-state run and the mutant proofs beside the tile's build, the tile's
 # sign-off and checks beside the top's build, and the top's scan shift beside
 # its sign-off. The two sign-off runs take 8 and 12 cores and write their
 # figures to runs/signoff.csv.
@@ -15,7 +15,7 @@ CHECK_STAGE ?= 6_final
 CLOCK_STAGE ?= 6_final
 
 # Steps of a whole sign-off, in order
-SIGNOFF_STEPS := tile_build top_synth top_build tile_signoff top_signoff four_state pair_proof tile_layout \
+SIGNOFF_STEPS := tile_build top_synth top_build tile_signoff top_signoff four_state mutant_proof tile_layout \
 	top_layout tile_clocks top_clocks scan_shift top_scan_shift flat_timing checks_selftest
 
 # Steps side by side, at most this many at once
@@ -46,7 +46,7 @@ step_top_build = $(STEP_MAKE) hsr_top-views TILE_VIEW_STAGE=6_final && $(STEP_MA
 step_tile_signoff = signoff run signoff/hsr_tile.toml -j 8 --record --out build/signoff/hsr_tile
 step_top_signoff = signoff run signoff/hsr_top.toml -j 12 --record --out build/signoff/hsr_top
 step_four_state = $(PYTHON) flow/checks/four_state.py
-step_pair_proof = $(STEP_MAKE) mutant-proof
+step_mutant_proof = $(STEP_MAKE) mutant-proof
 step_tile_layout = BLOCK=hsr_tile CHECK_DB=build/hsr_tile/$(CHECK_STAGE).odb $(CHECKS_OPENROAD) flow/checks/layout_targets.tcl
 step_top_layout = BLOCK=hsr_top CHECK_DB=build/hsr_top/$(CHECK_STAGE).odb $(CHECKS_OPENROAD) flow/checks/layout_targets.tcl
 step_tile_clocks = BLOCK=hsr_tile CHECK_DB=build/hsr_tile/$(CLOCK_STAGE).odb $(CHECKS_OPENROAD) flow/checks/clock_targets.tcl
@@ -62,11 +62,11 @@ verdict_tile_signoff = ^SIGNOFF PASS
 verdict_top_signoff = ^SIGNOFF PASS
 
 # Self-test: every own check on one bad input, each of which must fail
-SELFTEST_STEPS := four_state_selftest pair_proof_selftest tile_layout_selftest top_layout_selftest \
+SELFTEST_STEPS := four_state_selftest mutant_proof_selftest tile_layout_selftest top_layout_selftest \
 	tile_clocks_selftest top_clocks_selftest scan_shift_selftest flat_timing_selftest
 
 step_four_state_selftest = $(PYTHON) flow/checks/four_state.py --selftest
-step_pair_proof_selftest = $(STEP_MAKE) mutant-proof-selftest
+step_mutant_proof_selftest = $(STEP_MAKE) mutant-proof-selftest
 step_tile_layout_selftest = CHECK_SELFTEST=1 $(step_tile_layout)
 step_top_layout_selftest = CHECK_SELFTEST=1 $(step_top_layout)
 step_tile_clocks_selftest = CHECK_SELFTEST=1 $(step_tile_clocks)

@@ -101,10 +101,12 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 83   tile, rev. 6, N  final, 10 rounds  -249.1    -6,180    -9.3       0         159     6,440       `tile_sixth_pass`_
 84   tile, rev. 6, N  final, 10 rounds  -208.4    -16,366   -16.5      0         159     6,452       `make_signoff_run`_
 84   top              final, repaired   -23.4     -113      +6.1       0         57      9,010       `make_signoff_run`_
+85   tile, rev. 6, N  sign-off of 84    -208.4    -15,980   -17.3      0         159     6,452       `make_signoff_through`_
+85   top              sign-off of 84    -25.3     -199      +6.1       0         54      9,010       `make_signoff_through`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
-runs/signoff.csv holds the main figures of the tile's whole sign-off run on
-run 84 (it held run 83's before) and of the top's on run 69, written by ``signoff run --record``;
+runs/signoff.csv holds the main figures of both levels' sign-off runs on
+run 84's databases, from run 85 (the top's were run 69's before), written by ``signoff run --record``;
 sign-off's record check compares later runs with them.
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
@@ -209,3 +211,4 @@ repair was stopped before it ended.
 .. _hsr_top_eighth_pass: hsr_top_eighth_pass.rst
 .. _tile_sixth_pass: tile_sixth_pass.rst
 .. _make_signoff_run: make_signoff_run.rst
+.. _make_signoff_through: make_signoff_through.rst

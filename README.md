@@ -11,75 +11,44 @@ nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 The design is **not signed off**. The RTL is frozen at commit 9550d82, the
 last commit that changed rtl/ (see "RTL freeze" below). Both levels have been
-taken to GDS and through a whole sign-off run.
+taken to GDS and through `make signoff` from end to end.
 
-Run 84 is `make signoff` (commit 04d9b4b) started in an empty build
-folder, after the machine that held run 83's build folder was replaced. It
-rebuilt the tile from synthesis to GDS: its clock stage repeats runs 75 and
-83 (insertion 174.3 ps, 190.6 ps once routed, within the 200 ps budget),
-the router left 159 markers after ten rounds, all in the register file's
-strip, and setup misses by 208.4 ps at SS and hold by 17.3 ps at FF, with
-no routed repair. The target's tile sign-off step ends SIGNOFF OPEN: 21
-checks pass, and routing, lvs, slack, clocks and electrical are open, each
-on the pending list; the tile's layout, clock and scan-shift checks and
-the four-state run pass (run record "make signoff: steps side by side").
-The target then built the top on that tile, from synthesis to GDS in 3.6
-hours, the first top of the current flow to reach GDS: the router left 49
-markers after four rounds, and the routed repair took setup on extracted
-parasitics from -56.3 ps to -23.4 ps (TNS -113.1 ps) and hold from -16.8 ps
-to +6.1 ps, with 57 markers after routing again (the flow's own figures).
-The top's layout, clock and scan-shift checks pass on it. At this commit
-the top's sign-off step was running: 16 checks had passed, and lvs (5
-shorts), electrical (17 slew pins at SS) and slack were open, with setup
-at SS -25.3 ps on 22 endpoints and every hold item met. Drc, routing, ir,
-clocks and levels had not reported, and flat timing and the checks'
-self-test had not run: `make signoff` has not yet run through. The top's
-figures in the table below are run 69's except where run 84 is named.
+Run 84 is `make signoff` (commit 04d9b4b) started in an empty build folder.
+It rebuilt the tile from synthesis to GDS in 47 minutes: its clock stage
+keeps the insertion at 174.3 ps (190.6 ps once routed, within the 200 ps
+budget), the router left 159 markers after ten rounds, all in the register
+file's strip, and setup misses by 208.4 ps at SS and hold by 17.3 ps at FF,
+with no routed repair. It then built the top on that tile, from synthesis
+to GDS in 3.6 hours: the router left 49 markers after four rounds, and the
+routed repair took setup on extracted parasitics from -56.3 ps to -23.4 ps
+(TNS -113.1 ps) and hold from -16.8 ps to +6.1 ps (run record "make
+signoff: steps side by side"). A session stop cut it off in the top's
+sign-off. Run 85 is `make signoff` at commit cb64e07 in the same build
+folder, where every build stamp was current, so it ran both sign-off steps
+and every own check on run 84's databases (run record "make signoff: run
+through"):
 
-The top's latest finished pass (run 69, on run 68's tile) was routed in four
-router rounds and streamed to GDS (run record "Top: sixth pass"), and its
-whole sign-off run (run record "Top: whole sign-off run") passes 20 checks
-and every item of the macros check, while routing, drc, lvs, slack, clocks,
-electrical, ir and levels are open, each on the pending list. Its drc finds
-the power grid's via stacks from M5 to M8 breaking the M6 width and V7
-enclosure rules besides 14 router markers; setup misses by 255.7 ps on the
-store's write-data nets and hold by 14.8 ps on the hub's scan paths, with no
-routed repair. A routed repair of it in a scratch checkout (run 73, run
-record "Top: routed repair on run 69") read -32.5 ps and hold -5.1 ps on
-extracted parasitics once every wire had been routed again, and the flow
-now runs that stage at the top.
-
-Since run 69 the top's flow has changed at four places, each tried in a
-scratch build and none yet through routing or sign-off:
-
-- the power grid (commit 9520202, run record "Top grid: straps on M6 and
-  M7"): M6 straps under the M8 straps and M7 straps across them, each via
-  between neighbouring layers, so that no via stack draws M6 or M7 pads out
-  of the rules; and the core's straps reach the memories' top and bottom
-  edges, where the row that dropped 2.82% of VSS had no strap over it;
-- the clock stage (commits 5589139 and c2f9150, run record "Top clock
-  stage: port registers and memory clock pins"): late port registers get a
-  branch of their own from the register tree's root, which took them from
-  70.1 ps after the mean to within 22 ps at the clock stage, and each
-  memory clock pin a buffer of its own, which took the worst clock-pin slew
-  there from 107 to 31 ps;
-- the routed repair's hold margin, 15 ps at the top (commit 30b8bbe);
-- the tiles' reset pins on a net of their own (commit 23a59cf, same run
-  record), which took the clock stage from -80.7 to -13.0 ps on run 79's
-  scan database, where the tiles' reset had shared the hub's and the
-  store's buffer tree.
-
-Run 79, the top rebuilt by make on run 75's tile with the flow of commit
-c2f9150 (run record "Top: seventh pass, the new grid and clock stage"),
-reached its last global routes at -77.5 ps and hold -26.5 ps (run 69:
--203.3 and -36.6 ps), worst on the tiles' reset paths, with no overflow on
-the new grid; it was stopped in detailed routing when the reset change went
-in. Run 82, the top rebuilt by make from its clock stage with the flow of
-commit 23a59cf (run record "Top: eighth pass, the tiles' reset on a net of
-its own"), reached its last global routes at -76.1 ps, TNS -786.5 ps and
-hold -2.9 ps, and was in detailed routing at this commit; its figures and
-run 79's stay out of the table below until it has been through the routed
-repair, GDS and sign-off.
+- the tile's sign-off ends SIGNOFF OPEN with 21 checks passing; routing,
+  lvs, slack, clocks and electrical are open, each on the pending list;
+- the top's sign-off passes 21 checks, among them the grid, IR drop (1.39%
+  on VDD, 1.04% on VSS), macros, crossings, power and every constraint
+  check, and leaves routing (54 markers, 10 shorts), drc (4 router markers
+  on M4 in the deck's 541 of 2,704 windows), lvs (5 shorts), slack (setup
+  -25.3 ps at SS on 22 endpoints, every hold item met), clocks (clock-pin
+  slew at TT up to 123.8 ps on 22 pins), electrical (17 slew pins at SS)
+  and levels open. Its verdict was SIGNOFF FAIL, for one reason: the
+  pending row for IR drop, which had covered run 69's 2.82% on VSS, was
+  still listed though nothing failed under it. The row is removed at the
+  commit of this README;
+- flat timing finds the tiles' own setup miss (-201.7 ps at SS) and, across
+  the tile boundary, the core reset into tiles 4 to 7 short by up to 60.3 ps,
+  which the top's sign-off against the tile's Liberty does not flag; hold
+  misses by 2.2 ps inside the tiles;
+- the four-state run, the pair hold proof, the layout, clock and
+  scan-shift checks of both levels and the checks' self-test pass. The
+  proofs of the top's three surviving mutants came in while the run was
+  going, so only their self-tests ran in it; `make mutant-proof` runs all
+  four proofs in about four minutes, and they pass.
 
 ![hsr_tile of run 84 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
@@ -136,11 +105,11 @@ top rebuilt by make from its clock stage with the flow of commit 23a59cf.
 | split-column workload (a known limit) | reported only | 50.0% | top bench, run `split` |
 | tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -208.4 ps routed and extracted (sign-off; 436 endpoints, the control block's evict data), outputs -23.9 ps (50 of 280), no routed repair | run 84 |
 | tile hold at FF | met | -17.3 ps (sign-off, 201 endpoints, the fill data inputs); -11.8 ps at TT, -7.6 ps at SS | run 84 |
-| top setup at SS, same conditions | met at 888.8 ps | -25.3 ps routed, repaired and extracted (sign-off's slack check; `depth_ld_data[74]` into `u_store/port_depths[58]`, 22 endpoints), against the tile's Liberty; flat timing not yet run on it (run 69: -255.7 ps with no routed repair) | run 84 |
-| top hold | met | met at every corner in both modes (sign-off's slack check); flat timing not yet run on it (run 69: -14.8 ps at FF) | run 84 |
+| top setup at SS, same conditions | met at 888.8 ps | -25.3 ps routed, repaired and extracted (sign-off's slack check; `depth_ld_data[74]` into `u_store/port_depths[58]`, 22 endpoints), against the tile's Liberty; flat timing -201.7 ps (the tiles' own paths), and across the tile boundary -60.3 ps on the core reset into tiles 4 to 7 | run 84, signed off in run 85 |
+| top hold | met | met at every corner in both modes (sign-off's slack check); flat timing -2.2 ps at FF on 8 endpoints inside the tiles, every tile boundary met by 19.6 ps at least | run 84, signed off in run 85 |
 | tile clock insertion at SS | at most 200 ps | 190.6 ps from the port (own clock targets check, passes), 181.5 to 187.3 ps in the tile's Liberty; 174.3 ps at the clock stage | run 84 |
 | tile cells | about 26,000 planned, 78,000 allowed | 42,572, buffers and ties aside (48,220 in all) | sign-off's size check, run 84 |
-| top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 39,692 | sign-off's size check, run 69 |
+| top cells, tiles and SRAMs aside | about 16,000 planned, 48,000 allowed | 37,351, buffers and ties aside | sign-off's size check, run 85 |
 | SLVT share | at most 35% at each level | tile 5.5% routed, top 5.6% routed | layout targets on run 84 |
 | tile utilisation | 52% | 51.7%, core 104.976 x 105.300 um, die 11,512.8 um² | layout targets on run 84 |
 | top utilisation | 54% over the L | 53.6% routed (layout targets), L die 201,553.9 um² in a 518.40 um box | run 84 |
@@ -149,8 +118,8 @@ top rebuilt by make from its clock stage with the flow of commit 23a59cf.
 | scan | full scan, chains per domain | tile: two chains of 3,300 (run 84); top: 4,409 + 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains (run 84); all shift clean | the shift simulations of `make scan-shift` and `make hsr_top-scan-shift`, run on those databases |
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19, top 29 and 18 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.6% | `signoff run --only coverage` |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.27% on VSS (sign-off, run 84); top within 2% on VDD, 2.82% on VSS in the row under the upper memories by the hub (sign-off, run 69) | runs 84 and 69 |
-| DRC, LVS, routing, antennas | clean | tile: 159 router rule markers and 47 shorts, no DRC marker in 36 of 121 windows, 23 shorts in the GDS (run 84); top: 70 rule markers and 11 shorts (sign-off's routing check), DRC 2,256 M6 width and 315 V7 enclosure markers at the power grid's via stacks and 14 router markers in 541 of 2,704 windows, 6 shorts in the GDS, none into a tile (run 69); no antenna rules in the kit | runs 84 and 69 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.34% on VDD, 0.27% on VSS (sign-off, run 84); top 1.39% on VDD, 1.04% on VSS (sign-off, run 85) | runs 84 and 85 |
+| DRC, LVS, routing, antennas | clean | tile: 159 router rule markers and 47 shorts, no DRC marker in 36 of 121 windows, 23 shorts in the GDS (run 84); top: 54 rule markers and 10 shorts (sign-off's routing check), DRC 4 router markers on M4 in 541 of 2,704 windows, 5 shorts in the GDS (run 84, signed off in run 85); no antenna rules in the kit | runs 84 and 85 |
 
 ## Closed and open
 
@@ -168,12 +137,12 @@ gate-level simulation, crossings, placement, grid, drc (on the deck's 36 of
 constraint checks, and every check that fails is on the pending list (run
 record "make signoff: steps side by side"). The layout targets, the clock
 targets with the tree's insertion and the scan shift pass on it.
-On the routed top of run 69, sign-off's whole run passes lock, size, design,
-structure (with the unread input bits listed), bench, equivalence, coverage,
-gate-level simulation, rtl, crossings (listed by the final netlist's names),
-mutants, placement, grid, parasitics, corners, power, constrained,
-exceptions, sdc and goals, and every item of macros (run record "Top: whole
-sign-off run"); the project's layout and clock targets pass on it.
+On the routed top of run 84, the top's sign-off step of run 85 passes 21
+checks: lock, size, design, structure, bench, coverage, equivalence,
+gate-level simulation, placement, rtl, mutants, crossings, grid, power,
+macros, IR drop, parasitics, corners, exceptions, constrained, sdc and
+goals (run record "make signoff: run through"). The project's layout,
+clock and scan-shift checks pass on it.
 
 Open, each listed in signoff/pending with its figure:
 
@@ -199,36 +168,29 @@ Open, each listed in signoff/pending with its figure:
   on run 52")
 - the tile's TT clock-pin slew, up to 73.6 ps against 60 ps on 20 pins of the
   register file (run 84)
-- the top's timing on run 69: setup -255.7 ps at SS (246 endpoints, the
-  store's write-data nets, through a buffer that setup repair cloned on the
-  global routes) and -71.4 ps at TT, hold -14.8 ps at FF (70 endpoints, the
-  hub's scan paths) and -6.9 ps at TT, and slew on 145 pins at SS; flat
-  timing gives the same figures. The routed repair of run 73 (scratch)
-  read -32.5 ps and hold -5.1 ps in the flow on extracted parasitics
-- the top's routing on run 69: 70 rule markers and 11 shorts after four
-  router rounds, no opens
-- the top's drc on run 69: the power grid's via stacks from M5 to M8 break
-  the M6 width rule (2,256 markers) and the V7 enclosure rule (315), and the
-  router left 14 markers, in 541 of the die's 2,704 windows; lvs finds 6
-  shorts, none into a tile. The flow's grid is now drawn without such
-  stacks (commit 9520202), checked on the floorplan's shapes only
-- the top's IR drop on VSS, 2.82% against 2% in the row under the upper
-  memories by the hub, which no strap reached (VDD is within 2%); the flow's
-  grid now reaches it, not yet analysed
-- the top's clocks on run 69: port registers up to 61.0 ps from the mean
-  arrival (44.4 ps allowed, 93 of 786 over) and clock-pin slew at TT up to
-  92.0 ps on 13 pins; the clock stage's changes (commits 5589139 and
-  c2f9150) address the port registers and the six pins on leaves that also drove memories, not
-  the seven on the gated tree of the dispatcher's records
-- the top's levels check, which needs the tile's whole run to pass
+- the top's setup at SS in function mode, -25.3 ps on 22 endpoints of the
+  store's depth load data after the routed repair, and 17 pins over the
+  slew limit at SS (worst u_spine_right/pair_issued_out[10]_reg/D, 530 ps)
+- flat timing across the tile boundary: the core reset from
+  u_core_reset_sync into rst_n_reg of tiles 4 to 7 misses setup by up to
+  60.3 ps, while the tile's Liberty gives core_rst_n a scalar setup of
+  -59.0 ps at SS that the top's sign-off meets; the cause was not traced.
+  Inside the tiles flat timing repeats the tile's own misses (-201.7 ps)
+  and finds hold short by 2.2 ps on 8 endpoints
+- the top's routing on run 84: 54 rule markers and 10 shorts after the
+  routed repair's second routing, no opens; drc finds 4 of those markers
+  on M4 in 541 of the die's 2,704 windows, and lvs 5 shorts, none into a
+  tile
+- the top's clock-pin slew at TT, up to 123.8 ps on 22 pins on two leaves
+  behind copies of the hub's clock gates (the skid record and the
+  dispatcher's bus pair record); the port registers now meet their limit
+- the top's levels check, which needs the tile's sign-off to pass
 - cell counts above the plan, within the allowed size at both levels
-- `make signoff` has not been run end to end: from an empty build folder
-  it takes about 7 hours (run 84: the tile's build 47 minutes, the top's
-  3.6 hours, then the top's sign-off, about 1.6 hours on run 69, flat
-  timing and the self-test), and the build folders of runs 82 and 83 were
-  lost with their machines before it ended. Run 84 was in the top's
-  sign-off at this commit; the CI floorplan check holds the placed tile
-  only
+- `make signoff` from an empty build folder takes about 7 hours (run 84:
+  the tile's build 47 minutes, the top's 3.6 hours; run 85: the sign-off
+  steps and checks 2.3 hours), so it has run to the end only across two
+  starts in one build folder (runs 84 and 85); the CI floorplan check
+  holds the placed tile only
 - four mutants survive the mutation checks, whose own proofs of them are
   undecided at these sizes: 101 in the tile (u_issue.starting stuck at 1
   in the pair gate's enable), and 28, 90 and 105 at the top (the hub's
