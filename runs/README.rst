@@ -103,6 +103,8 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 84   top              final, repaired   -23.4     -113      +6.1       0         57      9,010       `make_signoff_run`_
 85   tile, rev. 6, N  sign-off of 84    -208.4    -15,980   -17.3      0         159     6,452       `make_signoff_through`_
 85   top              sign-off of 84    -25.3     -199      +6.1       0         54      9,010       `make_signoff_through`_
+86   tile, rev. 6, N  sign-off of 84    -208.4    -15,980   -17.3      0         159     6,452       `make_signoff_through`_
+86   top              sign-off of 84    -25.3     -199      +6.1       0         54      9,010       `make_signoff_through`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of both levels' sign-off runs on

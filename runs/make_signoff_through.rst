@@ -139,6 +139,26 @@ clock-pin slew at TT                    92.0 ps (13)      123.8 ps (22)
 Pending rows for the top's routing, drc, clocks and levels now carry these
 figures, and the flat timing row the figures above.
 
+Run 86
+------
+
+Run 86 is ``make signoff`` again in the same build folder, at commit
+626e9bb, where the IR-drop row is gone from the pending list and the other
+top rows carry run 85's figures. Nothing was rebuilt. Both sign-off steps
+gave run 85's figures to the digit, and the top's verdict is now OPEN::
+
+    == top_signoff started 02:43:00
+    == top_signoff miss 04:33:04
+    SIGNOFF OPEN hsr_tile (not signed off): 21 passed; open: routing, lvs, slack, clocks,
+            electrical
+    SIGNOFF OPEN hsr_top (not signed off): 22 passed; open: routing, drc, lvs, slack,
+            clocks, electrical, levels
+
+Every item that fails at either level falls under a pending row, and no
+row stands without a failing item under it. The top's sign-off took 110
+minutes here against 101 in run 85, with ``make handoff`` and a CI run
+beside it for part of the time. Its flat timing and the checks' self-test had not ended at the commit of this section.
+
 Flat timing
 -----------
 
@@ -161,18 +181,60 @@ about seven minutes each. Its summary::
 The worst setup paths are the tiles' own, u_ctrl/beat[1] into
 u_ctrl/evict_data[227] in every tile at -201.6 to -201.7 ps, the path that
 the tile's sign-off finds at -208.4 ps. The worst hold paths are inside the
-tiles too (u_setup's s3_edge[106] into lane 2's r_depth[18], -2.2 ps),
-which the tile's own sign-off does not report among its misses, since its
-hold misses are on the fill data inputs against the input budget.
+tiles too (u_setup's s3_edge[106] into lane 2's r_depth[18], -2.2 ps).
+The tile's sign-off names only its worst hold path, a fill data input at
+-17.3 ps against the input budget, so whether its 201 failing endpoints
+include these was not read.
 
 Across the boundary, the core reset from the top's synchroniser into the
 first flop of tiles 4 to 7 (the right arm) misses setup by up to 60.3 ps.
-The top's sign-off, which times each tile by its Liberty, does not flag
-it: the Liberty gives core_rst_n a scalar setup of -59.0 ps at SS (rise),
-whatever slew arrives at the pin. The difference between the two views was
-not traced further in this run. Every boundary meets hold, by 19.6 ps at
+The top's sign-off, which times each tile by its Liberty, finds +44.7 ps on
+the same path. The same path in the top's own view, read afterwards in an
+sta session on the sign-off run's netlist, SPEF and constraints at SS::
+
+    4   58.9   21.3   66.9  944.9 v wire34529/Y (BUFx24_ASAP7_75t_R)
+               552.5  183.7 1128.6 v u_tile7/core_rst_n (hsr_tile)
+    ...
+                       55.3 1173.3   library setup time
+                              44.7   slack (MET)
+
+and in flat timing::
+
+    4   58.9   21.3   94.3  944.9 v wire34529/Y (BUFx24_ASAP7_75t_R)
+    1    1.0   33.3  298.5 1243.4 v u_tile7/hold3993/Y (BUFx2_ASAP7_75t_R)
+
+One BUFx24 drives the reset pins of all four tiles of the right arm over a
+long wire, and the edge reaches u_tile7's pin with a slew of 552.5 ps.
+Inside the tile that slew slows the first buffer, a hold buffer, to about
+115 ps. The tile's Liberty cannot show this, because its setup on
+core_rst_n is a single value (-55.3 ps fall, -59.0 ps rise at SS) that does
+not depend on the input slew. The Liberty also sets no max_transition on
+any pin. The top's repair left this net as it is, and the sign-off's
+electrical check does not count the pin (its worst pin reads 530 ps,
+against the 320 ps limit); whether the missing limit is why was not
+tried. The scalar setup is a fault of the tile's views as the flow writes
+them, and flat timing is the check that found it. A limit on the tiles'
+input slew, in their Liberty or in the top's constraints, is the next
+thing to try at the top's repair; it is not in the flow yet. Every boundary meets hold, by 19.6 ps at
 least. Run 69's flat timing read setup -255.7 ps on the top's own store
 write-data paths and hold -14.8 ps on the hub's scan paths. Here the
 tiles' paths set both figures. The check's reports list only the worst
 paths, so whether the 22 store endpoints that the top's sign-off finds at
 -25.3 ps also miss in flat timing was not read from this run.
+
+Hand-off views
+--------------
+
+``make handoff`` then ran on the same build folder, with nothing to
+rebuild. It wrote the top's LEF and its Liberty at SS, TT and FF from the
+final database, one corner a session of about 80 s, and gathered both
+levels' views (the top's Liberty has 910 pins, 423 setup and 433 clock-to-
+output arcs at SS)::
+
+    hsr_tile.gds   hsr_tile.lef   hsr_tile.sdc   hsr_tile.spef   hsr_tile.v
+    hsr_tile_SS.lib   hsr_tile_TT.lib   hsr_tile_FF.lib   hsr_tile_pin_order.txt
+    hsr_top.gds    hsr_top.lef    hsr_top.sdc    hsr_top.spef    hsr_top.v
+    hsr_top_SS.lib    hsr_top_TT.lib    hsr_top_FF.lib
+
+These views carry every miss above, and the top's Liberty was not read
+back or checked against the top's own timing.

@@ -38,8 +38,10 @@ through"):
   slew at TT up to 123.8 ps on 22 pins), electrical (17 slew pins at SS)
   and levels open. Its verdict was SIGNOFF FAIL, for one reason: the
   pending row for IR drop, which had covered run 69's 2.82% on VSS, was
-  still listed though nothing failed under it. The row is removed at the
-  commit of this README;
+  still listed though nothing failed under it. With the row removed, run
+  86 (`make signoff` again at commit 626e9bb, nothing rebuilt) gives both
+  levels' figures to the digit and ends the top's sign-off SIGNOFF OPEN
+  with 22 checks passing, every failing item under a pending row;
 - flat timing finds the tiles' own setup miss (-201.7 ps at SS) and, across
   the tile boundary, the core reset into tiles 4 to 7 short by up to 60.3 ps,
   which the top's sign-off against the tile's Liberty does not flag; hold
@@ -137,11 +139,12 @@ gate-level simulation, crossings, placement, grid, drc (on the deck's 36 of
 constraint checks, and every check that fails is on the pending list (run
 record "make signoff: steps side by side"). The layout targets, the clock
 targets with the tree's insertion and the scan shift pass on it.
-On the routed top of run 84, the top's sign-off step of run 85 passes 21
-checks: lock, size, design, structure, bench, coverage, equivalence,
-gate-level simulation, placement, rtl, mutants, crossings, grid, power,
-macros, IR drop, parasitics, corners, exceptions, constrained, sdc and
-goals (run record "make signoff: run through"). The project's layout,
+On the routed top of run 84, the top's sign-off step of run 86 ends
+SIGNOFF OPEN and passes 22 checks: lock, size, design, structure, bench,
+coverage, equivalence, gate-level simulation, placement, rtl, mutants,
+crossings, grid, power, macros, IR drop, parasitics, corners, exceptions,
+constrained, sdc and goals, and every check that fails is on the pending
+list (run record "make signoff: run through"). The project's layout,
 clock and scan-shift checks pass on it.
 
 Open, each listed in signoff/pending with its figure:
@@ -173,10 +176,13 @@ Open, each listed in signoff/pending with its figure:
   slew limit at SS (worst u_spine_right/pair_issued_out[10]_reg/D, 530 ps)
 - flat timing across the tile boundary: the core reset from
   u_core_reset_sync into rst_n_reg of tiles 4 to 7 misses setup by up to
-  60.3 ps, while the tile's Liberty gives core_rst_n a scalar setup of
-  -59.0 ps at SS that the top's sign-off meets; the cause was not traced.
-  Inside the tiles flat timing repeats the tile's own misses (-201.7 ps)
-  and finds hold short by 2.2 ps on 8 endpoints
+  60.3 ps, where the top's sign-off finds +44.7 ps. One BUFx24 drives the
+  four tiles' reset pins over a long wire, the edge reaches u_tile7 with a
+  slew of 552.5 ps, and that slew slows the tile's first buffer by about
+  85 ps, which the tile's Liberty cannot show: its setup on core_rst_n is
+  a single value, and it sets no slew limit on any pin. Inside the tiles
+  flat timing repeats the tile's own misses (-201.7 ps) and finds hold
+  short by 2.2 ps on 8 endpoints
 - the top's routing on run 84: 54 rule markers and 10 shorts after the
   routed repair's second routing, no opens; drc finds 4 of those markers
   on M4 in 541 of the die's 2,704 windows, and lvs 5 shorts, none into a
