@@ -156,8 +156,8 @@ gave run 85's figures to the digit, and the top's verdict is now OPEN::
 
 Every item that fails at either level falls under a pending row, and no
 row stands without a failing item under it. The top's sign-off took 110
-minutes here against 101 in run 85, with ``make handoff`` and a CI run
-beside it for part of the time. Its flat timing and the checks' self-test had not ended at the commit of this section.
+minutes here against 101 in run 85, with ``make handoff``, a CI run and an
+sta session beside it for part of the time. Its flat timing and the checks' self-test had not ended at the commit of this section.
 
 Flat timing
 -----------

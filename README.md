@@ -100,6 +100,9 @@ stopped in detailed routing. Run 80 is a trial of the tile's global routing
 in a scratch checkout. Run 81 is the top's clock stage of commit 23a59cf
 tried on run 79's scan database in a scratch build folder, and run 82 the
 top rebuilt by make from its clock stage with the flow of commit 23a59cf.
+Run 84 is `make signoff` at commit 04d9b4b from an empty build folder, to
+the top's GDS, and runs 85 and 86 are `make signoff` again in its build
+folder at commits cb64e07 and 626e9bb, with nothing rebuilt.
 
 | target | specification | measured | run |
 |---|---|---|---|
