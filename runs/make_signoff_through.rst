@@ -105,8 +105,8 @@ passes on both nets, and the pending row that had covered it on run 69 was
 still in the list. VDD drops 1.39% (9.71 mV, at the summary memory of the
 hub) and VSS 1.04% (7.26 mV, at tile 1), against 2%. The row is gone from
 the list at the commit of this record. The grid's M6 and M7 straps and the
-straps over the memories' edges (commit 9520202) account for both this and
-the drc check: the 2,256 M6 width and 315 V7 enclosure markers of run 69's
+straps over the memories' edges (commit 9520202) are the change at both
+places, in IR drop and in the drc check: the 2,256 M6 width and 315 V7 enclosure markers of run 69's
 via stacks are gone, and the deck finds only four router markers on M4 in
 the same 541 windows. The port registers now sit within 28.2 ps of the mean
 clock arrival at SS (44.4 ps allowed; run 69: 61.0 ps, 93 of 786 over),
@@ -137,7 +137,7 @@ clock-pin slew at TT                    92.0 ps (13)      123.8 ps (22)
 ======================================  ================  ================
 
 Pending rows for the top's routing, drc, clocks and levels now carry these
-figures, and the flat timing row the figures above.
+figures, and the flat timing row the figures below.
 
 Run 86
 ------
