@@ -157,7 +157,18 @@ gave run 85's figures to the digit, and the top's verdict is now OPEN::
 Every item that fails at either level falls under a pending row, and no
 row stands without a failing item under it. The top's sign-off took 110
 minutes here against 101 in run 85, with ``make handoff``, a CI run and an
-sta session beside it for part of the time. Its flat timing and the checks' self-test had not ended at the commit of this section.
+sta session beside it for part of the time.
+
+Its flat timing gave run 85's summary to the digit, and the run ended::
+
+    == mutant_proof pass 02:49:07
+    == flat_timing miss 05:00:17
+    == checks_selftest pass 05:27:24
+    signoff: 12 passed, 3 missed
+
+The three misses are the two sign-off steps and flat timing, each on the
+pending list. The mutant_proof step ran all four mutant proofs here, in
+6 minutes beside the tile's sign-off.
 
 Flat timing
 -----------

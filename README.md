@@ -49,8 +49,9 @@ through"):
 - the four-state run, the pair hold proof, the layout, clock and
   scan-shift checks of both levels and the checks' self-test pass. The
   proofs of the top's three surviving mutants came in while the run was
-  going, so only their self-tests ran in it; `make mutant-proof` runs all
-  four proofs in about four minutes, and they pass.
+  going, so only their self-tests ran in it; run 86 ran all four proofs,
+  and they pass. Run 86 ends `signoff: 12 passed, 3 missed`, the misses
+  being the two sign-off steps and flat timing, each on the pending list.
 
 ![hsr_tile of run 84 after routing: the register file's strip along the bottom, the pins on the left edge, and the free rows at the right of the lanes](runs/hsr_tile_final.png)
 
