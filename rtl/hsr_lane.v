@@ -4,14 +4,17 @@
 // Every lane's C result is forwarded to any R stage that holds the same
 // sample, so a pair can hit a sample one cycle after the pair before it.
 module hsr_lane #(
-    parameter LANES = 4
+    parameter LANES = 4,
+    parameter LANE = 0
 ) (
     input  wire               clk,
     input  wire               rst_n,
 
     input  wire               issue_valid,
     input  wire [7:1]         issue_select,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [1:0]         issue_position,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [650:0]       pair_edge,
     input  wire [346:0]       pair_depth,
     input  wire               e2_accept,
@@ -22,7 +25,9 @@ module hsr_lane #(
 
     input  wire [LANES-1:0]    forward_valid,
     input  wire [LANES-1:0]    forward_pass,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [LANES*5-1:0]  forward_sample,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [LANES*24-1:0] forward_depth,
 
     output wire               write_valid,
@@ -31,6 +36,15 @@ module hsr_lane #(
     output wire [23:0]        write_depth,
     output wire               busy
 );
+
+    // At four lanes, lane l always takes position l of its word, so it only
+    // ever holds samples 4w + l, and only its own writes can forward to it.
+    localparam FIXED = LANES == 4;
+    localparam LOW = FIXED ? 2 : 0;
+    localparam [LANES-1:0] SOURCES = FIXED ? 1 << LANE : {LANES{1'b1}};
+    localparam [1:0] OWN_POSITION = LANE[1:0];
+
+    wire [1:0] position = FIXED ? OWN_POSITION : issue_position;
 
     // E1: edges and depth at the sample, the word-0 value of this position
     // plus the step to the selected word
@@ -45,7 +59,7 @@ module hsr_lane #(
     generate
         for (g = 0; g < 3; g = g + 1) begin : g_edge
             wire [216:0] edge_values = pair_edge[217*g +: 217];
-            wire [24:0]  first = edge_values[25*issue_position +: 25];
+            wire [24:0]  first = edge_values[25*position +: 25];
             wire [16:0]  a = edge_values[116:100];
             wire [16:0]  b = edge_values[133:117];
             wire [20:0]  a4b2 = edge_values[154:134];
@@ -69,7 +83,7 @@ module hsr_lane #(
         end
     endgenerate
 
-    wire [39:0] depth_first = pair_depth[40*issue_position +: 40];
+    wire [39:0] depth_first = pair_depth[40*position +: 40];
     wire [28:0] depth_a = pair_depth[188:160];
     wire [28:0] depth_b = pair_depth[217:189];
     wire [31:0] depth_a4b2 = pair_depth[249:218];
@@ -102,7 +116,7 @@ module hsr_lane #(
     end
 
     always @(posedge clk) begin
-        e2_sample <= {word, issue_position};
+        e2_sample <= {word, position};
         e2_edge_pass <= edge_pass;
         e2_depth <= depth_sum[39:6];
     end
@@ -138,7 +152,7 @@ module hsr_lane #(
     always @* begin
         forward_value = 24'd0;
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            forward_hit[lane] = forward_valid[lane] && forward_pass[lane] && forward_sample[lane*5 +: 5] == r_sample;
+            forward_hit[lane] = SOURCES[lane] && forward_valid[lane] && forward_pass[lane] && forward_sample[lane*5 + LOW +: 5 - LOW] == r_sample[4:LOW];
             if (forward_hit[lane])
                 forward_value = forward_value | forward_depth[lane*24 +: 24];
         end

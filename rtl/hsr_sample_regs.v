@@ -7,10 +7,14 @@ module hsr_sample_regs #(
 
     input  wire [LANES-1:0]    write_valid,
     input  wire [LANES-1:0]    write_enable,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [LANES*5-1:0]  write_sample,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [LANES*32-1:0] write_data,
 
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [LANES*5-1:0]  read_sample,
+    // verilator lint_on UNUSEDSIGNAL
     output wire [LANES*24-1:0] read_data,
 
     input  wire                fill_enable,
@@ -21,6 +25,11 @@ module hsr_sample_regs #(
     output wire [255:0]        evict_data
 );
 
+    // At four lanes, lane l only ever writes and reads entries 4w + l, so each
+    // entry has one write source and each read port selects from eight.
+    localparam FIXED = LANES == 4;
+    localparam LOW = FIXED ? 2 : 0;
+
     wire [31:0] entry_value [0:31];
     wire [23:0] entry_depth [0:31];
 
@@ -28,13 +37,13 @@ module hsr_sample_regs #(
     //
     // The data select uses write_valid and the sample number only, so the
     // late compare result reaches the entry through its clock gate alone.
-    // Lane entry % LANES is the default source. At LANES = 4 it is the only
-    // lane that can write the entry, and the select folds away.
+    // Lane entry % LANES is the default source.
     genvar entry;
     generate
         for (entry = 0; entry < 32; entry = entry + 1) begin : g_entry
             localparam [4:0] SAMPLE = entry;
             localparam DEFAULT_LANE = entry % LANES;
+            localparam [LANES-1:0] SOURCES = FIXED ? 1 << DEFAULT_LANE : {LANES{1'b1}};
 
             reg  [LANES-1:0] lane_hit;
             reg  [31:0]      lane_value;
@@ -47,7 +56,7 @@ module hsr_sample_regs #(
             always @* begin
                 lane_value = write_data[DEFAULT_LANE*32 +: 32];
                 for (lane = 0; lane < LANES; lane = lane + 1) begin
-                    lane_hit[lane] = write_valid[lane] && write_sample[lane*5 +: 5] == SAMPLE;
+                    lane_hit[lane] = SOURCES[lane] && write_valid[lane] && write_sample[lane*5 + LOW +: 5 - LOW] == SAMPLE[4:LOW];
                     if (lane_hit[lane])
                         lane_value = write_data[lane*32 +: 32];
                 end
@@ -79,7 +88,11 @@ module hsr_sample_regs #(
     genvar port;
     generate
         for (port = 0; port < LANES; port = port + 1) begin : g_read
-            assign read_data[port*24 +: 24] = entry_depth[read_sample[port*5 +: 5]];
+            localparam [4:0] PORT = port;
+
+            wire [4:0] sample = FIXED ? {read_sample[port*5+2 +: 3], PORT[1:0]} : read_sample[port*5 +: 5];
+
+            assign read_data[port*24 +: 24] = entry_depth[sample];
         end
     endgenerate
 

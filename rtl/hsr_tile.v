@@ -186,7 +186,8 @@ module hsr_tile #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             hsr_lane #(
-                .LANES (LANES)
+                .LANES (LANES),
+                .LANE  (lane)
             ) u_lane (
                 .clk            (core_clk),
                 .rst_n          (rst_n),

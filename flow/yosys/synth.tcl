@@ -31,7 +31,7 @@ hierarchy -check -top $design
 # else is flattened into its unit.
 set units {}
 foreach unit $keep_units {
-    set found [tee -q -s result.string select -list-mod $unit "\$paramod\\$unit\\*"]
+    set found [tee -q -s result.string select -list-mod $unit "\$paramod\\$unit\\*" "\$paramod\$*\\$unit"]
     set names [lsearch -all -inline -regexp [split $found \n] {^[^ ]+$}]
     if {![llength $names]} {
         log -warning "unit $unit is not in the design"
@@ -91,7 +91,7 @@ select -assert-none t:DFF* t:DFFHQN* %d t:DHL* t:DLL* t:SDF* %u %u %u
 tee -o $out/reports/synth_stat.txt stat {*}$lib_args
 set file [open $out/1_synth.units w]
 foreach unit $units {
-    set found [tee -q -s result.string select -list $design/t:$unit "$design/t:\$paramod\\$unit\\*"]
+    set found [tee -q -s result.string select -list $design/t:$unit "$design/t:\$paramod\\$unit\\*" "$design/t:\$paramod\$*\\$unit"]
     foreach line [split $found \n] {
         if {[string match "$design/*" $line]} {
             puts $file "[string trimleft [string range $line [string length $design/] end] \\] $unit"
