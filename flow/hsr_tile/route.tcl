@@ -14,6 +14,6 @@ set route_repair_timing 2
 # the markers from 1,012 to 627, 429, 259, 203 and 124, in about 3 minutes
 # each (1 h 40 min for all ten).
 set route_last_round 9
-# The router's thread count, pinned, so that a rerun repeats: twelve, where
-# run 52 routed on the session's four.
-set route_threads 12
+# The router's thread count, pinned, so that a rerun repeats: eight, so that
+# it runs beside another job of four on this machine.
+set route_threads 8
