@@ -287,8 +287,10 @@ path is the one loop that the architecture fixes, and nothing may stall on it.
 A read in any later cycle finds the new value in the register file.
 
 At LANES = 4 a sample always maps to the same lane, so the forward stays inside
-the lane. The RTL is written for any LANES, and synthesis removes the lane
-crossings that the default cannot reach. The tile bench run "forward" sends a
+the lane. The lanes and the register file take that mapping as a parameter,
+because synthesis keeps them as separate units and can't remove the lane
+crossings on its own. At LANES = 3 or 5 every lane's result is forwarded to
+every lane. The tile bench run "forward" sends a
 one-word pair followed at once by a pair starting on that word, with wins and
 ties.
 
@@ -585,34 +587,42 @@ Sizes
 Cells
 ~~~~~
 
-The planned counts below were estimates at LANES = 4, before synthesis. The
-measured counts come from the flow's synthesis (Yosys and ABC against the SS
-libraries, mapped for delay at 888.8 ps), in which each unit stays a module so
-that the floorplan can find it. Buffers that placement adds are not counted.
+The first counts below were estimates at LANES = 4, made before synthesis.
+The planned counts are now the measured ones, from the flow's synthesis (Yosys
+and ABC against the SS libraries, mapped for delay at 888.8 ps), in which each
+unit stays a module so that the floorplan can find it. Buffers that placement
+adds are not counted.
 
-==================================  =======  ============================
-tile unit                           planned  measured at first synthesis
-==================================  =======  ============================
-``hsr_pair_buffer``                 1,300    1,097
-fill and evict pin registers        700      in ``hsr_sample_regs``
-``hsr_tile_setup``                  4,500    18,205
-``hsr_tile_issue``                  600      2,228
-``hsr_lane`` x 4                    10,000   8,952
-``hsr_sample_regs``                 7,500    13,846
-``hsr_tile_ctrl``                   800      1,173
-buffering and hold                  600      not yet (no clock tree)
-tile                                26,000   45,607 (5,562 um²)
-==================================  =======  ============================
+==================================  ==============  =========================
+tile unit                           first estimate  planned, as synthesised
+==================================  ==============  =========================
+``hsr_pair_buffer``                 1,300           1,364
+fill and evict pin registers        700             in ``hsr_tile_ctrl``
+``hsr_tile_setup``                  4,500           19,211
+``hsr_tile_issue``                  600             2,228
+``hsr_lane`` x 4                    10,000          6,181
+``hsr_sample_regs``                 7,500           4,037
+``hsr_tile_ctrl``                   800             1,178
+reset pin register, port buffers    none            67
+buffering and hold                  600             added by the flow
+tile                                26,000          34,305 (4,398 um²)
+==================================  ==============  =========================
 
-Two units are far over plan. The setup computes the word mask from exact
+At LANES = 4, lane l only ever takes samples 4w + l, so the lanes and the
+register file are written for that mapping. Each entry has one write source
+and compares only the word bits, each read port selects among eight entries,
+and a lane takes its first values and its forward from its own position alone.
+Written for any lane count, the same units gave 47,053 cells, with a register
+file of 13,789, and that logic could never switch. LANES = 3 and 5 keep the
+general form.
+
+The setup is still far over its estimate. It computes the word mask from exact
 per-word edge sums and keeps word-0 values and per-word steps for the lanes,
-which costs wide carry-save adders in three stages. The register file is a
-unit of its own, so its 32-to-1 read multiplexers are not reduced for LANES =
-4, where each lane only ever reads eight entries. Synthesised flat, the same
-RTL gives 26,404 cells at LANES = 4, 34,096 at LANES = 3 and 40,757 at LANES =
-5. LANES = 4 comes nearest the 26,000 cells of the plan and stays the default.
-LANES = 3 and 5 lose the fixed mapping of samples to lanes, so the read and
-forward paths become general.
+which costs wide carry-save adders in three stages. Synthesised flat, the tile
+takes 29,263 cells. Most of the 5,000 cells between the two are the price of
+the unit boundaries, which the floorplan needs: about 1,300 buffers on ports
+and 1,600 inverters on the flops' inverted outputs that ABC can't fold across
+a port. Flattening the setup into the tile alone saves 850 cells.
 
 ==================================  =======  ============================
 top unit                            planned  measured at first synthesis
@@ -664,11 +674,11 @@ The top at 54% over its L-shaped core, which counts cells, macros and tiles:
 * the box is four thirds of the core, 171,270 um², about 414 x 414 um
 
 The notch is one quadrant, about 207 x 207 um. These were the estimates before
-synthesis. With the measured cells (an average of 0.122 um² in the tile) the
-flow sizes the tile's core at 103.7 x 104.2 um for 52%, and the top's core box
-at 262,062 um² with the notch, whose L holds the cells, macros and tiles at 54%.
-On the placed top, flow/checks/layout_targets.tcl reads 53.4%, because it also
-counts the core margin along the notch (placed figures in runs/README.rst).
+synthesis. The flow sizes both outlines from the synthesised netlist in the
+same way. With the measured cells (an average of 0.128 um² in the tile) it
+gives the tile a core of 92.448 x 92.340 um at 52% (run 88). The top's box is
+the smallest on its 2.16 um grid whose L holds the top's cells, the macros and
+the tiles at 54%, and it follows from that tile outline.
 
 Floorplan
 ---------
@@ -734,9 +744,10 @@ At each level at most 35% of the cells may be SLVT, while LVT is free. SLVT is
 used only where timing needs it.
 
 The register file must sit in one region beside the lanes, within half of the
-tile's core area. We estimate it at 1,024 scan flops (373 um²), 32 clock gates
-(8 um²) and about 6,500 cells of read and write multiplexers (about 650 um²),
-some 1,030 um² of cells. At the tile's 52% that is a region of about 2,000 um²
-(45 x 45 um), 28% of the core, well inside the limit. The region is placed
-against the pin edge beside the fill and evict pin registers, with the lanes on
-its other side.
+tile's core area. As synthesised it has 1,024 flops, 32 clock gates and their
+write and read selects, 4,069 cells of 714 um², and the 768 cells of the fill
+and evict pin registers join it. The region is a column against the pin edge,
+from the bottom of the core to the top of the fill and evict pins, so every pin
+register stands beside its pin and the lanes sit on its other side. At the
+core's density, or at the placement density with the padding its logic gets,
+it is 25.06 x 55.35 um, 16% of the core (run 88's floorplan).
