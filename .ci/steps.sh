@@ -25,10 +25,11 @@ function_checks() {
     step top_function signoff run signoff/hsr_top.toml --only lock,design,bench,mutants,coverage --out "$out/signoff/hsr_top"
 }
 
-# The tile through placement, its floorplan check and both early runs
+# The tile through placement and scan, the floorplan check of both levels and
+# both early runs
 flow_checks() {
     step tile_placement make ci-flow
-    step floorplan_check make floorplan-check
+    step floorplan_check make -k ci-floorplan
     step tile_early signoff run signoff/hsr_tile.toml --early "$out/hsr_tile/3_place.odb" --out "$out/signoff/hsr_tile.early"
     step top_synthesis make hsr_top-synth
     step top_early signoff run signoff/hsr_top.toml --early build/hsr_top/1_synth.v --out "$out/signoff/hsr_top.early"
