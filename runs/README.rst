@@ -107,74 +107,230 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 86   top              sign-off of 84    -25.3     -199      +6.1       0         54      9,010       `make_signoff_through`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
-runs/signoff.csv holds the main figures of both levels' sign-off runs on
-run 84's databases, from run 85 (the top's were run 69's before), written by ``signoff run --record``;
-sign-off's record check compares later runs with them.
+runs/signoff.csv holds the main figures of both levels' sign-off runs on run
+84's databases, from run 85 (the top's were run 69's before), written by
+``signoff run --record``. Sign-off's record check compares later runs with
+them.
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
 by the next run.
 
-Run 12 is the flow as it stands. ``make ci`` built it in an empty build
-folder in 10 minutes with 4 threads, and the floorplan check passed on it. No run has
-a clock tree yet, so hold is not judged, and no run has been routed, so there
-is no DRC count.
+Runs and their flows
+--------------------
 
-Runs 13 to 15 built the clock tree on it and stopped at the insertion delay
-check, so they have no figures after the tree and no database.
+Runs up to 41 were made with the flow scripts of commit 2eaa9cf, with the
+router's rounds capped as their records say. Run 12 was the flow as it stood
+then. ``make ci`` built it in an empty build folder in 10 minutes with 4
+threads, and the floorplan check passed on it. Up to run 12 no run had a
+clock tree, so hold was not judged, and none had been routed, so there was no
+DRC count. Runs 13 to 15 built the clock tree on it and stopped at the
+insertion delay check, so they have no figures after the tree and no
+database.
 
-Runs 19 to 28 are the top, placed against abstract views of the placed
-tile. Runs 21 and 24 stopped in global placement and have no figures. Run
-28 is the top's placement as it stands. Its overflow is the placer's congestion
+Runs 19 to 28 are the top, placed against abstract views of the placed tile.
+Runs 21 and 24 stopped in global placement and have no figures. Run 28 was
+the top's placement as it stood then. Its overflow is the placer's congestion
 estimate, in which the worst 5% of the bins sit at about 1.02 of capacity.
 
 Runs 29 to 32 built the tile's clock tree on the scan database of run 18,
 with the clock gates split from run 30 on. Runs 33 to 35 are the top's scan
-stage on run 28's database, and run 35 is the stage as it stands. Runs 36 to
-38 built the top's clock trees on run 35, against the tile's views of run 32.
-Runs 39 and 40 routed the tile of run 32. Run 40's DRC count is the router's
-after two rounds. Run 41 routed the top of run 38 globally.
+stage on run 28's database, and run 35 was the stage as it stood then. Runs
+36 to 38 built the top's clock trees on run 35, against the tile's views of
+run 32. Runs 39 and 40 routed the tile of run 32, and run 40's DRC count is
+the router's after two rounds. Run 41 routed the top of run 38 globally.
 
-Runs 44 to 47 are the tile's third pass, built by make in build folders of
-their own: runs 44 and 45 stopped in the clock stage's legalisation and run 47
-in placement's (their records give the figures they reached), and run 46 went
-to GDS and through a whole sign-off run; its figures are the final stage's on
-extracted parasitics, and its DRC count is the router's. Run 48 is the top's
-synthesis, floorplan, placement and scan on run 44's tile views; run 50 is the
-same on run 46's. Run 49 took run 48 through the clock stage and global
-routing against views of run 46's global-route database, as a trial of the
-repair order; it has no routed database. Run 51 took run 50 through the
-clock stage (-289.4 ps, hold +0.7 ps) and global routing on run 46's routed
-views, through make. Run 52 is run 46's global
-routes taken through ten router rounds in place of five (the routing stage
-ran in a scratch checkout of commit 46eb2f6 with the last round set to 9,
-which commit 942bc9a then made the flow's; its stamps were renamed to that
-commit's keys), then the final stage and a whole sign-off run through make. Run 53 took run 50's
-scan database through the clock stage, global and detailed routing and the
-final stage on run 52's routed views, through make (its record gives the
-stamps set by hand); its figures are the flow's on extracted parasitics, and
-its DRC count is the router's after four rounds. Runs 54 and 55 are trials
-of the tile's clock tree on run 52's scan database, judged on global routes. Run 56 is the top
-rebuilt from synthesis through make with its frame on run 52's routed views
-(global routing is its last finished stage at this commit). Runs 57 to 65 are more trials of the tile's clock tree on the
-same database, judged on global routes; runs 58 and 59 were stopped once
-their clock stages had shown what they tried. Runs 66 and 67 are the tile's
-routed repair stage tried on run 52's routed database; their figures are the
-repair's on extracted parasitics, before their routing stopped.
+Run 42 took run 41's global routes through the detailed-routing and final
+stages of commit 8546c88, run directly on eight threads, to GDS. Its figures
+are the flow's on extracted parasitics and its DRC count is the router's. Its
+sign-off runs are in `hsr_top_signoff`_. Run 43 is the tile rebuilt from
+synthesis through make with the flow of commit 8546c88, less that commit's
+split of routing into two stages, and with each flop named after its
+register ("N"). It kept the fixed tile outline, which commit 51e56da then
+replaced by one that follows the 52% utilisation. Its figures are on
+extracted parasitics of the routed database, and its routed repair was
+stopped before it ended.
 
-Runs 71 and 72 are trials of the tile's placement, each from synthesis in a
-scratch checkout; run 71's timing figures are its global routes' after
-repair and its DRC count the router's after ten rounds, and run 72's its clock
-stage's, since its global routing overflowed. Run 73 is the top's routed
-repair stage tried on run 69's routed database; its figures are the stage's
-own on extracted parasitics of its routed database. The top's whole
-sign-off run on run 69 is recorded in `hsr_top_whole_signoff`_.
+Runs 44 to 47 are the tile's third pass, each built by make in a build folder
+of its own. Runs 44 and 45 stopped in the clock stage's legalisation and run
+47 in placement's, and their record gives the figures they reached. Run 46,
+with the flow of commit c9a20a4, went to GDS and through a whole sign-off
+run. Its figures are the final stage's on extracted parasitics, and its DRC
+count is the router's. Run 48 is the top's synthesis, floorplan, placement
+and scan on run 44's tile views, and run 50 is the same on run 46's. Run 49
+took run 48 through the clock stage and global routing against views of run
+46's global-route database, as a trial of the repair order, and has no
+routed database. Run 51 took run 50 through the clock stage (-289.4 ps, hold
++0.7 ps) and global routing on run 46's routed views, through make.
 
-Run 42 routed the top of run 41 in detail and took it through the final stage
-to GDS; its figures are the flow's on extracted parasitics, and its DRC count
-is the router's; its sign-off runs are in `hsr_top_signoff`_. Run 43 is the tile rebuilt from synthesis with each flop named
-after its register ("N"), in its fixed outline, through detailed routing; its
-figures are on extracted parasitics of the routed database, and its routed
-repair was stopped before it ended.
+Run 52 is run 46's global routes taken through ten router rounds in place of
+five, then the final stage and a whole sign-off run through make. Its
+routing stage ran in a scratch checkout of commit 46eb2f6 with the last
+round set to 9, which commit 942bc9a then made the flow's setting, and its
+stamps were renamed to that commit's keys. Run 53 took run 50's scan
+database through the clock stage, global and detailed routing and the final
+stage on run 52's routed views, through make with the flow of commit
+6b78be7. Commit 8522ed9 raised the router's threads from eight to eleven
+while its global routing ran, and detailed routing read the eleven. Two of
+its stamps were set by hand and its checks ran in groups, as its record
+says. Its figures are the flow's on extracted parasitics, and its DRC count
+is the router's after four rounds.
+
+Runs 54 and 55 and runs 57 to 65 are trials of the tile's clock tree on run
+52's scan database, judged on global routes. Runs 58 and 59 were stopped
+once their clock stages had shown what they tried. Run 56 is the top rebuilt
+from synthesis through make with the flow of commit dde5b4e, its frame on
+run 52's routed views. The first start of its global-routing stage, with the
+20 ps hold margin of that commit, was stopped in its hold repair, and the
+stage was started again at 5 ps, which commit 8325c46 made the flow's
+margin. Global routing is its last finished stage. Runs 66 and 67 are the
+tile's routed repair stage tried on run 52's routed database. Their figures
+are the repair's on extracted parasitics, before their routing stopped.
+
+Run 68 is the tile rebuilt from synthesis through make in an empty build
+folder with the flow of commit 00ec0f6, and its sign-off ran with the
+configuration of commit a95f296. Run 69 is the top rebuilt from synthesis
+through make on run 68's tile with the same flow, to GDS. The top's whole
+sign-off run on run 69 ran with the configuration of commit fa185b0, and
+flat timing on the same run folders (`hsr_top_whole_signoff`_). Run 70 is a
+trial of the tile's routed repair stage on run 68 in a scratch checkout, not
+in the flow.
+
+Commit fa185b0 takes the register file's placement padding off after the
+placement stage's legalisation and before its legality check
+(flow/lib/3_place.tcl). The padding comes off there because placement does
+not repeat exactly from run to run, and one CI run in five stopped there on
+a padded cell. It changes the inputs of every stage from the floorplan on, so make
+rebuilds both levels from the tile's floorplan after it, as run 75 did for
+the tile. Runs 71 and 72 are trials of the tile's placement, each from
+synthesis in a scratch checkout of commit fa185b0, not in the flow. Run 71's
+timing figures are its global routes' after repair and its DRC count the
+router's after ten rounds. Run 72's figures are its clock stage's, since its
+global routing overflowed. Run 73 is the top's routed repair stage tried on
+run 69's routed database in a scratch checkout of commit fa185b0, with the
+changes that commit db2c18a then made to the stage. Its figures are the
+stage's own on extracted parasitics of its routed database.
+
+Run 74 is the top's floorplan stage with the grid of commit 9520202, in a
+scratch build folder. Run 75 is the tile rebuilt by make from its floorplan
+with the flow of commit 9520202 (its synthesis stamp was current), in the
+build folder that held runs 68 and 69, and its sign-off ran with the
+configuration of commit c2f9150. Runs 76 to 78 are the top's clock stage
+tried on run 69's scan database in a scratch build folder, run 77 with the
+clock stage of commit 5589139 and run 78 with that of commit c2f9150. Run 79
+is the top rebuilt by make from its floorplan on run 75's tile with the flow
+of commit c2f9150, stopped in detailed routing. Run 80 is a trial of the
+tile's global routing in a scratch checkout. Run 81 is the top's clock stage
+of commit 23a59cf tried on run 79's scan database in a scratch build folder,
+and run 82 the top rebuilt by make from its clock stage with the flow of
+commit 23a59cf. Run 82's build folder was lost with its machine during the
+routed repair, so it has no final stage, GDS or sign-off.
+
+Run 83 is ``make signoff`` at commit 7ba3ad0 (the stage inputs of commit
+23a59cf) in an empty build folder on a replaced machine. It built the tile to
+GDS, and the tile's sign-off was run by hand with the target's command line.
+Run 84 is ``make signoff`` at commit 04d9b4b in an empty build folder, with
+the same stage inputs and the steps side by side. It rebuilt the tile from
+synthesis to GDS in 47 minutes, with no routed repair, and then the top on
+that tile in 3.6 hours. The top's routed repair took its setup on extracted
+parasitics from -56.3 ps to -23.4 ps (TNS -113.1 ps) and its hold
+from -16.8 ps to +6.1 ps. The run was cut off during the top's sign-off (`make_signoff_run`_).
+
+Runs 85 and 86 are ``make signoff`` again in run 84's build folder, at
+commits cb64e07 and 626e9bb. Every build stamp was current, so nothing was
+rebuilt, and both ran every sign-off step and own check on run 84's
+databases. Run 85 took 2 hours 34 minutes. Its top sign-off ended SIGNOFF
+FAIL for one reason only: the pending row for IR drop, written for run 69's
+2.82% on VSS, still stood with nothing failing under it. Run 86, with that
+row removed, gave run 85's figures to the digit and ended both levels
+SIGNOFF OPEN (`make_signoff_through`_). Runs 84 to 86 were built on the RTL
+of commit 9550d82.
+
+.. figure:: hsr_tile_final.png
+   :width: 50%
+   :alt: hsr_tile of run 84 after routing
+
+   The tile of run 84 after routing, with the register file's strip along the
+   bottom, the pins on the left edge and the free rows at the right of the
+   lanes.
+
+The earlier RTL freeze
+----------------------
+
+Until commit 4546b43 the RTL was frozen at commit 9550d82, because the first
+full pass called for no RTL change. The tile's register paths met at
+placement (+7.9 ps on run 46), and after the clock stage's repair its worst
+path read -40.2 ps on placement estimates. Its routed misses followed the
+register file's congestion and the missing routed repair, and its markers
+fell with each router round (124 after ten, run 52). The top's register
+paths met after repair at the clock stage (run 38, whose worst input path
+read -6.2 ps with the scan ports aside). Its routed misses came from the
+stage without repair on run 42, the tile's clock latency and the scan paths
+across the arms.
+
+The register file's multiplexers were then taken to follow from its ports as
+the specification set them, a read and a write port for each of the four
+lanes over 32 entries and one 256-bit port for fill writes and evict reads.
+Their pin density was taken as the design's, and what was left looked
+physical: more router rounds, the gate copies' clustering, and the split of
+the core between the strip and the lanes. Commit 4546b43 narrowed each
+lane's selects and forward, and the register file's write select and read
+ports, to the eight entries that lane can ever use, which is why the freeze
+moved.
+
+At the earlier freeze the outline followed the netlist at the
+specification's utilisation. The tile's die was 107.136 x 107.460 um
+(11,512.8 um²), and the top's L-shaped die lay in a 518.40 um box with a
+259.20 um notch (201,553.9 um²). These are the outlines of runs 84 to 86.
+
+How the open items developed
+----------------------------
+
+The register file's read multiplexers gather in one 20 x 20 um window of its
+strip, with 444 to 548 signal pins in each 5 um bin there (run 68). On run
+84 the router left 159 markers and 47 shorts after ten rounds, all in the
+strip and 150 in that window, and lvs finds 23 shorts there (run 75: 249
+markers and 61 shorts, 167 in the window). Placement padding (runs 44 and
+71, the second with three sites for cells of five pins or more) and a
+placement run on to 3% overflow (run 72) left the window's pin density as it
+was. Run 71's router still left 165 markers, 101 of them in the window and
+60 of them shorts, and run 72 overflowed global routing. A taller region
+left the lanes too full for the clock stage's hold buffers (run 45). The
+trials are recorded in `tile_mux_spread`_.
+
+The tile has no routed repair. On run 84 its setup at SS misses by 208.4 ps
+from u_ctrl/beat[1] into u_ctrl/evict_data[227] (run 75's sign-off
+read -82.1 ps), and the evict_data outputs by 23.9 ps against their budget. Hold
+misses by 17.3 ps at FF and 7.6 ps at SS on the fill data inputs, and 823
+pins are over the slew limit at SS, the worst in the register file. The
+routed repair stage stays off for the tile, because routing every wire again
+after it nearly doubled the strip's markers on run 70
+(`tile_routed_repair`_).
+
+On the top, run 84's routed repair left setup at SS in function mode 25.3 ps
+short on 22 endpoints of the store's depth load data, and 17 pins over the
+slew limit at SS (worst u_spine_right/pair_issued_out[10]_reg/D at 530 ps).
+The router left 54 rule markers and 10 shorts after the repair's second
+routing, and no opens. DRC finds 4 of those markers on M4 in 541 of the
+die's 2,704 windows, and lvs finds 5 shorts, none into a tile. Clock-pin
+slew at TT reaches 123.8 ps on 22 pins, on two leaves behind copies of the
+hub's clock gates (the skid record and the dispatcher's bus pair record),
+while the port registers now meet their limit. The top's levels check can
+pass only once the tile's sign-off does.
+
+Flat timing finds the core reset from u_core_reset_sync into rst_n_reg of
+tiles 4 to 7 short by up to 60.3 ps, where the top's sign-off reads
++44.7 ps. One BUFx24 drives the four tiles' reset pins over a long wire, and
+the edge reaches u_tile7 with a slew of 552.5 ps. Inside the tile that slew
+slows the first buffer to about 115 ps. The tile's Liberty cannot show this,
+because its setup on core_rst_n is a single value and it sets no slew limit
+on any pin. Inside the tiles flat timing repeats the tile's own setup miss
+(-201.7 ps) and finds hold 2.2 ps short on 8 endpoints.
+
+``make signoff`` from an empty build folder takes about 7 hours. In run 84
+the tile's build took 47 minutes and the top's 3.6 hours, and in run 85 the
+sign-off steps and checks took 2 hours 34 minutes. It has therefore run to
+the end only across two starts in one build folder (runs 84 and 85). The CI
+floorplan check holds the placed tile only.
 
 .. _tile_unit_names: tile_unit_names.rst
 .. _tile_region_fence: tile_region_fence.rst
