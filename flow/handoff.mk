@@ -1,26 +1,77 @@
 # Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
-# SPEF and SDC, with the tile's pin order
+# SPEF, SDC of each mode, and the tile's pin table
 #
 # The tile's views are the ones that the top was built on. The top's are
-# written from its final database in the same way, one corner a session.
+# written from its final database in the same way, one corner or mode a
+# session.
 
-HANDOFF := build/handoff
-TOP_VIEWS := build/hsr_top/views
+HANDOFF := $(BUILD_DIR)/handoff
+TOP_VIEWS := $(BUILD_DIR)/hsr_top/views
+TOP_VIEW_NAMES := lef SS TT FF func shift
+HANDOFF_FILES := $(foreach block,hsr_tile hsr_top,$(addprefix $(block),.gds .v .spef .lef _func.sdc _shift.sdc \
+	_SS.lib _TT.lib _FF.lib)) hsr_tile_pin_order.txt
 
-.PHONY: handoff
+# Everything is gathered in a folder of its own, which takes the hand-off's
+# name only once it is whole, so a run that fails leaves no hand-off at all
+HANDOFF_PART := $(HANDOFF).part
+ABANDON_HANDOFF := { rm -rf $(HANDOFF_PART) $(TOP_VIEWS)/*.part; exit 1; }
+
+.PHONY: handoff handoff-stage handoff-selftest
 
 handoff: hsr_top-final
-	@mkdir -p $(HANDOFF) $(TOP_VIEWS)
-	for view in lef SS TT FF; do \
-		BLOCK=hsr_top VIEW=$$view VIEW_STAGE=6_final $(OPENROAD) -log $(TOP_VIEWS)/$$view.log \
-			flow/lib/views.tcl > /dev/null || { tail -n 20 $(TOP_VIEWS)/$$view.log; exit 1; }; \
+	$(MAKE) handoff-stage
+
+handoff-stage: hsr_tile-views-stage
+	rm -rf $(HANDOFF) $(HANDOFF_PART) $(TOP_VIEWS)
+	mkdir -p $(HANDOFF_PART) $(TOP_VIEWS)
+
+	for view in $(TOP_VIEW_NAMES); do \
+		BLOCK=hsr_top VIEW=$$view VIEW_STAGE=6_final VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/views.tcl \
+			> $(TOP_VIEWS)/$$view.log 2>&1 || { tail -n 20 $(TOP_VIEWS)/$$view.log; $(ABANDON_HANDOFF); }; \
 	done
+
 	for block in hsr_tile hsr_top; do \
-		cp build/$$block/6_final.gds $(HANDOFF)/$$block.gds; \
-		cp build/$$block/6_final.v $(HANDOFF)/$$block.v; \
-		cp build/$$block/6_final.spef $(HANDOFF)/$$block.spef; \
-		cp build/$$block/views/$$block.lef build/$$block/views/$$block.sdc $(HANDOFF)/; \
-		for corner in SS TT FF; do cp build/$$block/views/$${block}_$$corner.lib $(HANDOFF)/; done; \
+		for kind in gds v spef; do \
+			cp $(BUILD_DIR)/$$block/6_final.$$kind $(HANDOFF_PART)/$$block.$$kind || $(ABANDON_HANDOFF); \
+		done; \
+		for view in .lef _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib; do \
+			cp $(BUILD_DIR)/$$block/views/$$block$$view $(HANDOFF_PART)/ || $(ABANDON_HANDOFF); \
+		done; \
 	done
-	cp flow/hsr_tile/pin_order.txt $(HANDOFF)/hsr_tile_pin_order.txt
+	cp $(TILE_FINAL_VIEWS)/hsr_tile_pin_order.txt $(HANDOFF_PART)/ || $(ABANDON_HANDOFF)
+
+	for name in $(HANDOFF_FILES); do \
+		[ -s $(HANDOFF_PART)/$$name ] || { echo "hand-off view $$name is missing or empty"; $(ABANDON_HANDOFF); }; \
+	done
+	$(PYTHON) flow/lib/liberty_limits.py check $(HANDOFF_PART)/*.lib || $(ABANDON_HANDOFF)
+	mv $(HANDOFF_PART) $(HANDOFF)
 	ls -l $(HANDOFF)
+
+# Self-test of the view checks: each bad input must fail, and leave no view
+VIEW_SELFTEST := $(BUILD_DIR)/views_selftest
+SELFTEST_VIEWS := $(VIEW_SELFTEST)/hsr_tile/views
+
+handoff-selftest: hsr_tile-views-stage
+	rm -rf $(VIEW_SELFTEST)
+	mkdir -p $(SELFTEST_VIEWS)
+	$(PYTHON) flow/lib/liberty_limits.py selftest $(TILE_FINAL_VIEWS)/hsr_tile_SS.lib
+
+# A LEF without the first pin of the order file
+	sed '/^  PIN pair_valid$$/,/^  END pair_valid$$/d' $(TILE_FINAL_VIEWS)/hsr_tile.lef > $(SELFTEST_VIEWS)/hsr_tile.lef
+	if BLOCK=hsr_tile VIEW=pins VIEW_STAGE=6_final VIEW_DIR=$(SELFTEST_VIEWS) $(OPENROAD) flow/lib/views.tcl \
+		> $(SELFTEST_VIEWS)/pins.log 2>&1; then \
+		echo "SELFTEST FAIL: the pin table was written from a LEF that lacks pair_valid"; exit 1; \
+	fi
+	grep -h '^Error' $(SELFTEST_VIEWS)/pins.log
+
+# A block with no database
+	if BUILD_DIR=$(VIEW_SELFTEST) BLOCK=hsr_tile VIEW=SS VIEW_STAGE=6_final VIEW_DIR=$(SELFTEST_VIEWS) $(OPENROAD) flow/lib/views.tcl \
+		> $(SELFTEST_VIEWS)/SS.log 2>&1; then \
+		echo "SELFTEST FAIL: a Liberty view was written with no database"; exit 1; \
+	fi
+	grep -h '^Error' $(SELFTEST_VIEWS)/SS.log
+
+	if ls $(SELFTEST_VIEWS) | grep -v -e '\.log$$' -e '^hsr_tile\.lef$$'; then \
+		echo "SELFTEST FAIL: the failed views left files behind"; exit 1; \
+	fi
+	@echo "SELFTEST PASS"

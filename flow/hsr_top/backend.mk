@@ -4,15 +4,18 @@
 # Stamped like the other top stages, by a hash of each stage's inputs and of
 # the stage before it.
 
-# The routed tile's views: its abstract and its Liberty at each corner, each
-# written in a session of its own
-TILE_FINAL_VIEWS := build/hsr_tile/views
-TILE_FINAL_VIEW_INPUTS := flow/lib/views.tcl flow/lib/kit.tcl flow/hsr_tile/setup.tcl \
-	constraints/hsr_tile.sdc /opt/signoff/sdc.tcl $(wildcard build/hsr_tile/6_final.odb)
+# The routed tile's views: its abstract, its pin table, its Liberty at each
+# corner and its constraints in each mode, each written in a session of its own
+TILE_FINAL_VIEWS := $(BUILD_DIR)/hsr_tile/views
+TILE_FINAL_VIEW_NAMES := lef pins SS TT FF func shift
+TILE_FINAL_VIEW_INPUTS := flow/lib/views.tcl flow/lib/liberty_limits.py flow/lib/kit.tcl flow/lib/floorplan.tcl \
+	flow/hsr_tile/setup.tcl flow/hsr_tile/pin_order.txt constraints/hsr_tile.sdc /opt/signoff/sdc.tcl \
+	$(wildcard $(BUILD_DIR)/hsr_tile/6_final.odb)
 TILE_FINAL_VIEW_KEY := $(call key,$(TOOLS_KEY) 6_final,$(TILE_FINAL_VIEW_INPUTS))
 TILE_FINAL_VIEW_STAMP := $(TILE_FINAL_VIEWS)/.views.$(TILE_FINAL_VIEW_KEY)
-TILE_FINAL_VIEW_FILES := $(TILE_FINAL_VIEWS)/hsr_tile.lef $(TILE_FINAL_VIEWS)/hsr_tile_SS.lib \
-	$(TILE_FINAL_VIEWS)/hsr_tile_TT.lib $(TILE_FINAL_VIEWS)/hsr_tile_FF.lib
+TILE_FINAL_LIBS := $(foreach corner,SS TT FF,$(TILE_FINAL_VIEWS)/hsr_tile_$(corner).lib)
+TILE_FINAL_VIEW_FILES := $(TILE_FINAL_VIEWS)/hsr_tile.lef $(TILE_FINAL_VIEWS)/hsr_tile_pin_order.txt \
+	$(TILE_FINAL_LIBS) $(TILE_FINAL_VIEWS)/hsr_tile_func.sdc $(TILE_FINAL_VIEWS)/hsr_tile_shift.sdc
 $(if $(filter-out $(wildcard $(TILE_FINAL_VIEW_FILES)),$(TILE_FINAL_VIEW_FILES)),$(shell rm -f $(TILE_FINAL_VIEWS)/.views.*))
 
 TOP_CTS_INPUTS := $(TOP_SESSION) flow/lib/clock_tree.tcl flow/lib/clock_gates.tcl flow/lib/4_cts.tcl \
@@ -57,13 +60,18 @@ hsr_tile-views:
 
 hsr_tile-views-stage: $(TILE_FINAL_VIEW_STAMP)
 
+# A view that fails stops the rule with no stamp and no partial file, and a
+# Liberty that fails its check is removed. The log takes the session's whole
+# output, because OpenROAD prints a script's error to standard output only.
 $(TILE_FINAL_VIEW_STAMP):
 	@mkdir -p $(TILE_FINAL_VIEWS)
-	rm -f $(TILE_FINAL_VIEWS)/.views.*
-	for view in lef SS TT FF; do \
-		BLOCK=hsr_tile VIEW=$$view VIEW_STAGE=6_final $(OPENROAD) -log $(TILE_FINAL_VIEWS)/$$view.log \
-			flow/lib/views.tcl > /dev/null || { tail -n 20 $(TILE_FINAL_VIEWS)/$$view.log; exit 1; }; \
+	rm -f $(TILE_FINAL_VIEWS)/.views.* $(TILE_FINAL_VIEW_FILES) $(TILE_FINAL_VIEWS)/*.part
+	for view in $(TILE_FINAL_VIEW_NAMES); do \
+		BLOCK=hsr_tile VIEW=$$view VIEW_STAGE=6_final VIEW_DIR=$(TILE_FINAL_VIEWS) $(OPENROAD) flow/lib/views.tcl \
+			> $(TILE_FINAL_VIEWS)/$$view.log 2>&1 \
+			|| { tail -n 20 $(TILE_FINAL_VIEWS)/$$view.log; rm -f $(TILE_FINAL_VIEWS)/*.part; exit 1; }; \
 	done
+	$(PYTHON) flow/lib/liberty_limits.py check $(TILE_FINAL_LIBS) || { rm -f $(TILE_FINAL_LIBS); exit 1; }
 	touch $@
 
 hsr_top-cts: hsr_top-scan hsr_tile-views
