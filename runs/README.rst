@@ -105,6 +105,8 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 85   top              sign-off of 84    -25.3     -199      +6.1       0         54      9,010       `make_signoff_through`_
 86   tile, rev. 6, N  sign-off of 84    -208.4    -15,980   -17.3      0         159     6,452       `make_signoff_through`_
 86   top              sign-off of 84    -25.3     -199      +6.1       0         54      9,010       `make_signoff_through`_
+87   tile, rev. 7     placement         -31.6     -724      -5.3       n/r       n/a     4,387       `tile_lane_cut`_
+88   tile, rev. 7     final, 5 rounds   -15.2     -150      -2.0       0         0       5,211       `tile_lane_cut`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of both levels' sign-off runs on run
@@ -245,6 +247,13 @@ row removed, gave run 85's figures to the digit and ended both levels
 SIGNOFF OPEN (`make_signoff_through`_). Runs 84 to 86 were built on the RTL
 of commit 9550d82.
 
+Runs 87 and 88 are the tile's RTL of commit 4546b43 (rev. 7), in which the
+lanes and the register file take the fixed sample-to-lane mapping at LANES =
+4, built by make in run 84's build folder. Run 87 placed it with the register
+file's strip of commit 4546b43 and was stopped in the clock stage. Run 88 is
+the tile from its floorplan to GDS with the column of commit d73b102 and no
+routed repair (`tile_lane_cut`_).
+
 .. figure:: hsr_tile_final.png
    :width: 50%
    :alt: hsr_tile of run 84 after routing
@@ -370,3 +379,4 @@ floorplan check holds the placed tile only.
 .. _tile_sixth_pass: tile_sixth_pass.rst
 .. _make_signoff_run: make_signoff_run.rst
 .. _make_signoff_through: make_signoff_through.rst
+.. _tile_lane_cut: tile_lane_cut.rst
