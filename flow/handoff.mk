@@ -3,11 +3,12 @@
 #
 # The tile's views are the ones that the top was built on. The top's are
 # written from its final database in the same way, one corner or mode a
-# session.
+# session, except for its LEF (see below).
 
 HANDOFF := $(BUILD_DIR)/handoff
 TOP_VIEWS := $(BUILD_DIR)/hsr_top/views
-TOP_VIEW_NAMES := lef SS TT FF func shift
+TOP_VIEW_NAMES := SS TT FF func shift
+TOP_ABSTRACT := BLOCK=hsr_top VIEW_STAGE=6_final
 HANDOFF_FILES := $(foreach block,hsr_tile hsr_top,$(addprefix $(block),.gds .v .spef .lef _func.sdc _shift.sdc \
 	_SS.lib _TT.lib _FF.lib)) hsr_tile_pin_order.txt
 
@@ -24,6 +25,14 @@ handoff: hsr_top-final
 handoff-stage: hsr_tile-views-stage
 	rm -rf $(HANDOFF) $(HANDOFF_PART) $(TOP_VIEWS)
 	mkdir -p $(HANDOFF_PART) $(TOP_VIEWS)
+
+# The top's LEF comes from abstract.tcl, because write_abstract_lef alone
+# obstructs the notch and blankets M8 and M9. It is read back in a session of
+# its own.
+	$(TOP_ABSTRACT) ABSTRACT_STEP=write VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/abstract.tcl \
+		> $(TOP_VIEWS)/lef.log 2>&1 || { tail -n 30 $(TOP_VIEWS)/lef.log; $(ABANDON_HANDOFF); }
+	$(TOP_ABSTRACT) ABSTRACT_STEP=readback VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/abstract.tcl \
+		> $(TOP_VIEWS)/lef_readback.log 2>&1 || { tail -n 20 $(TOP_VIEWS)/lef_readback.log; $(ABANDON_HANDOFF); }
 
 	for view in $(TOP_VIEW_NAMES); do \
 		BLOCK=hsr_top VIEW=$$view VIEW_STAGE=6_final VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/views.tcl \
@@ -44,12 +53,15 @@ handoff-stage: hsr_tile-views-stage
 		[ -s $(HANDOFF_PART)/$$name ] || { echo "hand-off view $$name is missing or empty"; $(ABANDON_HANDOFF); }; \
 	done
 	$(PYTHON) flow/lib/liberty_limits.py check $(HANDOFF_PART)/*.lib || $(ABANDON_HANDOFF)
+	$(PYTHON) flow/lib/abstract_lef.py check $(HANDOFF_PART)/hsr_top.lef $(TOP_VIEWS)/hsr_top_abstract.txt \
+		|| $(ABANDON_HANDOFF)
 	mv $(HANDOFF_PART) $(HANDOFF)
 	ls -l $(HANDOFF)
 
 # Self-test of the view checks: each bad input must fail, and leave no view
 VIEW_SELFTEST := $(BUILD_DIR)/views_selftest
 SELFTEST_VIEWS := $(VIEW_SELFTEST)/hsr_tile/views
+SELFTEST_TOP := $(VIEW_SELFTEST)/hsr_top
 
 handoff-selftest: hsr_tile-views-stage
 	rm -rf $(VIEW_SELFTEST)
@@ -74,4 +86,24 @@ handoff-selftest: hsr_tile-views-stage
 	if ls $(SELFTEST_VIEWS) | grep -v -e '\.log$$' -e '^hsr_tile\.lef$$'; then \
 		echo "SELFTEST FAIL: the failed views left files behind"; exit 1; \
 	fi
+
+# The top's abstract from the final database must pass its check, and
+# write_abstract_lef's own abstract, with the notch obstructed, must fail it,
+# as must each spoilt copy
+	mkdir -p $(SELFTEST_TOP)/plain $(SELFTEST_TOP)/readback
+	$(TOP_ABSTRACT) ABSTRACT_STEP=write VIEW_DIR=$(SELFTEST_TOP) $(OPENROAD) flow/lib/abstract.tcl \
+		> $(SELFTEST_TOP)/lef.log 2>&1 || { tail -n 30 $(SELFTEST_TOP)/lef.log; exit 1; }
+	$(TOP_ABSTRACT) VIEW=lef VIEW_DIR=$(SELFTEST_TOP)/plain $(OPENROAD) flow/lib/views.tcl \
+		> $(SELFTEST_TOP)/plain/lef.log 2>&1 || { tail -n 20 $(SELFTEST_TOP)/plain/lef.log; exit 1; }
+	$(PYTHON) flow/lib/abstract_lef.py selftest $(SELFTEST_TOP)/hsr_top.lef $(SELFTEST_TOP)/hsr_top_abstract.txt \
+		$(SELFTEST_TOP)/plain/hsr_top.lef
+
+# An obstruction on a layer that the technology lacks, which OpenROAD must
+# not read back as written
+	sed '0,/^    LAYER M8 ;$$/s//    LAYER M10 ;/' $(SELFTEST_TOP)/hsr_top.lef > $(SELFTEST_TOP)/readback/hsr_top.lef
+	if $(TOP_ABSTRACT) ABSTRACT_STEP=readback VIEW_DIR=$(SELFTEST_TOP)/readback $(OPENROAD) flow/lib/abstract.tcl \
+		> $(SELFTEST_TOP)/readback/lef_readback.log 2>&1; then \
+		echo "SELFTEST FAIL: a LEF with an obstruction on M10 read back as written"; exit 1; \
+	fi
+	grep -h '^Error' $(SELFTEST_TOP)/readback/lef_readback.log
 	@echo "SELFTEST PASS"

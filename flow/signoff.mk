@@ -63,7 +63,7 @@ verdict_top_signoff = ^SIGNOFF PASS
 
 # Self-test: every own check on one bad input, each of which must fail
 SELFTEST_STEPS := four_state_selftest mutant_proof_selftest tile_layout_selftest top_layout_selftest \
-	tile_clocks_selftest top_clocks_selftest scan_shift_selftest flat_timing_selftest
+	tile_clocks_selftest top_clocks_selftest scan_shift_selftest flat_timing_selftest handoff_selftest
 
 step_four_state_selftest = $(PYTHON) flow/checks/four_state.py --selftest
 step_mutant_proof_selftest = $(STEP_MAKE) mutant-proof-selftest
@@ -73,6 +73,7 @@ step_tile_clocks_selftest = CHECK_SELFTEST=1 $(step_tile_clocks)
 step_top_clocks_selftest = CHECK_SELFTEST=1 $(step_top_clocks)
 step_scan_shift_selftest = $(STEP_MAKE) hsr_top-scan-shift-selftest
 step_flat_timing_selftest = $(STEP_MAKE) flat-timing-selftest
+step_handoff_selftest = $(STEP_MAKE) handoff-selftest
 
 .PHONY: signoff signoff-steps checks-selftest
 
