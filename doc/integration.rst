@@ -95,11 +95,19 @@ and their positions follow the outline. The macro has 908 signal pins.
 The primitive pins lie within 26 um of the inner corner, and triangle setup
 should place its port registers there.
 
-The LEF that ``make handoff`` wrote in run 86 describes the macro as its
-518.40 um box and obstructs every layer from M1 to Pad over the whole box, the
-notch included. As it stands it leaves no room for the setup unit in the notch
-and no routing over the macro. An abstract with the L outline and with M8, M9
-and Pad open between the straps has not been written yet.
+The LEF gives the macro's size as its 518.40 um box, since a LEF macro can
+only have a rectangular size, and its obstructions follow the L. The flow
+reads the die outline from the final database and obstructs every layer from
+the implants to M7 over that outline alone, in two rectangles for run 84's L.
+The notch carries no shape on any layer. On M8 the 96 M8 straps are
+obstructions, on M9 the 96 M9 straps are the supply pins, and Pad has no
+shape, so the tracks between the straps on M8 and M9 are left to chip routes.
+No chip route over the abstract has been tried.
+
+Note that the kit's technology LEF defines no OVERLAP layer, so the abstract
+cannot give the L to a placer. OpenROAD's ``check_placement`` reports a cell
+in the notch as an overlap with the macro's box, and the chip flow must allow
+for that when it places the setup unit there.
 
 Layers
 ------
@@ -132,8 +140,8 @@ Layers
 
 The sign-off routing check of run 86 finds no signal net above M7. In the
 layout M8 and M9 carry nothing but the straps, which leave 6.0 um free between
-one strap pair and the next, and nothing is drawn on Pad. The chip can use
-those tracks once the abstract lets it (see `Pins`_).
+one strap pair and the next, and nothing is drawn on Pad. The abstract leaves
+those tracks to the chip (see `Pins`_).
 
 Power grid
 ----------
@@ -630,9 +638,40 @@ Some things are judged by no check at all:
 
 The gaps in power, IR drop and scan are given in their own sections.
 
-``make handoff`` wrote the hand-off views of both levels in run 86 from run
-84's final databases. They are the GDS, LEF, netlist, SPEF, SDC and the Liberty
-at SS, TT and FF, with the tile's pin order. They carry every open item above
-and have not been released. The top's Liberty has 910 pins and 423 setup and
-433 clock-to-output arcs at SS. Neither it nor the top's LEF was read back or
-checked against the layout and the top's own timing.
+``make handoff`` writes the hand-off views of both levels from their final
+databases. The views of run 86, from run 84's databases, carry every open item
+above and have not been released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - view
+     - files, for each level
+     - written by
+   * - layout, netlist, parasitics
+     - ``.gds``, ``.v``, ``.spef``
+     - the final stage
+   * - tile abstract
+     - ``hsr_tile.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, M1 to M5 obstructed over
+       the bounding box of the tile's shapes
+   * - top abstract
+     - ``hsr_top.lef``
+     - flow/lib/abstract.tcl, obstructions over the L (see `Pins`_), checked
+       against the final database and read back in OpenROAD
+   * - timing
+     - ``_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``write_timing_model``, one corner a session, 320 ps input slew limit
+   * - constraints
+     - ``_func.sdc``, ``_shift.sdc``
+     - ``write_sdc``, one mode a session
+   * - tile pin order
+     - ``hsr_tile_pin_order.txt``
+     - from ``hsr_tile.lef``, checked against the tile's pin-order file
+
+The top's LEF in run 86 still obstructed every layer from M1 to Pad over the
+whole box. The abstract described in `Pins`_ was written by the present flow
+from run 84's final database, where its check and its read-back passed. The
+top's Liberty has 910 pins and 423 setup and 433 clock-to-output arcs at SS. It
+has not been checked against the top's own timing.
