@@ -39,8 +39,9 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
 # scan_mode lets the reset pins bypass their synchronisers
 set_case_analysis $test_value [get_ports scan_mode]
 
-# The tile issues zero or four tests a cycle, so its pair_issued[1:0] stay low,
-# and its Liberty gives these pins no arcs
+# The tile issues zero or four tests a cycle, so its pair_issued[1:0] stay low.
+# The synthesised tile drives both pins from a tie-low cell through buffers,
+# and its Liberty gives them no arcs.
 set_case_analysis 0 [get_pins {u_tile*/pair_issued[0] u_tile*/pair_issued[1]}]
 # The tile ties scan_out low until its chains are stitched
 set_case_analysis 0 [get_pins {u_tile*/scan_out[*]}]
