@@ -43,8 +43,6 @@ set_case_analysis $test_value [get_ports scan_mode]
 # The synthesised tile drives both pins from a tie-low cell through buffers,
 # and its Liberty gives them no arcs.
 set_case_analysis 0 [get_pins {u_tile*/pair_issued[0] u_tile*/pair_issued[1]}]
-# The tile ties scan_out low until its chains are stitched
-set_case_analysis 0 [get_pins {u_tile*/scan_out[*]}]
 
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -104,6 +102,13 @@ set_output_delay {*}$core_outside -max $vis_delay $vis_outputs
 set_output_delay {*}$core_outside -min 0 $vis_outputs
 
 # Scan chains 0 to 17 shift on core_clk
+#
+# Chains 0 to 15 are the tiles' own, each from a top pin through buffers to a
+# tile's scan_in and from its scan_out back to a top pin. scan_en only selects
+# the flops' scan inputs, so in func too the tile's first chain flop is timed
+# from scan_in and its last one through scan_out to the top pin, against the
+# same 40% of the cycle. The tile's scan budgets add the top's buffers and wire
+# to this (Brickyard-HSR specification, section Timing budgets).
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
     scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
