@@ -35,23 +35,58 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Pair, fill and evict ports
+# Port budgets
 #
 # Every input is registered at its pin and every output comes from a flop, so
-# the tile side of a port path is a port buffer, at most one gate and a setup
-# time (about 100 ps at SS), or a clock-to-output and a buffer. We keep 160 ps
-# of the 861.8 ps left after uncertainty for the tile and give the top the
-# rest, 861.8 - 160 = 701.8 ps, rounded down to 700 ps.
+# each budget is the top's side of the path. The figures are the worst of the
+# eight tiles on the routed top of run 84, plus 30 ps, rounded up to 10 ps, and
+# never below 700 ps, so the tile keeps at most 161.8 ps of the 861.8 ps left
+# after uncertainty (Brickyard-HSR specification, section Timing budgets).
+# Minimum delays are 0.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ne "scan_en"} { lappend inputs $port }
+
+# Pair bus from the spine and pair status back to it
+set pair_inputs [get_ports {pair_valid pair_end pair_accept pair_record[*] pair_tag[*] pair_row[*]
+    pair_buffer pair_column[*]}]
+set pair_outputs [get_ports {pair_credit pair_issued[*] pair_flushed}]
+set_input_delay {*}$outside -max 700 $pair_inputs
+set_input_delay {*}$outside -min 0 $pair_inputs
+set_output_delay {*}$outside -max 700 $pair_outputs
+set_output_delay {*}$outside -min 0 $pair_outputs
+
+# Fill and evict with the sample store, through the spine
+set fill_inputs [get_ports {fill_grant fill_valid fill_pair[*] fill_data[*]}]
+set swap_outputs [get_ports {fill_req fill_req_fill fill_req_mt[*] fill_req_buffer evict_valid evict_pair[*]
+    evict_mt[*] evict_buffer evict_data[*]}]
+set_input_delay {*}$outside -max 710 $fill_inputs
+set_input_delay {*}$outside -min 0 $fill_inputs
+set_output_delay {*}$outside -max 700 $swap_outputs
+set_output_delay {*}$outside -min 0 $swap_outputs
+
+# Scan chains and reset
+#
+# These hold the top's own port delays, 40% of the cycle on the scan pins and
+# 4 ns on the reset pin in shift, plus the top's buffers and wire to the tile.
+# In func the reset comes from the top's synchroniser instead. scan_en only
+# switches the flops to their scan inputs, so in func the chain's first flop
+# still has its setup check from scan_in and the last flop still drives
+# scan_out through a buffer, both against the func figures.
+if {$mode eq "shift"} {
+    set scan_input_delay 4380
+    set scan_output_delay 4360
+    set reset_delay 4880
+} else {
+    set scan_input_delay 730
+    set scan_output_delay 710
+    set reset_delay 750
 }
-set_input_delay {*}$outside -max 700 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 700 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_input_delay {*}$outside -max $scan_input_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_output_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $reset_delay [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # Scan enable port
 #

@@ -581,6 +581,96 @@ credit check at the hub nor the store's bank selection shares a cycle with the
 long wire. Its extra cycle each way is counted in the credit loop and in the
 swap timing above.
 
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+A tile port's budget is the part of the cycle that the top spends outside the
+tile. It counts from the mean clock arrival at the tile's own registers, as the
+top's budgets count from the top's. On an input it holds the top's launching
+register or port and the buffers and wire to the tile pin. On an output it
+holds the wire and logic from the pin to the top's capturing register, that
+register's setup time and its clock offset from the tile's registers. The tile
+keeps the rest of the cycle, less the 27 ps uncertainty.
+
+=============  =====================================  ==========================================
+interface      tile ports                             top side of the path
+=============  =====================================  ==========================================
+pair bus       ``pair_valid``, ``pair_end``,          spine register, buffers and wire to the pin
+               ``pair_accept``, ``pair_record``,
+               ``pair_tag``, ``pair_row``,
+               ``pair_buffer``, ``pair_column``
+pair status    ``pair_credit``, ``pair_issued``,      pin to the spine register
+               ``pair_flushed``
+fill           ``fill_grant``, ``fill_valid``,        spine register to the pin
+               ``fill_pair``, ``fill_data``
+evict          ``evict_*`` and the swap request       pin to the spine register
+               ``fill_req*``
+scan in        ``scan_in``                            40% of the cycle before the top's pin, then
+                                                      its buffers to the tile
+scan out       ``scan_out``                           wire and any buffers to the top's pin, then
+                                                      40% of the cycle after it
+reset          ``core_rst_n``                         in func the core reset synchroniser's last
+                                                      stage and the reset tree, in shift 4 ns
+                                                      before the top's pin, the bypass and the
+                                                      tree
+=============  =====================================  ==========================================
+
+We measured the top's side on the routed top of run 84 with OpenROAD's STA at
+SS, with the tiles timed by their Liberty and the top's own parasitics, in both
+modes of these constraints. Arrival and required times were read at every tile
+pin. Each tile's mean register arrival comes from flat timing of the same run,
+where it falls 139.6 ps after the tile's clock pin. The worst of the eight tiles
+gives each interface its figure, and the budget is that figure plus a margin of
+30 ps, rounded up to 10 ps (all in ps):
+
+===========  ============================  =======  =======  ======  ======
+interface    worst pin                     func     shift    budget  budget
+                                                             func    shift
+===========  ============================  =======  =======  ======  ======
+pair bus     u_tile7 ``pair_record[70]``     661.5    661.5     700     700
+pair status  u_tile1 ``pair_flushed``        260.8    260.8     700     700
+fill         u_tile7 ``fill_data[128]``      679.6    679.6     710     710
+evict        u_tile5 ``evict_valid``         659.7    659.7     700     700
+scan in      u_tile1 ``scan_in[1]``          698.8  4,343.3     730   4,380
+scan out     u_tile3 ``scan_out[0]``         677.0  4,321.5     710   4,360
+reset        u_tile7 ``core_rst_n``          717.7  4,841.9     750   4,880
+===========  ============================  =======  =======  ======  ======
+
+The margin covers the change in the top's routing and clock tree from one build
+to the next. No budget goes below 700 ps, the flat figure that the tile had
+before, which leaves it about 160 ps for a pin register or a clock-to-output and a
+buffer. The tile's sign-off configuration requires at least that on every port,
+so the pair status and evict outputs keep 700 ps although the top needs less.
+Minimum delays stay at 0 ps.
+
+Against the flat 700 ps, the func budgets are tighter by 10 ps on the fill
+inputs and on ``scan_out``, by 30 ps on ``scan_in`` and by 50 ps on the reset.
+In shift the scan and reset budgets grow by 3.66 to 4.18 ns, which the 10 ns
+cycle still leaves room for. Timed again at SS with these budgets, run 84's
+tile goes from -79.7 to -89.7 ps on the fill inputs (29 of 260 endpoints
+failing instead of 24), from 41.4 to 11.4 ps on ``scan_in``, from 41.0 to
+31.0 ps on ``scan_out`` and from 33.6 to -16.4 ps on the reset input. In shift
+every port path keeps at least 4.96 ns.
+
+The clock offsets are part of the figures. On run 84 the registers of tiles 0
+to 3 are clocked within 8 ps of the top's register mean of 471.7 ps, but those
+of tiles 4 to 7 are 55 to 64 ps earlier, so the right arm sets the input
+figures. The top's clock stage balances the tiles as if their flops were
+clocked one Liberty insertion delay (181.5 ps) after their pins, which is 42 ps
+more than their mean.
+
+The budgets cover delay only. The tile's own sign-off drives every input
+through a BUFx2 and loads every output with 5 fF, while on the routed top of
+run 84 the evict outputs carry up to 39.0 fF, the scan outputs up to 85.6 fF,
+and the reset reaches tiles 4 to 7 with up to 556.5 ps of slew. The top's
+sign-off sees that extra delay through the tile's Liberty, and flat timing sees
+all of it, but the tile's sign-off does not. This is why flat timing finds
+``scan_out[6]`` short by 3.9 ps out of tile 3 and the reset short by 60.3 ps
+into tile 7 although both budgets cover the top's side. The scan outputs of
+run 84 have no port buffer at the top, because the top's constraints then held
+every tile's ``scan_out`` pin at 0. With the pins free, the flow's port
+buffering puts a buffer on all 16 of them (a trial on run 84's floorplan).
+
 Sizes
 -----
 
