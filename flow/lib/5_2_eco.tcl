@@ -84,40 +84,38 @@ foreach inst [$db_block getInsts] {
         dict set dirty [$net getName] $net
     }
 }
-set rerouted 0
-dict for {name net} $dirty {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        $net clearGuides
-        incr rerouted
-    }
-}
-puts "routed repair: [dict size $dirty] nets touched, $rerouted wires removed"
-if {$incremental} {
-    global_route -end_incremental
-} else {
-    global_route -verbose
-}
-
 # The block's repair_rewire says which wires the router gets to route:
 # "touched", the nets above, or "all", every wire but the supplies', so that
-# the block is routed again from its guides. With the touched nets alone,
+# the block is routed again from new guides. With the touched nets alone,
 # the router stopped in its first round on a net that the repair had not
 # touched on the tile (checkConnectivity break, run 67), and on the top it
 # counted 2.86 million markers at 70% of its first round (run 73, routed in
 # a session of its own from the saved database); with every wire, the tile
-# routed to its last round (run 70).
+# routed to its last round (run 70). With every wire, they all go before the
+# global route, which then routes the whole block as the global routing stage
+# did. Global routes of the touched nets alone against the other nets' wires
+# overflowed 323 edges on the tile of run 88 (GRT-0116).
 if {![info exists repair_rewire]} { set repair_rewire touched }
 if {$repair_rewire ni {touched all}} { error "repair_rewire must be touched or all" }
-if {$repair_rewire eq "all"} {
-    foreach net [$db_block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
+set rerouted 0
+foreach net [$db_block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {$repair_rewire eq "touched" && ![dict exists $dirty [$net getName]]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
     }
-    puts "routed repair: $rerouted wires removed in all"
+    $net clearGuides
+}
+puts "routed repair: [dict size $dirty] nets touched, $rerouted wires removed ($repair_rewire)"
+# The whole tile's global routes after the repair overflowed 9 of its edges
+# where the global routing stage had none (run 88, GRT-0116), so the global
+# route goes on with what overflow it has, which the router's rounds then
+# clear and sign-off's routing check judges.
+if {$incremental} {
+    global_route -end_incremental
+} else {
+    global_route -verbose -allow_congestion
 }
 save_stage 5_2_repaired
 set drc_file $block_dir/reports/5_2_eco_drc.rpt
