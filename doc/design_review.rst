@@ -3,8 +3,10 @@ Brickyard-HSR design review
 
 Rows R1 to R14 are the faults found when the plan was reviewed against the
 requirements before design work, each shown with a concrete case. Rows S1 to S5
-are faults found later in changes to the architecture. Bench runs are named as
-the top and tile testbenches name them.
+are faults found later in changes to the architecture. Rows from T1 on come
+from reviews of RTL changes, and a change in which no fault was found has one
+row that lists the cases worked. Bench runs are named as the top and tile
+testbenches name them.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +181,39 @@ the top and tile testbenches name them.
        outputs are ordinary register-to-port paths.
      - top runs "reset_core" and "reset_apb" (no ready while in reset), port
        timing in sign-off, not run yet
+   * - T1
+     - none
+     - No fault was found in the fixed sample-to-lane mapping at LANES = 4,
+       where lane l holds only samples 4w + l and its edge and depth selects,
+       forward, write select and read port use that position alone. The old
+       and new RTL gave the same lane writes and register file for a pair on
+       words 1, 3 and 6 (samples 4 to 7, 12 to 15 and 24 to 27 in three
+       cycles), for pairs on word 3 issued back to back that win, lose and tie
+       against the depth of sample 13 forwarded from C, for samples left
+       uncovered at positions 0, 2 and 3, for an accepted pair, for a fill beat
+       in the cycle of a lane write, for evict reads of every word pair and for
+       2,000 random pairs on three seeds. A k-induction proof that the old and
+       new lanes and register file behind one issue unit keep equal outputs
+       and state after reset passed, and failed on each of two planted faults.
+       The proof and the cases are not kept in the repository.
+     - None needed. ``hsr_tile_issue`` gives lane l position l in every cycle,
+       so after reset no lane holds another lane's sample and the selects that
+       were removed could never fire. Before the first reset edge the two
+       forms can write different entries, but every entry is filled before a
+       pair issues or an evict reads. At LANES = 3 and 5 the lanes and the
+       register file were proven equal to the previous RTL by Yosys
+       equivalence, and the tile passes Verilator lint with -Wall at 3, 4 and 5.
+     - tile runs "forward", "backtoback", "swaps" and "random"
+   * - T2
+     - low
+     - At LANES = 4 the general arms of the new selects are dead, and no bench
+       or check runs another LANES. With the register file's general read
+       port changed to ignore read_sample[1:0], all six tile runs still pass.
+       Verilator lint at LANES = 3 and 5 also stays clean, because the
+       UNUSEDSIGNAL waivers on those inputs hold for every LANES, and coverage
+       leaves code that constants switch off out of its count.
+     - None in this change, because only LANES = 4 is built (see R12). Before
+       LANES = 3 or 5 is chosen, the tile bench must run at that value, or the
+       lanes and register file must be proven equal to a form without the
+       mapping.
+     - no bench run or check in the repository. Open.
