@@ -14,8 +14,10 @@ set repair_rewire all
 # The router's last round after the repair (the first is round 0), as in the
 # routing stage
 set repair_last_round 9
-# Rerouting every wire cost the top about 10 ps of hold (run 73), so hold is
-# repaired with that much more margin than the flow's 5 ps.
-set hold_margin 15
+# Hold is repaired to the flow's 5 ps margin. At 15 ps, as at the top, 4,280
+# endpoints fell within the margin on run 89's routed tile, the repair put
+# 1,387 hold buffers in, and the tile routed again with them read -125.0 ps
+# (from -13.0 ps), the worst an evict output register whose output took a
+# hold buffer's long wire.
 # Pinned, so that a rerun repeats
 set repair_threads 8
