@@ -38,31 +38,45 @@ set_timing_derate -late 1.05 -net_delay
 # Port budgets
 #
 # Every input is registered at its pin and every output comes from a flop, so
-# each budget is the top's side of the path. The figures are the worst of the
-# eight tiles on the routed top of run 84, plus 30 ps, rounded up to 10 ps, and
-# never below 700 ps, so the tile keeps at most 161.8 ps of the 861.8 ps left
-# after uncertainty (Brickyard-HSR specification, section Timing budgets).
-# Minimum delays are 0.
+# each budget is the top's side of the path, counted from the mean clock
+# arrival at the tile's registers. The maximum is the latest of the eight
+# tiles on the routed top of run 84 at SS plus 30 ps, and the minimum of the
+# pair and fill inputs the earliest at FF less 20 ps, each rounded to 10 ps
+# (Brickyard-HSR specification, section Tile port budgets). The scan and
+# reset inputs keep a minimum of 0, since their earliest arrival was not
+# measured.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Pair bus from the spine and pair status back to it
-set pair_inputs [get_ports {pair_valid pair_end pair_accept pair_record[*] pair_tag[*] pair_row[*]
-    pair_buffer pair_column[*]}]
-set pair_outputs [get_ports {pair_credit pair_issued[*] pair_flushed}]
-set_input_delay {*}$outside -max 700 $pair_inputs
-set_input_delay {*}$outside -min 0 $pair_inputs
-set_output_delay {*}$outside -max 700 $pair_outputs
-set_output_delay {*}$outside -min 0 $pair_outputs
+proc port_budget {ports min max} {
+    global outside
+    set found [get_ports $ports]
+    if {![llength $found]} { error "no ports match $ports" }
+    if {[get_property [lindex $found 0] direction] eq "input"} {
+        set_input_delay {*}$outside -max $max $found
+        set_input_delay {*}$outside -min $min $found
+    } else {
+        set_output_delay {*}$outside -max $max $found
+        set_output_delay {*}$outside -min $min $found
+    }
+}
 
-# Fill and evict with the sample store, through the spine
-set fill_inputs [get_ports {fill_grant fill_valid fill_pair[*] fill_data[*]}]
-set swap_outputs [get_ports {fill_req fill_req_fill fill_req_mt[*] fill_req_buffer evict_valid evict_pair[*]
-    evict_mt[*] evict_buffer evict_data[*]}]
-set_input_delay {*}$outside -max 710 $fill_inputs
-set_input_delay {*}$outside -min 0 $fill_inputs
-set_output_delay {*}$outside -max 700 $swap_outputs
-set_output_delay {*}$outside -min 0 $swap_outputs
+# Pair bus from the spine
+port_budget {pair_valid pair_end pair_accept pair_buffer} 30 520
+port_budget {pair_row[*] pair_column[*] pair_tag[*]} 30 580
+port_budget {pair_record[*]} 30 700
+
+# Pair status back to the spine
+port_budget {pair_credit pair_issued[*] pair_flushed} 0 300
+
+# Swap request, fill and evict with the sample store, through the spine
+port_budget {fill_req fill_req_fill fill_req_mt[*] fill_req_buffer} 0 300
+port_budget {fill_grant} 30 470
+port_budget {fill_valid fill_pair[*]} 30 620
+port_budget {fill_data[*]} 30 710
+port_budget {evict_pair[*] evict_mt[*] evict_buffer} 0 470
+port_budget {evict_valid} 0 690
+port_budget {evict_data[*]} 0 550
 
 # Scan chains and reset
 #
@@ -73,20 +87,14 @@ set_output_delay {*}$outside -min 0 $swap_outputs
 # still has its setup check from scan_in and the last flop still drives
 # scan_out through a buffer, both against the func figures.
 if {$mode eq "shift"} {
-    set scan_input_delay 4380
-    set scan_output_delay 4360
-    set reset_delay 4880
+    port_budget {scan_in[*]} 0 4380
+    port_budget {scan_out[*]} 0 4360
+    port_budget {core_rst_n} 0 4880
 } else {
-    set scan_input_delay 730
-    set scan_output_delay 710
-    set reset_delay 750
+    port_budget {scan_in[*]} 0 730
+    port_budget {scan_out[*]} 0 710
+    port_budget {core_rst_n} 0 750
 }
-set_input_delay {*}$outside -max $scan_input_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $scan_output_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max $reset_delay [get_ports core_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # Scan enable port
 #

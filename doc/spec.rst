@@ -619,38 +619,51 @@ We measured the top's side on the routed top of run 84 with OpenROAD's STA at
 SS, with the tiles timed by their Liberty and the top's own parasitics, in both
 modes of these constraints. Arrival and required times were read at every tile
 pin. Each tile's mean register arrival comes from flat timing of the same run,
-where it falls 139.6 ps after the tile's clock pin. The worst of the eight tiles
-gives each interface its figure, and the budget is that figure plus a margin of
-30 ps, rounded up to 10 ps (all in ps):
+where it falls 139.6 ps after the tile's clock pin. The latest of the eight
+tiles gives each group of ports its figure, and the maximum budget is that
+figure plus a margin of 30 ps, rounded up to 10 ps. The earliest arrival comes
+from flat timing of run 84 at FF, against each tile's mean register arrival
+there, and the minimum budget is that figure less 20 ps, rounded down to 10 ps
+(all in ps):
 
-===========  ============================  =======  =======  ======  ======
-interface    worst pin                     func     shift    budget  budget
-                                                             func    shift
-===========  ============================  =======  =======  ======  ======
-pair bus     u_tile7 ``pair_record[70]``     661.5    661.5     700     700
-pair status  u_tile1 ``pair_flushed``        260.8    260.8     700     700
-fill         u_tile7 ``fill_data[128]``      679.6    679.6     710     710
-evict        u_tile5 ``evict_valid``         659.7    659.7     700     700
-scan in      u_tile1 ``scan_in[1]``          698.8  4,343.3     730   4,380
-scan out     u_tile3 ``scan_out[0]``         677.0  4,321.5     710   4,360
-reset        u_tile7 ``core_rst_n``          717.7  4,841.9     750   4,880
-===========  ============================  =======  =======  ======  ======
+==============================================  ========  =======  =======  =====
+ports                                           latest    max      max      min
+                                                at SS     func     shift
+==============================================  ========  =======  =======  =====
+``pair_valid``, ``pair_end``, ``pair_accept``,     487.3      520      520     30
+``pair_buffer``
+``pair_row``, ``pair_column``, ``pair_tag``        548.4      580      580     30
+``pair_record``                                    661.5      700      700     30
+``fill_grant``                                     434.0      470      470     30
+``fill_valid``, ``fill_pair``                      587.4      620      620     30
+``fill_data``                                      679.6      710      710     30
+``scan_in``                                        698.8      730    4,380      0
+``core_rst_n``                                     717.7      750    4,880      0
+``pair_credit``, ``pair_issued``,                  260.8      300      300      0
+``pair_flushed``
+``fill_req``, ``fill_req_fill``,                   265.8      300      300      0
+``fill_req_mt``, ``fill_req_buffer``
+``evict_pair``, ``evict_mt``, ``evict_buffer``     432.1      470      470      0
+``evict_valid``                                    659.7      690      690      0
+``evict_data``                                     520.0      550      550      0
+``scan_out``                                       677.0      710    4,360      0
+==============================================  ========  =======  =======  =====
 
-The margin covers the change in the top's routing and clock tree from one build
-to the next. No budget goes below 700 ps, the flat figure that the tile had
-before, which leaves it about 160 ps for a pin register or a clock-to-output and a
-buffer. The tile's sign-off configuration requires at least that on every port,
-so the pair status and evict outputs keep 700 ps although the top needs less.
-Minimum delays stay at 0 ps.
+The margins cover the change in the top's routing and clock tree from one
+build to the next. The earliest pair and fill inputs arrive 46.9 ps after the
+tile's mean register clock at FF (``fill_data[216]`` of tile 2, in shift; 49.7
+ps in func), and no input buffer of any tile sees data earlier than 39.2 ps.
+The earliest arrival at the scan and reset inputs was not measured, so
+they keep a minimum of 0 ps. Outputs keep a minimum of 0 ps, which leaves the top's own hold
+checks to the top.
 
-Against the flat 700 ps, the func budgets are tighter by 10 ps on the fill
-inputs and on ``scan_out``, by 30 ps on ``scan_in`` and by 50 ps on the reset.
-In shift the scan and reset budgets grow by 3.66 to 4.18 ns, which the 10 ns
-cycle still leaves room for. Timed again at SS with these budgets, run 84's
-tile goes from -79.7 to -89.7 ps on the fill inputs (29 of 260 endpoints
-failing instead of 24), from 41.4 to 11.4 ps on ``scan_in``, from 41.0 to
-31.0 ps on ``scan_out`` and from 33.6 to -16.4 ps on the reset input. In shift
-every port path keeps at least 4.96 ns.
+A budget per group of ports, rather than one per interface, keeps the tile
+from spending its own cycle on a margin that only the slowest pins of the top
+need. With one budget of 700 ps on the pair bus, ``pair_valid`` reached the
+arrival gate's enables 17.4 ps late on run 89's tile, where the top delivers
+it 174 ps earlier than ``pair_record``. With minimum delays of 0 ps, the reset
+and fill inputs of run 89 missed hold at FF by up to 18.3 ps, although the top
+never delivers them that early.
 
 The clock offsets are part of the figures. On run 84 the registers of tiles 0
 to 3 are clocked within 8 ps of the top's register mean of 471.7 ps, but those
