@@ -40,11 +40,9 @@ set_timing_derate -late 1.05 -net_delay
 # Every input is registered at its pin and every output comes from a flop, so
 # each budget is the top's side of the path, counted from the mean clock
 # arrival at the tile's registers. The maximum is the latest of the eight
-# tiles on the routed top of run 84 at SS plus 30 ps, and the minimum of the
-# pair and fill inputs the earliest at FF less 20 ps, each rounded to 10 ps
-# (Brickyard-HSR specification, section Tile port budgets). The scan and
-# reset inputs keep a minimum of 0, since their earliest arrival was not
-# measured.
+# tiles on the routed top of run 84 at SS plus 30 ps, rounded up to 10 ps
+# (Brickyard-HSR specification, section Tile port budgets). Minimum delays
+# are 0, since the earliest arrival at every pin has not been measured.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -62,18 +60,18 @@ proc port_budget {ports min max} {
 }
 
 # Pair bus from the spine
-port_budget {pair_valid pair_end pair_accept pair_buffer} 30 520
-port_budget {pair_row[*] pair_column[*] pair_tag[*]} 30 580
-port_budget {pair_record[*]} 30 700
+port_budget {pair_valid pair_end pair_accept pair_buffer} 0 520
+port_budget {pair_row[*] pair_column[*] pair_tag[*]} 0 580
+port_budget {pair_record[*]} 0 700
 
 # Pair status back to the spine
 port_budget {pair_credit pair_issued[*] pair_flushed} 0 300
 
 # Swap request, fill and evict with the sample store, through the spine
 port_budget {fill_req fill_req_fill fill_req_mt[*] fill_req_buffer} 0 300
-port_budget {fill_grant} 30 470
-port_budget {fill_valid fill_pair[*]} 30 620
-port_budget {fill_data[*]} 30 710
+port_budget {fill_grant} 0 470
+port_budget {fill_valid fill_pair[*]} 0 620
+port_budget {fill_data[*]} 0 710
 port_budget {evict_pair[*] evict_mt[*] evict_buffer} 0 470
 port_budget {evict_valid} 0 690
 port_budget {evict_data[*]} 0 550

@@ -621,49 +621,44 @@ modes of these constraints. Arrival and required times were read at every tile
 pin. Each tile's mean register arrival comes from flat timing of the same run,
 where it falls 139.6 ps after the tile's clock pin. The latest of the eight
 tiles gives each group of ports its figure, and the maximum budget is that
-figure plus a margin of 30 ps, rounded up to 10 ps. The earliest arrival comes
-from flat timing of run 84 at FF, against each tile's mean register arrival
-there, and the minimum budget is that figure less 20 ps, rounded down to 10 ps
-(all in ps):
+figure plus a margin of 30 ps, rounded up to 10 ps (all in ps):
 
-==============================================  ========  =======  =======  =====
-ports                                           latest    max      max      min
+==============================================  ========  =======  =======
+ports                                           latest    max      max
                                                 at SS     func     shift
-==============================================  ========  =======  =======  =====
-``pair_valid``, ``pair_end``, ``pair_accept``,     487.3      520      520     30
+==============================================  ========  =======  =======
+``pair_valid``, ``pair_end``, ``pair_accept``,     487.3      520      520
 ``pair_buffer``
-``pair_row``, ``pair_column``, ``pair_tag``        548.4      580      580     30
-``pair_record``                                    661.5      700      700     30
-``fill_grant``                                     434.0      470      470     30
-``fill_valid``, ``fill_pair``                      587.4      620      620     30
-``fill_data``                                      679.6      710      710     30
-``scan_in``                                        698.8      730    4,380      0
-``core_rst_n``                                     717.7      750    4,880      0
-``pair_credit``, ``pair_issued``,                  260.8      300      300      0
+``pair_row``, ``pair_column``, ``pair_tag``        548.4      580      580
+``pair_record``                                    661.5      700      700
+``fill_grant``                                     434.0      470      470
+``fill_valid``, ``fill_pair``                      587.4      620      620
+``fill_data``                                      679.6      710      710
+``scan_in``                                        698.8      730    4,380
+``core_rst_n``                                     717.7      750    4,880
+``pair_credit``, ``pair_issued``,                  260.8      300      300
 ``pair_flushed``
-``fill_req``, ``fill_req_fill``,                   265.8      300      300      0
+``fill_req``, ``fill_req_fill``,                   265.8      300      300
 ``fill_req_mt``, ``fill_req_buffer``
-``evict_pair``, ``evict_mt``, ``evict_buffer``     432.1      470      470      0
-``evict_valid``                                    659.7      690      690      0
-``evict_data``                                     520.0      550      550      0
-``scan_out``                                       677.0      710    4,360      0
-==============================================  ========  =======  =======  =====
+``evict_pair``, ``evict_mt``, ``evict_buffer``     432.1      470      470
+``evict_valid``                                    659.7      690      690
+``evict_data``                                     520.0      550      550
+``scan_out``                                       677.0      710    4,360
+==============================================  ========  =======  =======
 
 The margins cover the change in the top's routing and clock tree from one
-build to the next. The earliest pair and fill inputs arrive 46.9 ps after the
-tile's mean register clock at FF (``fill_data[216]`` of tile 2, in shift; 49.7
-ps in func), and no input buffer of any tile sees data earlier than 39.2 ps.
-The earliest arrival at the scan and reset inputs was not measured, so
-they keep a minimum of 0 ps. Outputs keep a minimum of 0 ps, which leaves the top's own hold
-checks to the top.
+build to the next. Minimum delays are 0 ps. Flat timing of run 84 at FF finds
+the earliest pair and fill data 46.9 ps after the tile's mean register clock
+(``fill_data[216]`` of tile 2), but that covers only the pins that enter the
+tile through its input buffer directly. Where run 84's tile had a hold buffer
+in front of the input buffer, and at the scan and reset inputs, the earliest
+arrival at the pin was not measured.
 
 A budget per group of ports, rather than one per interface, keeps the tile
 from spending its own cycle on a margin that only the slowest pins of the top
 need. With one budget of 700 ps on the pair bus, ``pair_valid`` reached the
 arrival gate's enables 17.4 ps late on run 89's tile, where the top delivers
-it 174 ps earlier than ``pair_record``. With minimum delays of 0 ps, the reset
-and fill inputs of run 89 missed hold at FF by up to 18.3 ps, although the top
-never delivers them that early.
+it 174 ps earlier than ``pair_record``.
 
 The clock offsets are part of the figures. On run 84 the registers of tiles 0
 to 3 are clocked within 8 ps of the top's register mean of 471.7 ps, but those

@@ -18,54 +18,54 @@ input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.03, 0.47]
+input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "pair_valid"
-input_ns = [0.03, 0.52]
+input_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = "pair_end"
-input_ns = [0.03, 0.52]
+input_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = "pair_accept"
-input_ns = [0.03, 0.52]
+input_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = "pair_buffer"
-input_ns = [0.03, 0.52]
+input_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = "pair_row*"
-input_ns = [0.03, 0.58]
+input_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = "pair_column*"
-input_ns = [0.03, 0.58]
+input_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = "pair_tag*"
-input_ns = [0.03, 0.58]
+input_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = "pair_record*"
-input_ns = [0.03, 0.70]
+input_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "fill_valid"
-input_ns = [0.03, 0.62]
+input_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "fill_pair*"
-input_ns = [0.03, 0.62]
+input_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "fill_data*"
-input_ns = [0.03, 0.71]
+input_ns = [0.0, 0.71]
 
 [[timing.port]]
 name = "scan_in*"
