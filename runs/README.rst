@@ -107,6 +107,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 86   top              sign-off of 84    -25.3     -199      +6.1       0         54      9,010       `make_signoff_through`_
 87   tile, rev. 7     placement         -31.6     -724      -5.3       n/r       n/a     4,387       `tile_lane_cut`_
 88   tile, rev. 7     final, 5 rounds   -15.2     -150      -2.0       0         0       5,211       `tile_lane_cut`_
+89   tile, rev. 7     sign-off          -17.4     -441      -18.3      0         0       5,228       `tile_lane_cut`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of both levels' sign-off runs on run
@@ -252,7 +253,10 @@ lanes and the register file take the fixed sample-to-lane mapping at LANES =
 4, built by make in run 84's build folder. Run 87 placed it with the register
 file's strip of commit 4546b43 and was stopped in the clock stage. Run 88 is
 the tile from its floorplan to GDS with the column of commit d73b102 and no
-routed repair (`tile_lane_cut`_).
+routed repair (`tile_lane_cut`_). Run 89 is the tile from its floorplan at
+commit fcf20c4, with the port budgets per interface and the routed repair,
+whose hold margin commit 22e74a8 then set to 5 ps before the repair ran
+again on the same routed database; its sign-off ran at commit 22e74a8.
 
 .. figure:: hsr_tile_final.png
    :width: 50%

@@ -104,3 +104,72 @@ with no routed repair. The tile's sign-off has not run on run 88 yet. The
 port budgets are the project's own and are derived again from the top's
 measured boundary paths in the specification's Timing budgets section; the
 remaining port misses are judged against those.
+
+Run 89: the routed repair
+-------------------------
+
+Run 89 is the tile from its floorplan through make at commit fcf20c4, with
+the port budgets per interface of commit cdf3c82 and the routed repair on.
+The repair stage first failed on run 88's routed tile: it routed the nets it
+had touched against the other nets' wires and overflowed 323 edges
+(GRT-0116). Since every wire is routed again anyway, the stage now removes
+every wire before its global route, which then routes the whole block, and
+goes on past what overflow is left for the router to clear (9 edges on run
+88's tile, none on run 89's)::
+
+    summary stage 3_place wns_ps 0.0 tns_ps 0.0 setup_slack_ps 16.4 hold_slack_ps -5.2 cells 33938
+    summary stage 4_cts wns_ps -45.2 tns_ps -605.2 setup_slack_ps -45.2 hold_slack_ps -14.6 cells 36576
+    summary stage 5_1_grt wns_ps -14.2 tns_ps -415.0 setup_slack_ps -14.2 hold_slack_ps -18.9 cells 36703
+    [INFO DRT-0199]   Number of violations = 0.
+    summary stage 5_2_routed wns_ps -13.0 tns_ps -224.9 setup_slack_ps -13.0 hold_slack_ps -19.9 cells 36703
+
+At the 15 ps hold margin that the top uses, the repair found 4,280 endpoints
+within the margin and put in 1,387 hold buffers. After routing again the tile
+read -125.0 ps (TNS -3,249.3 ps) and -20.9 ps of hold. The worst path was an
+evict output register whose output net also took a hold buffer's long wire
+(16.1 fF, 212 ps of slew). At the flow's 5 ps margin (commit 22e74a8) the
+repair put in 55 hold buffers, the router reached no marker, and the stage
+ended at -15.4 ps (TNS -354.0 ps) and -20.3 ps of hold, about where it
+started.
+
+The tile's sign-off ran on this database at commit 22e74a8 (``make
+signoff-step-tile_signoff``, 09:03 to 09:09, with the layout, clock and scan
+shift checks after it)::
+
+    FAIL  electrical   ... nothing fails under the pending row hsr_tile:electrical: remove the row
+    OPEN  slack
+    FAIL  lvs          ... nothing fails under the pending row hsr_tile:lvs: remove the row
+    FAIL  routing      ... nothing fails under the pending row hsr_tile:routing: remove the row
+    FAIL  clocks       ... nothing fails under the pending row hsr_tile:clocks: remove the row
+    PASS  drc          3 of 3 items passed, 334 s
+    fail setup/func/SS: -0.017371 ns (at least 0), pair_valid to u_pair_buffer/u_arrive_gate/u_icg_copy24/ENA; 53 of 13539 endpoints miss
+    fail output_setup/func/SS: -0.000567 ns (at least 0), u_ctrl/evict_data[29]_reg/QN to evict_data[29]; 1 of 280 endpoints miss
+    fail hold/func/FF: -0.018348 ns (at least 0), core_rst_n to rst_n_reg/D; 84 of 13539 endpoints miss
+    SIGNOFF FAIL hsr_tile (not signed off): 22 passed; failed: routing, lvs, clocks, electrical; open: slack
+
+Routing, lvs, clock-pin slew and every electrical item now pass, and the
+verdict is FAIL only because their pending rows had nothing left under them.
+What is left is timing at the ports. ``pair_valid`` reaches 24 and more copies
+of the pair slots' arrival gate through one buffer, and a gate's clock pin is
+clocked about 57 ps before the mean register, so the enable missed against the
+700 ps budget of the whole pair bus. The reset and fill inputs miss hold at FF
+against minimum delays of 0 ps. The layout targets (51.9%, region 16%, SLVT
+3.8%, 821 pins on the left edge), the clock targets (insertion 154.9 ps) and
+the scan shift (two chains of 3,288) pass.
+
+=============================  ============  ===========  ==================
+figure                         run 84        run 88       run 89
+=============================  ============  ===========  ==================
+setup at SS                    -208.4 ps     -15.2 ps     -17.4 ps
+hold at FF                     -17.3 ps      -2.0 ps      -18.3 ps
+router markers                 159           0            0
+lvs shorts                     23            not run      0
+clock-pin slew at TT           73.6 ps       not run      within 60 ps
+slew pins at SS                823           not run      0
+die                            11,512.8 um²  8,940.5 um²  8,940.5 um²
+=============================  ============  ===========  ==================
+
+Run 84's and run 89's figures are the sign-off's, run 88's the final stage's.
+The budgets were then split by group of ports (commits 97f79f6 and a8d89e3,
+specification, Tile port budgets), so that ``pair_valid`` and the other pair
+controls are budgeted at what the top needs.
