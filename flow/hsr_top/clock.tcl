@@ -9,6 +9,88 @@ set_wire_rc -clock -layer M5
 # Clock gates, one copy for every 16 registers, each beside its group
 source flow/lib/clock_gates.tcl
 split_clock_gates 16 ICGx4_ASAP7_75t_SL
+
+# Copies whose registers lie on both sides of a macro
+#
+# The split by location knows no macros. On run 84 two copies in the hub
+# clocked registers on both sides of a primary memory, their leaf buffers
+# stood on one side, and the leaf nets went round the memory's end on M2 and
+# M3 (119 um of wire for 39 um of spread). Their 22 registers read up to
+# 123.8 ps of clock slew at TT against sign-off's 60 ps. Each such group is
+# split at the macro, and the far side gets a copy of its own.
+proc straddled_macro {pins} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set left 0
+        set right 0
+        set below 0
+        set above 0
+        foreach pin $pins {
+            lassign $pin iterm x y
+            set beside [expr {$y >= [$box yMin] && $y <= [$box yMax]}]
+            set over [expr {$x >= [$box xMin] && $x <= [$box xMax]}]
+            if {$beside && $x < [$box xMin]} { incr left }
+            if {$beside && $x > [$box xMax]} { incr right }
+            if {$over && $y < [$box yMin]} { incr below }
+            if {$over && $y > [$box yMax]} { incr above }
+        }
+        if {$left && $right} { return [list $inst x [expr {([$box xMin] + [$box xMax]) / 2}]] }
+        if {$below && $above} { return [list $inst y [expr {([$box yMin] + [$box yMax]) / 2}]] }
+    }
+    return {}
+}
+proc gate_pins {gate} {
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lappend pins [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    return $pins
+}
+proc pins_centre {pins} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        incr x [lindex $pin 1]
+        incr y [lindex $pin 2]
+    }
+    return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+set db_block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set work [lmap inst [$db_block getInsts] { expr {[$inst getMaster] eq $gate_master ? $inst : [continue]} }]
+set sides 0
+while {[llength $work]} {
+    set work [lassign $work gate]
+    set pins [gate_pins $gate]
+    set macro [straddled_macro $pins]
+    if {![llength $macro]} continue
+    lassign $macro inst axis middle
+    set index [expr {$axis eq "x" ? 1 : 2}]
+    set near {}
+    set far {}
+    foreach pin $pins {
+        if {[lindex $pin $index] < $middle} { lappend near $pin } else { lappend far $pin }
+    }
+    set copy [odb::dbInst_create $db_block $gate_master [$gate getName]_side$sides]
+    foreach term {CLK ENA SE} { [$copy findITerm $term] connect [[$gate findITerm $term] getNet] }
+    set net [odb::dbNet_create $db_block [[[$gate findITerm GCLK] getNet] getName]_side$sides]
+    [$copy findITerm GCLK] connect $net
+    foreach pin $far {
+        [lindex $pin 0] disconnect
+        [lindex $pin 0] connect $net
+    }
+    if {[$gate getGroup] ne "NULL"} { [$gate getGroup] addInst $copy }
+    $gate setLocation {*}[pins_centre $near]
+    $copy setLocation {*}[pins_centre $far]
+    $copy setPlacementStatus PLACED
+    puts [format "clock gate %s: %d registers on one side of %s, %d on the other" \
+        [$gate getName] [llength $near] [$inst getName] [llength $far]]
+    lappend work $gate $copy
+    incr sides
+}
+puts "clock gates: $sides copies added at macros"
 claim_region_cells
 detailed_placement
 
@@ -352,18 +434,25 @@ claim_region_cells
 detailed_placement
 estimate_parasitics -placement
 
-# The tiles' reset on a net of its own
+# The tiles' reset on a tree of its own
 #
-# The core reset's synchroniser stands by its pin at the left edge, and its
-# net also reaches the hub's and the store's registers, so the repair's
-# buffer tree carried the tiles' core_rst_n pins through the hub's branches:
-# on run 79 the clock stage ended at -80.7 ps on the paths into u_tile7
-# (753 ps of data path across the die), where run 78 had ended at -3.8 ps.
-# A buffer beside the reset's last gate now drives the eight tile pins alone,
-# and the clock stage's electrical repair buffers that net by itself: the
-# same stage on run 79's scan database then ended at -13.0 ps, on input
-# paths (run 81, run record Top clock stage: port registers and memory clock
-# pins). This is not a clock matter; it stands here, the top's own hook
+# The core reset's synchroniser stands on the die's left side (at 73, 178
+# um on run 84), and its net also reaches the hub's and the store's
+# registers, so the repair's buffer tree once carried the tiles' core_rst_n
+# pins through the hub's branches (run 79, -80.7 ps into u_tile7). A net of
+# their own (run 81) ended that, but the repair then hung the pins on its
+# long-wire buffers, because a tile pin has no slew limit in the tile's
+# Liberty. On run 84 one BUFx24 drove the four right-arm pins, u_tile7's pin
+# saw 552.5 ps of slew at SS, and flat timing found the path into u_tile7's
+# rst_n register 60.3 ps short, where the tile's scalar setup on the pin
+# gave +44.7 ps.
+#
+# A buffer beside the reset's last gate now drives one buffer for each arm,
+# placed at the centre of its four pins in the spine, and each arm buffer
+# drives a buffer beside every tile pin. The pin buffers and their nets are
+# dont_touch, so that no later repair takes them out or hangs a pin on a
+# long wire again. The electrical repair below buffers the long wires to the
+# arms. This is not a clock matter; it stands here, the top's own hook
 # nearest before that repair, so that a change to it rebuilds the top from
 # the clock stage on.
 proc reset_root {iterm} {
@@ -376,6 +465,16 @@ proc reset_root {iterm} {
         set net [[$driver findITerm A] getNet]
     }
 }
+proc reset_buffer {name master location input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm Y] connect $net
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $net
+}
 set tile_resets {}
 foreach inst [$db_block getInsts] {
     if {[[$inst getMaster] getName] ne "hsr_tile"} continue
@@ -383,15 +482,31 @@ foreach inst [$db_block getInsts] {
 }
 lassign [reset_root [lindex $tile_resets 0]] reset_driver reset_net
 puts "tile resets from [$reset_driver getName] on [$reset_net getName]"
-set reset_buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] tile_reset_root]
-[$reset_buffer findITerm A] connect $reset_net
-set tile_reset_net [odb::dbNet_create $db_block tile_reset]
-[$reset_buffer findITerm Y] connect $tile_reset_net
-$reset_buffer setLocation {*}[$reset_driver getLocation]
-$reset_buffer setPlacementStatus PLACED
-foreach iterm $tile_resets {
-    $iterm disconnect
-    $iterm connect $tile_reset_net
+foreach iterm $tile_resets { $iterm disconnect }
+set tile_reset [reset_buffer tile_reset_root BUFx16f_ASAP7_75t_SL [$reset_driver getLocation] $reset_net]
+foreach {arm tiles} {upper {u_tile0 u_tile1 u_tile2 u_tile3} right {u_tile4 u_tile5 u_tile6 u_tile7}} {
+    set pins [lmap iterm $tile_resets { expr {[[$iterm getInst] getName] in $tiles ? $iterm : [continue]} }]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [pin_centre $iterm] px py
+        incr x $px
+        incr y $py
+    }
+    set arm_net [reset_buffer tile_reset_$arm BUFx12f_ASAP7_75t_R \
+        [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] $tile_reset]
+    foreach iterm $pins {
+        set name tile_reset_[[$iterm getInst] getName]
+        set pin_net [reset_buffer $name BUFx4f_ASAP7_75t_R [pin_centre $iterm] $arm_net]
+        $iterm connect $pin_net
+
+        # global_connect skips a dont_touch cell (ODB-0383), so its supplies
+        # are joined here
+        set buffer [$db_block findInst $name]
+        foreach supply {VDD VSS} { [$buffer findITerm $supply] connect [$db_block findNet $supply] }
+        $buffer setDoNotTouch 1
+        $pin_net setDoNotTouch 1
+    }
 }
 claim_region_cells
 detailed_placement
