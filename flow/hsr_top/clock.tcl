@@ -17,7 +17,10 @@ split_clock_gates 16 ICGx4_ASAP7_75t_SL
 # stood on one side, and the leaf nets went round the memory's end on M2 and
 # M3 (119 um of wire for 39 um of spread). Their 22 registers read up to
 # 123.8 ps of clock slew at TT against sign-off's 60 ps. Each such group is
-# split at the macro, and the far side gets a copy of its own.
+# split at the macro, and the far side gets a copy of its own. On run 84's
+# scan database this added ten copies, and on the global routes after it no
+# register clock pin was over 60 ps at TT, where run 84 had 23 up to 149.1
+# ps (run record Top clock stage: clock gates at the memories).
 proc straddled_macro {pins} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -452,9 +455,11 @@ estimate_parasitics -placement
 # drives a buffer beside every tile pin. The pin buffers and their nets are
 # dont_touch, so that no later repair takes them out or hangs a pin on a
 # long wire again. The electrical repair below buffers the long wires to the
-# arms. This is not a clock matter; it stands here, the top's own hook
-# nearest before that repair, so that a change to it rebuilds the top from
-# the clock stage on.
+# arms. On run 84's scan database every tile pin then saw 15 to 17 ps of
+# slew at SS after the clock stage and 17 to 19 ps at global routing (run
+# record Top clock stage: the tiles' reset on a buffered tree). This is not
+# a clock matter; it stands here, the top's own hook nearest before that
+# repair, so that a change to it rebuilds the top from the clock stage on.
 proc reset_root {iterm} {
     set net [$iterm getNet]
     while {1} {
