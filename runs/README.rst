@@ -108,6 +108,9 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 87   tile, rev. 7     placement         -31.6     -724      -5.3       n/r       n/a     4,387       `tile_lane_cut`_
 88   tile, rev. 7     final, 5 rounds   -15.2     -150      -2.0       0         0       5,211       `tile_lane_cut`_
 89   tile, rev. 7     sign-off          -17.4     -441      -18.3      0         0       5,228       `tile_lane_cut`_
+90   top              scan              n/r       n/r       n/r        n/a       n/a     n/r         none
+91   tile, rev. 7     sign-off          -17.2     -210      -6.1       0         0       5,239       `tile_lane_cut`_
+92   top              in progress       n/a       n/a       n/a        n/a       n/a     n/a         none
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of both levels' sign-off runs on run
@@ -256,7 +259,16 @@ the tile from its floorplan to GDS with the column of commit d73b102 and no
 routed repair (`tile_lane_cut`_). Run 89 is the tile from its floorplan at
 commit fcf20c4, with the port budgets per interface and the routed repair,
 whose hold margin commit 22e74a8 then set to 5 ps before the repair ran
-again on the same routed database; its sign-off ran at commit 22e74a8.
+again on the same routed database; its sign-off ran at commit 22e74a8. Run
+90 is the top from its floorplan to its scan stage on run 89's tile, by make
+at commit 22e74a8, run for the outline that the smaller tile gives: a 466.56
+um box with a 233.28 um notch, the L core 53.7% used (its placement read
+-243.3 ps, not looked into, since the tile changed again). Run 91 is the tile
+from its floorplan at commit a8d89e3 with the port budgets per group of
+ports, and its sign-off at commit 3aef89a. Run 92 is the top from its
+floorplan on run 91's tile by make at commit 8af4e35, with the top's clock stage, reset
+tree and dont-use changes of that commit; it was still running when these
+notes were written.
 
 .. figure:: hsr_tile_final.png
    :width: 50%

@@ -173,3 +173,61 @@ Run 84's and run 89's figures are the sign-off's, run 88's the final stage's.
 The budgets were then split by group of ports (commits 97f79f6 and a8d89e3,
 specification, Tile port budgets), so that ``pair_valid`` and the other pair
 controls are budgeted at what the top needs.
+
+Run 91: budgets per group of ports
+----------------------------------
+
+Run 91 is the tile from its floorplan through make at commit a8d89e3, 09:53
+to 10:42, with the port budgets per group of ports and minimum input delays
+of 0 ps::
+
+    summary stage 3_place wns_ps 0.0 tns_ps 0.0 setup_slack_ps 0.4 hold_slack_ps -5.2 cells 33902
+    summary stage 4_cts wns_ps -46.9 tns_ps -2392.0 setup_slack_ps -46.9 hold_slack_ps -4.7 cells 36672
+    summary stage 5_1_grt wns_ps -12.8 tns_ps -106.0 setup_slack_ps -12.8 hold_slack_ps -10.8 cells 36744
+    [INFO DRT-0199]   Number of violations = 0.
+    summary stage 5_2_routed wns_ps -12.6 tns_ps -46.4 setup_slack_ps -12.6 hold_slack_ps -11.0 cells 36744
+    summary stage 5_2_eco wns_ps -16.9 tns_ps -125.9 setup_slack_ps -16.9 hold_slack_ps -9.7 cells 36831
+
+The router reached no marker after five rounds in 15.3 minutes, and again
+after the routed repair, which put in 42 hold buffers. The tile's sign-off and
+the own checks ran at commit 3aef89a (``make signoff-step-tile_layout
+signoff-step-tile_clocks signoff-step-scan_shift``, 10:44 to 10:50)::
+
+    fail setup/func/SS: -0.017217 ns (at least 0), pair_record[148] to u_pair_buffer/arrive_entry[148]_reg/D; 49 of 13539 endpoints miss, by 0.21 ns in all
+    fail hold/func/FF: -0.006149 ns (at least 0), core_rst_n to rst_n_reg/D; 17 of 13539 endpoints miss, by 0.03238 ns in all
+    SIGNOFF FAIL hsr_tile (not signed off): 22 passed; failed: routing, lvs, clocks, electrical; open: slack
+
+As in run 89, routing, lvs, clocks and electrical fail only on their pending
+rows, which had nothing left under them and were then removed. Run again on
+the same database with the rows removed (``signoff run --only
+slack,routing,lvs,clocks,electrical``), those four pass and slack stays open,
+so with the other 22 checks the tile's sign-off stands at SIGNOFF OPEN, with
+slack its only open item. No path
+from ``pair_valid`` is among the five worst any more, every output meets, and
+hold meets at TT and SS. The worst setup path is a pair record input that
+carries two hold buffers (78 ps at SS) in front of its pin register, put in
+for the FF corner against a minimum input delay of 0 ps. The next four run
+inside the tile, from the pair slot's column register through a BUFx3 that
+drives ten loads (134 ps) into the setup unit's first-stage sums, and miss by
+up to 16.9 ps, which the routed repair did not recover. The report lists only
+the five worst of the 49 failing endpoints. The worst hold path is the reset input, whose
+pin register has 111.8 ps of setup room at SS against the 750 ps budget, which
+leaves the repair no room for its hold buffer. Both are the price of minimum
+input delays that the top never comes near: the earliest pair and fill data
+that flat timing of run 84 found at FF came 46.9 ps after the tile's mean
+register clock. The next step is to measure the top's earliest arrival at
+every tile pin, including those behind the tile's hold buffers and the scan
+and reset pins, and set the minimum budgets from it. The layout targets
+(51.9%, region 16%, SLVT 4.1%), the clock targets (insertion 157.4 ps) and
+the scan shift (two chains of 3,288, 6,616 bits) pass.
+
+=============================  ============  ===========
+figure                         run 89        run 91
+=============================  ============  ===========
+setup at SS                    -17.4 ps      -17.2 ps
+endpoints, TNS                 53, 441 ps    49, 210 ps
+hold at FF                     -18.3 ps      -6.1 ps
+endpoints, total               84, 309 ps    17, 32 ps
+router markers                 0             0
+cell area                      5,227.6 um²   5,238.9 um²
+=============================  ============  ===========
