@@ -272,11 +272,11 @@ notes were written.
 
 .. figure:: hsr_tile_final.png
    :width: 50%
-   :alt: hsr_tile of run 84 after routing
+   :alt: hsr_tile of run 91 after routing
 
-   The tile of run 84 after routing, with the register file's strip along the
-   bottom, the pins on the left edge and the free rows at the right of the
-   lanes.
+   The tile of run 91 after routing and the routed repair, with the register
+   file's column against the pins on the left edge, the lanes to its right and
+   the free rows at the right edge.
 
 The earlier RTL freeze
 ----------------------
