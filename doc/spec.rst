@@ -722,23 +722,30 @@ the unit boundaries, which the floorplan needs: about 1,300 buffers on ports
 and 1,600 inverters on the flops' inverted outputs that ABC can't fold across
 a port. Flattening the setup into the tile alone saves 850 cells.
 
-==================================  =======  ============================
-top unit                            planned  measured at first synthesis
-==================================  =======  ============================
-``hsr_prim_in``                     1,000    in ``hsr_hub``
-``hsr_classify`` x 2                4,800    in ``hsr_hub``
-``hsr_summary``                     300      in ``hsr_hub``
-``hsr_queue``                       500      in ``hsr_hub``
-``hsr_dispatch``                    1,000    in ``hsr_hub``
-``hsr_hub``, all of the above       7,600    20,198
-``hsr_spine`` x 2                   2,400    4,754
-``hsr_sample_store``                2,900    8,314
-``hsr_vis_out``                     1,000    4,796
-``hsr_apb_regs`` and its core side  900      1,248
-reset synchronisers, clock gates    100      in the units
-hold buffers                        1,100    not yet (no clock tree)
-top, without tiles                  16,000   39,365 (5,350 um²)
-==================================  =======  ============================
+==================================  ==============  =========================
+top unit                            first estimate  planned, as synthesised
+==================================  ==============  =========================
+``hsr_prim_in``                     1,000           in ``hsr_hub``
+``hsr_classify`` x 2                4,800           in ``hsr_hub``
+``hsr_summary``                     300             in ``hsr_hub``
+``hsr_queue``                       500             in ``hsr_hub``
+``hsr_dispatch``                    1,000           in ``hsr_hub``
+``hsr_hub``, all of the above       7,600           20,539
+``hsr_spine`` x 2                   2,400           4,754
+``hsr_sample_store``                2,900           8,297
+``hsr_vis_out``                     1,000           4,793
+``hsr_apb_regs`` and its core side  900             1,262
+reset synchronisers, clock gates    100             47
+hold buffers                        1,100           added by the flow
+top, without tiles                  16,000          39,692 (5,373 um²)
+==================================  ==============  =========================
+
+Synthesised flat, the top takes 38,324 cells. Nearly all of the difference is
+the right spine's copies of the registers that both spines take (527 flops
+and their output inverters), which the floorplan needs, since each spine's
+registers are placed in its own arm. The spines also register each tile's
+``pair_issued[1:0]``, which the tile ties low at LANES = 4, and no other logic
+that can never switch was found in the top's units.
 
 The hub is synthesised as one unit, because paths between its units were
 mapped in pieces when each stayed a module. Kept apart in a trial synthesis,
