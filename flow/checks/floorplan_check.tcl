@@ -160,11 +160,9 @@ if {$selftest} {
     foreach member [instances_under [unit_paths $block_dir/1_synth.units $register_file_module]] {
         if {[$member getGroup] eq $group} break
     }
-    set region_top 0
-    foreach box [$region getBoundaries] {
-        if {[$box yMin] == [$core yMin]} { set region_top [$box yMax] }
-    }
-    $member setLocation [$core xMin] [expr {($region_top + $low) / 2}]
+    # The bottom-right corner of the core lies outside the register file's
+    # column and outside the added box.
+    $member setLocation [expr {[$core xMax] - [[$member getBBox] getDX]}] [$core yMin]
     puts "self-test: region [$region getName] given the upper 60% of the core, [$member getName] moved out of it"
 
     set rows [$db_block getRows]
