@@ -41,8 +41,21 @@ set_timing_derate -late 1.05 -net_delay
 # each budget is the top's side of the path, counted from the mean clock
 # arrival at the tile's registers. The maximum is the latest of the eight
 # tiles on the routed top of run 84 at SS plus 30 ps, rounded up to 10 ps
-# (Brickyard-HSR specification, section Tile port budgets). Minimum delays
-# are 0, since the earliest arrival at every pin has not been measured.
+# (Brickyard-HSR specification, section Tile port budgets).
+#
+# The minimum on the pair, fill and reset inputs is 20 ps. Each is launched
+# by a register of the top (a spine register, or in func the reset
+# synchroniser's last stage) or, for the reset in shift, comes from the top's
+# pin through its bypass, and reaches the tile through the top's buffers. Flat
+# timing of run 84 at FF found the earliest pair and fill data that enter a
+# tile through its input buffer directly 46.9 ps after the tile's mean
+# register clock. The top's own repair and sign-off hold any pin that comes
+# earlier against the hold checks of the tile's Liberty, which this figure
+# does not enter, and flat timing checks the boundary. At 0 ps the tile's clock stage put 925 hold buffers
+# on those inputs (run 93), which cost the pair record inputs their setup at
+# SS. The scan inputs keep 0 ps: a tile's scan_in comes from the previous
+# tile's scan_out, and that path was never measured.
+set input_min 20
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -60,18 +73,18 @@ proc port_budget {ports min max} {
 }
 
 # Pair bus from the spine
-port_budget {pair_valid pair_end pair_accept pair_buffer} 0 520
-port_budget {pair_row[*] pair_column[*] pair_tag[*]} 0 580
-port_budget {pair_record[*]} 0 700
+port_budget {pair_valid pair_end pair_accept pair_buffer} $input_min 520
+port_budget {pair_row[*] pair_column[*] pair_tag[*]} $input_min 580
+port_budget {pair_record[*]} $input_min 700
 
 # Pair status back to the spine
 port_budget {pair_credit pair_issued[*] pair_flushed} 0 300
 
 # Swap request, fill and evict with the sample store, through the spine
 port_budget {fill_req fill_req_fill fill_req_mt[*] fill_req_buffer} 0 300
-port_budget {fill_grant} 0 470
-port_budget {fill_valid fill_pair[*]} 0 620
-port_budget {fill_data[*]} 0 710
+port_budget {fill_grant} $input_min 470
+port_budget {fill_valid fill_pair[*]} $input_min 620
+port_budget {fill_data[*]} $input_min 710
 port_budget {evict_pair[*] evict_mt[*] evict_buffer} 0 470
 port_budget {evict_valid} 0 690
 port_budget {evict_data[*]} 0 550
@@ -87,11 +100,11 @@ port_budget {evict_data[*]} 0 550
 if {$mode eq "shift"} {
     port_budget {scan_in[*]} 0 4380
     port_budget {scan_out[*]} 0 4360
-    port_budget {core_rst_n} 0 4880
+    port_budget {core_rst_n} $input_min 4880
 } else {
     port_budget {scan_in[*]} 0 730
     port_budget {scan_out[*]} 0 710
-    port_budget {core_rst_n} 0 750
+    port_budget {core_rst_n} $input_min 750
 }
 
 # Scan enable port

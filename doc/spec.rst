@@ -647,12 +647,25 @@ ports                                           latest    max      max
 ==============================================  ========  =======  =======
 
 The margins cover the change in the top's routing and clock tree from one
-build to the next. Minimum delays are 0 ps. Flat timing of run 84 at FF finds
-the earliest pair and fill data 46.9 ps after the tile's mean register clock
-(``fill_data[216]`` of tile 2), but that covers only the pins that enter the
-tile through its input buffer directly. Where run 84's tile had a hold buffer
-in front of the input buffer, and at the scan and reset inputs, the earliest
-arrival at the pin was not measured.
+build to the next.
+
+The minimum delay is 20 ps on the pair, fill and reset inputs, and 0 ps on the
+scan inputs and every output. Each pair and fill input is launched by a spine
+register, and the reset by the core reset synchroniser's last stage in func or
+the top's pin through the bypass in shift, and each reaches the tile through
+the top's buffers. Flat timing of run 84 at FF finds the earliest pair and fill
+data 46.9 ps after the tile's mean register clock (``fill_data[216]`` of tile
+2), though only at the pins that enter the tile through its input buffer
+directly; where run 84's tile had a hold buffer in front of the input buffer,
+and at the scan and reset inputs, the earliest arrival at the pin was not
+measured. The minimum sets how much hold the tile repairs inside itself. It
+does not enter the tile's Liberty, whose hold checks at the input pins hold
+the top to the tile's real requirement, so any pin that the top brings in
+earlier is repaired and judged at the top, and flat timing checks the
+boundary. With 0 ps, the tile's clock stage put 925 hold buffers on the pair
+and fill inputs (run 93), and the pair record inputs then missed setup at SS.
+A tile's scan input comes from the previous tile's scan output, a path that
+was never measured, so it keeps 0 ps.
 
 A budget per group of ports, rather than one per interface, keeps the tile
 from spending its own cycle on a margin that only the slowest pins of the top

@@ -10,7 +10,8 @@ gds = "build/hsr_tile/6_final.gds"
 # Port budgets of the hardened tile, as constraints/hsr_tile.sdc sets them
 # from the top's measured side of each path (specification, Tile port
 # budgets). The general entry holds the loosest budget, and each named entry
-# tightens it for its ports. scan_en is a test pin held by case analysis in
+# tightens it for its ports. The pair, fill and reset inputs take a minimum
+# of 20 ps; the scan inputs keep 0 ps. scan_en is a test pin held by case analysis in
 # func; in shift the tester drives it at the edge.
 [[timing.port]]
 name = "scan_en"
@@ -18,54 +19,54 @@ input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.47]
+input_ns = [0.02, 0.47]
 output_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "pair_valid"
-input_ns = [0.0, 0.52]
+input_ns = [0.02, 0.52]
 
 [[timing.port]]
 name = "pair_end"
-input_ns = [0.0, 0.52]
+input_ns = [0.02, 0.52]
 
 [[timing.port]]
 name = "pair_accept"
-input_ns = [0.0, 0.52]
+input_ns = [0.02, 0.52]
 
 [[timing.port]]
 name = "pair_buffer"
-input_ns = [0.0, 0.52]
+input_ns = [0.02, 0.52]
 
 [[timing.port]]
 name = "pair_row*"
-input_ns = [0.0, 0.58]
+input_ns = [0.02, 0.58]
 
 [[timing.port]]
 name = "pair_column*"
-input_ns = [0.0, 0.58]
+input_ns = [0.02, 0.58]
 
 [[timing.port]]
 name = "pair_tag*"
-input_ns = [0.0, 0.58]
+input_ns = [0.02, 0.58]
 
 [[timing.port]]
 name = "pair_record*"
-input_ns = [0.0, 0.70]
+input_ns = [0.02, 0.70]
 
 [[timing.port]]
 name = "fill_valid"
-input_ns = [0.0, 0.62]
+input_ns = [0.02, 0.62]
 
 [[timing.port]]
 name = "fill_pair*"
-input_ns = [0.0, 0.62]
+input_ns = [0.02, 0.62]
 
 [[timing.port]]
 name = "fill_data*"
-input_ns = [0.0, 0.71]
+input_ns = [0.02, 0.71]
 
 [[timing.port]]
 name = "scan_in*"
@@ -73,7 +74,7 @@ input_ns = [0.0, 0.73]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.75]
+input_ns = [0.02, 0.75]
 
 [[timing.port]]
 name = "evict_pair*"
