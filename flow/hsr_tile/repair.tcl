@@ -10,7 +10,14 @@ set routed_repair 1
 set repair_global_route full
 # Every wire is routed again from its guides, since with the touched nets
 # alone the router stopped on a net that the repair had not touched (run 67).
-set repair_rewire all
+# The nets that the repair did not touch keep the guides that they were
+# routed on. With new guides for every net, the same repair on run 93's
+# routed tile (+0.4 ps on its estimates) read -6.9 ps once routed again;
+# with the old guides kept, -3.3 ps (run 95). The incremental global route
+# serves no routed database here: the resizer stopped with RSZ-0074 on
+# global routes read from it, and with placement estimates global routing
+# stopped with GRT-0703.
+set repair_rewire guides
 # The router's last round after the repair (the first is round 0), as in the
 # routing stage
 set repair_last_round 9
@@ -21,3 +28,20 @@ set repair_last_round 9
 # hold buffer's long wire.
 # Pinned, so that a rerun repeats
 set repair_threads 8
+# Setup margin of the routed repair, in ps. The repair reached +1.0 ps on
+# run 94's routed tile, and the tile routed again after it read -9.4 ps,
+# the same at the final stage and at sign-off (run 94). With the margin the
+# repair reached +10.1 ps there; routed again with new guides every net it
+# read -4.4 ps on the same path (run 96), and with the old guides +5.0 ps
+# (run 97).
+set repair_setup_margin 10
+# Register pins that the hold repair leaves short get a buffer of their own
+# where they have 40 ps of setup room at SS, and otherwise have the buffers
+# that feed them swapped to RVT. On run 94 the hold repair left the first
+# scan flop's SI from scan_in[0] at -5.0 ps with 22.0 ps of setup room
+# (RSZ-0064), which sign-off read at -0.6 ps. With a BUFx2 in front of it at
+# 20 ps of room, its setup read -11.6 ps after routing (run 97), and -17.1
+# ps at sign-off.
+set repair_mend_hold 1
+set repair_mend_setup_room 40
+set repair_mend_buffer BUFx2_ASAP7_75t_R

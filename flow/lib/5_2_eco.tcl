@@ -34,6 +34,51 @@ define_process_corner -ext_model_index 0 X
 read_extracted 5_2_routed
 report_stage 5_2_routed
 
+# Endpoints that the hold repair leaves short (it stops with RSZ-0064 where
+# a buffer on the driver's net would cost another endpoint its setup). A pin
+# with the given setup room at the slow corner gets a buffer of its own in
+# front of it. A pin with less room has the buffers that feed it, up to the
+# port or register that starts the path, swapped to their RVT twins, which
+# are slower at both corners and cost less setup than a buffer. Returns the
+# count of pins mended.
+proc mend_hold {limit setup_room buffer_cell} {
+    set mended 0
+    set index 0
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+        set hold [get_property $pin slack_min]
+        if {$hold eq "" || $hold == "INF" || $hold >= $limit} continue
+        set setup [get_property $pin slack_max]
+        set name [get_full_name $pin]
+        if {$setup ne "" && $setup >= $setup_room} {
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name mend_hold_$index -net_name mend_hold_net_$index
+            puts [format "mend hold: %s short by %.1f ps, setup room %.1f ps, buffered" $name [expr {-$hold}] $setup]
+            incr index
+            incr mended
+            continue
+        }
+        set swapped {}
+        set load $pin
+        while {1} {
+            set drivers [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+            if {[llength $drivers] != 1} break
+            set cell [get_cells -of_objects $drivers]
+            set master [get_property $cell ref_name]
+            if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL|R)$} $master -> flavour]} break
+            if {$flavour ne "R"} {
+                set twin [regsub {_(L|SL)$} $master _R]
+                replace_cell [get_full_name $cell] $twin
+                lappend swapped "[get_full_name $cell] $master to $twin"
+            }
+            set load [get_pins -of_objects $cell -filter "direction == input"]
+        }
+        puts [format "mend hold: %s short by %.1f ps, setup room %s ps, swapped %d: %s" $name [expr {-$hold}] $setup \
+            [llength $swapped] [join $swapped {, }]]
+        if {[llength $swapped]} { incr mended }
+    }
+    puts "mend hold: $mended register pins mended"
+    return $mended
+}
+
 # Cells as routed
 set db_block [ord::get_db_block]
 set before [dict create]
@@ -64,8 +109,13 @@ estimate_parasitics [expr {$incremental ? "-global_routing" : "-placement"}]
 foreach corner {SS FF} { read_spef -corner $corner $block_dir/5_2_routed.spef }
 report_stage 5_2_repair_start
 repair_design -max_wire_length 150
-repair_timing -setup -skip_pin_swap
+# A block may ask the setup repair for a margin (repair_setup_margin in its
+# repair.tcl, ps), which the routes that the router lays after the repair
+# then spend
+if {![info exists repair_setup_margin]} { set repair_setup_margin 0 }
+repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists repair_mend_hold] && $repair_mend_hold} { mend_hold 0 $repair_mend_setup_room $repair_mend_buffer }
 claim_region_cells
 detailed_placement
 global_connect
@@ -96,11 +146,26 @@ foreach inst [$db_block getInsts] {
 # did. Global routes of the touched nets alone against the other nets' wires
 # overflowed 323 edges on the tile of run 88 (GRT-0116).
 if {![info exists repair_rewire]} { set repair_rewire touched }
-if {$repair_rewire ni {touched all}} { error "repair_rewire must be touched or all" }
+if {$repair_rewire ni {touched all guides}} { error "repair_rewire must be touched, all or guides" }
+if {$repair_rewire eq "guides" && $incremental} { error "repair_rewire guides needs the full global route" }
+# With "guides", every wire goes as with "all", but each net that the repair
+# did not touch keeps the guides that it was routed on, put back after the
+# global route, so that the router routes it again where it lay.
+set kept_guides [dict create]
 set rerouted 0
 foreach net [$db_block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {$repair_rewire eq "touched" && ![dict exists $dirty [$net getName]]} continue
+    if {$repair_rewire eq "guides" && ![dict exists $dirty [$net getName]]} {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested] \
+                [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        if {[llength $guides]} { dict set kept_guides [$net getName] $guides }
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
@@ -116,6 +181,19 @@ if {$incremental} {
     global_route -end_incremental
 } else {
     global_route -verbose -allow_congestion
+}
+if {$repair_rewire eq "guides"} {
+    dict for {name guides} $kept_guides {
+        set net [$db_block findNet $name]
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer box congested jumper on_term
+            set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
+            $made setIsJumper $jumper
+            $made setIsConnectedToTerm $on_term
+        }
+    }
+    puts "routed repair: [dict size $kept_guides] untouched nets keep their guides"
 }
 save_stage 5_2_repaired
 set drc_file $block_dir/reports/5_2_eco_drc.rpt
