@@ -567,9 +567,10 @@ figures do not depend on these models.
 What is not signed off
 ----------------------
 
-Run 86 ends SIGNOFF OPEN at both levels, with 21 checks passing in the tile
-and 22 in the top. Every failing item is on the project's pending list. The
-project's own flat-timing check misses too.
+The tile's sign-off on run 98 ends SIGNOFF OPEN with 25 checks passing and
+slack its only open item. The top's, run 86 on run 84's databases, ends
+SIGNOFF OPEN with 22 checks passing. Every failing item is on the project's
+pending list. The project's own flat-timing check misses too, on run 84.
 
 .. list-table::
    :header-rows: 1
@@ -577,23 +578,11 @@ project's own flat-timing check misses too.
 
    * - level
      - check
-     - run 86
-   * - tile
-     - routing
-     - 159 router markers and 47 shorts, all in the register file's strip
-   * - tile
-     - lvs
-     - 23 shorts in the GDS
+     - figure
    * - tile
      - slack
-     - setup -208.4 ps at SS on 436 endpoints, hold -17.3 ps at FF on the
-       fill data inputs
-   * - tile
-     - clocks
-     - clock-pin slew at TT up to 73.6 ps against 60 ps, on 20 pins
-   * - tile
-     - electrical
-     - 823 pins over the 320 ps slew limit at SS
+     - setup -0.35 ps at SS on one endpoint inside the tile (run 98); every
+       port path and every hold item meets
    * - top
      - routing
      - 54 rule markers and 10 shorts

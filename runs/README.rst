@@ -110,7 +110,14 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 89   tile, rev. 7     sign-off          -17.4     -441      -18.3      0         0       5,228       `tile_lane_cut`_
 90   top              scan              n/r       n/r       n/r        n/a       n/a     n/r         none
 91   tile, rev. 7     sign-off          -17.2     -210      -6.1       0         0       5,239       `tile_lane_cut`_
-92   top              in progress       n/a       n/a       n/a        n/a       n/a     n/a         none
+92   top              global route      n/a       n/a       n/a        n/a       n/a     n/a         none
+93   tile, rev. 7     sign-off          -12.3     -91       -6.0       0         0       5,232       `tile_port_minimum`_
+93   top              global route      -55.9     -7,331    -12.9      n/r       n/a     n/r         `tile_port_minimum`_
+94   tile, rev. 7     sign-off, slack   -9.4      -14       -0.6       0         0       5,178       `tile_port_minimum`_
+95   tile, rev. 7     routed repair     -3.3      -6        -12.3      n/a       0       5,232       `tile_port_minimum`_
+96   tile, rev. 7     routed repair     -9.9      -27       -2.2       n/a       0       5,179       `tile_port_minimum`_
+97   tile, rev. 7     sign-off, slack   -17.1     -31       +1.1       n/a       0       5,179       `tile_port_minimum`_
+98   tile, rev. 7     sign-off          -0.35     -0.35     +1.0       n/a       0       5,178       `tile_port_minimum`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of both levels' sign-off runs on run
@@ -267,8 +274,21 @@ um box with a 233.28 um notch, the L core 53.7% used (its placement read
 from its floorplan at commit a8d89e3 with the port budgets per group of
 ports, and its sign-off at commit 3aef89a. Run 92 is the top from its
 floorplan on run 91's tile by make at commit 8af4e35, with the top's clock stage, reset
-tree and dont-use changes of that commit; it was still running when these
-notes were written.
+tree and dont-use changes of that commit. It was in global routing when that
+session ended, and its build folder went with the machine, so none of its
+figures past the clock stage (-0.1 ps, hold +1.6 ps) were kept.
+
+Run 93 is ``make signoff`` at commit dca229f from an empty build folder, in
+one start. Its tile repeats run 91's inputs, and its sign-off ends with slack
+open (setup -12.3 ps, hold -6.0 ps, both at the inputs). Runs 94 to 98 are
+the tile with a minimum input delay of 20 ps on the pair, fill and reset
+inputs (run 94, from its floorplan) and changes to the routed repair, each on
+run 94's routed database in a folder of its own: the untouched nets' guides
+kept (run 95, on run 93's tile), a 10 ps setup margin with a buffer in front
+of each hold-short register pin (run 96), the same with the old guides kept
+(run 97), and with the buffers feeding a hold-short pin of little setup room
+swapped to RVT instead (run 98) (`tile_port_minimum`_). They ran on commit
+dca229f with the changes that commits b7e9312 and 2b692ce then carried.
 
 .. figure:: hsr_tile_final.png
    :width: 50%
@@ -396,3 +416,4 @@ floorplan check holds the placed tile only.
 .. _make_signoff_run: make_signoff_run.rst
 .. _make_signoff_through: make_signoff_through.rst
 .. _tile_lane_cut: tile_lane_cut.rst
+.. _tile_port_minimum: tile_port_minimum.rst

@@ -9,13 +9,14 @@ nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 <img src="runs/hsr_top_final.png" width="320" alt="hsr_top of run 84 after routing: the L-shaped die with the notch at the top right, tiles 0 to 3 in the upper arm and 4 to 7 in the right arm, the spines between them and the hub at the inner corner">
 
-The design is not signed off. The tile was rebuilt on the frozen RTL (commit
-4546b43) in run 91 (commit a8d89e3), and its sign-off ran on it at commit
-3aef89a: every check passes but slack, which misses by 17.2 ps at SS and 6.1 ps
-of hold at FF. The top's figures still come from run 84 (commit 04d9b4b) and
-its sign-off in runs 85 and 86 (commits cb64e07 and 626e9bb), built on the
-earlier tile of commit 9550d82. The top is being rebuilt on run 91's tile (run
-92, commit 8af4e35), which no figure here comes from yet.
+The design is not signed off. The tile of the frozen RTL (commit 4546b43),
+with the minimum input delays and the routed repair of commits b7e9312 and 2b692ce, is run
+98: its sign-off passes every check but slack, which misses setup by 0.35 ps
+on one endpoint at SS, and hold meets. The top's figures still come from run
+84 (commit 04d9b4b) and its sign-off in runs 85 and 86 (commits cb64e07 and
+626e9bb), built on the earlier tile of commit 9550d82. Run 93, `make signoff`
+from an empty build folder at commit dca229f, was building the top on run 93's
+tile when these figures were written, and no top figure here comes from it.
 
 ## Targets and measured results
 
@@ -26,32 +27,32 @@ runs, the first built the database and the second ran the sign-off on it.
 |---|---|---|---|---|
 | sustained throughput, all pairs ambiguous | at least 87.5% of peak | 95.3% (top bench, test `workload`) | 85 | cb64e07 |
 | split-column workload, a known limit | reported only | 50.0% (test `split`) | 85 | cb64e07 |
-| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -17.2 ps routed, repaired and extracted on 49 endpoints (a pair record input behind its hold buffers, and the setup unit's first-stage sums); every output meets | 91 | 3aef89a |
-| tile hold at FF | met | -6.1 ps on 17 endpoints (the reset input's pin register); met at TT and SS | 91 | 3aef89a |
+| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | -0.35 ps routed, repaired and extracted on 1 endpoint (`u_issue/lane_select[24]` into lane 3); every input and output meets | 98 | 2b692ce |
+| tile hold at FF | met | +1.0 ps; met at every corner in both modes | 98 | 2b692ce |
 | top setup at SS, same conditions | met at 888.8 ps | -25.3 ps on 22 endpoints (`depth_ld_data[74]` into `u_store/port_depths[58]`) after the routed repair, against the tile's Liberty. Flat timing -201.7 ps inside the tiles, and -60.3 ps on the core reset into tiles 4 to 7 | 84, 85 | 04d9b4b, cb64e07 |
 | top hold | met | met at every corner in both modes. Flat timing -2.2 ps at FF on 8 endpoints inside the tiles, every tile boundary met by at least 19.6 ps | 84, 85 | 04d9b4b, cb64e07 |
-| tile clock insertion at SS | at most 200 ps | 157.4 ps from the port (clock targets check) | 91 | 3aef89a |
-| tile cells | 34,305 planned (the specification's Sizes), 78,000 allowed | 31,819 with buffers and ties aside, 36,831 placed | 91 | 3aef89a |
+| tile clock insertion at SS | at most 200 ps | 158.9 ps from the port (clock targets check) | 98 | 2b692ce |
+| tile cells | 34,305 planned (the specification's Sizes), 78,000 allowed | 31,819 with buffers and ties aside, 36,127 placed | 98 | 2b692ce |
 | top cells, tiles and SRAMs aside | 39,692 planned (the specification's Sizes), 48,000 allowed | 37,351 with buffers and ties aside | 84, 85 | 04d9b4b, cb64e07 |
-| SLVT share | at most 35% at each level | tile 4.1% (run 91), top 5.6% (run 84), both routed | 91, 84 | 3aef89a, 04d9b4b |
-| tile utilisation | 52% | 51.9% (core 92.448 x 92.340 um, die 94.608 x 94.500 um, 8,940.5 um²) | 91 | 3aef89a |
+| SLVT share | at most 35% at each level | tile 4.3% (run 98), top 5.6% (run 84), both routed | 98, 84 | 2b692ce, 04d9b4b |
+| tile utilisation | 52% | 51.9% (core 92.448 x 92.340 um, die 94.608 x 94.500 um, 8,940.5 um²) | 98 | 2b692ce |
 | top utilisation | 54% over the L | 53.6% routed (L die 201,553.9 um² in a 518.40 um box) on run 84's tile; the floorplan on run 91's tile gives a 466.56 um box with a 233.28 um notch (163,258.7 um²) at 53.7% (run 92) | 84, 92 | 04d9b4b, 8af4e35 |
 | plain channels between tiles | at most 12 um | 0.012 um | 84 | 04d9b4b |
-| register-file region | within half the tile core | 16% of the core, a column against the pin edge | 91 | 3aef89a |
-| scan | full scan, chains per domain | tile two chains of 3,288, shift clean (run 91). Top 4,409 and 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains, shift clean (run 84) | 91, 84 | 3aef89a, 04d9b4b |
-| mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19 (run 91), top 29 and 18 (run 85, and the same on the frozen RTL in a function-only sign-off run) | 91, 85 | 3aef89a, cb64e07 |
-| coverage | 90% of lines and branches | tile 100% and 100% (run 91), top 99.8% and 99.6% (run 85) | 91, 85 | 3aef89a, cb64e07 |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.30% on VDD and 0.31% on VSS (run 91). Top 1.39% on VDD and 1.04% on VSS (run 85) | 91, 85 | 3aef89a, cb64e07 |
-| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 91). Top 54 router markers and 10 shorts, 4 DRC markers on M4 in 541 of 2,704 windows, 5 shorts in the GDS (run 84) | 91, 84, 85 | 3aef89a, 04d9b4b, cb64e07 |
+| register-file region | within half the tile core | 16% of the core, a column against the pin edge | 98 | 2b692ce |
+| scan | full scan, chains per domain | tile two chains of 3,288, shift clean (run 98). Top 4,409 and 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains, shift clean (run 84) | 98, 84 | 2b692ce, 04d9b4b |
+| mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19 (run 98), top 29 and 18 (run 85, and the same on the frozen RTL in a function-only sign-off run) | 98, 85 | 2b692ce, cb64e07 |
+| coverage | 90% of lines and branches | tile 100% and 100% (run 98), top 99.8% and 99.6% (run 85) | 98, 85 | 2b692ce, cb64e07 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.29% on VDD and 0.30% on VSS (run 98). Top 1.39% on VDD and 1.04% on VSS (run 85) | 98, 85 | 2b692ce, cb64e07 |
+| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 98). Top 54 router markers and 10 shorts, 4 DRC markers on M4 in 541 of 2,704 windows, 5 shorts in the GDS (run 84) | 98, 84, 85 | 2b692ce, 04d9b4b, cb64e07 |
 | antennas | clean | not checked, because the kit has no antenna rules | none | none |
 
 ## Closed and open
 
-On run 91's tile the sign-off passes every check but slack: routing, drc,
-lvs, clock-pin slew and every electrical item are clean, and the port
-budgets are derived per group of ports from the top's measured paths
-(specification, Tile port budgets). The project's own layout, clock and
-scan-shift checks pass on it. On run 84's top, the sign-off of run 86 ends
+On run 98's tile the sign-off passes every check but slack, which misses by
+0.35 ps on one endpoint: routing, drc, lvs, clock-pin slew, hold and every
+electrical item are clean, and the port budgets are derived per group of
+ports from the top's measured paths (specification, Tile port budgets). The
+project's own layout, clock and scan-shift checks pass on it. On run 84's top, the sign-off of run 86 ends
 SIGNOFF OPEN with 22 checks passing, every failing item under a row of
 signoff/pending, which holds the full figures.
 
@@ -71,7 +72,7 @@ Open, one line for each row of signoff/pending:
 
 | pending row | figure |
 |---|---|
-| `hsr_tile:slack` | setup -17.2 ps at SS on 49 endpoints and hold -6.1 ps at FF on 17, each behind a minimum input delay of 0 ps or in the setup unit's first stage (run 91) |
+| `hsr_tile:slack` | setup -0.35 ps at SS on one endpoint, `u_issue/lane_select[24]`, which drives 87 loads across the four lanes, into lane 3 (run 98) |
 | `hsr_top:routing` | 54 router markers and 10 shorts after the routed repair (run 84) |
 | `hsr_top:drc` | 4 router markers on M4 in 541 of 2,704 windows (run 84) |
 | `hsr_top:lvs` | 5 shorts in the GDS, none into a tile (run 84) |
@@ -84,10 +85,13 @@ Open, one line for each row of signoff/pending:
 The top's rows describe run 84, built on the tile of the earlier RTL. The
 flow changes that address them (the tiles' reset on a buffered tree per arm,
 clock-gate copies split at the memories, the kit's dont-use list after the
-clock stage, the tiles' input slew limit in their Liberty) are in run 92,
-which had not finished at this commit. One more item fails no check: `make
+clock stage, the tiles' input slew limit in their Liberty) are in run 93's
+top, which had reached global routing at this commit (its clock stage read
+-4.7 ps of setup and +1.2 ps of hold). One more item fails no check: `make
 signoff` from an empty build folder has run to the end only across two starts
-in one build folder (runs 84 and 85). The tile's lanes and register file keep
+in one build folder (runs 84 and 85); run 93 started it again in one start at
+21:55, and its tile build alone took 1 hour 50 minutes beside the tile trials
+of runs 94 to 98. The tile's lanes and register file keep
 a general form for LANES = 3 and 5 that no bench or check runs (design review,
 row T2). The history of each open item is kept with the run table.
 
