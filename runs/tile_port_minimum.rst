@@ -201,9 +201,15 @@ router markers                 0             0            0
 cell area                      5,238.9 um²   5,232.2 um²  5,178.4 um²
 =============================  ============  ===========  ===========
 
-What is left is the lane select net. A second round of the routed repair on
-run 98's database was running when this record was written, and is not in
-it.
+What is left is the lane select net. A second round of the routed repair,
+the same stage run again in a scratch folder on run 98's repaired database
+(whose untouched nets carry the guides that the first round put back), read
+-0.4 ps and -3.1 ps on its extraction and then crashed in its setup repair:
+a swap to a faster cell called the global router's callback for changed
+nets, which stopped with a segmentation fault in
+``grt::GlobalRouter::addDirtyNet``. The flow runs the stage once, on the
+routed database, where this did not occur in runs 97 and 98; a second
+round is not available until that is understood.
 
 Run 93's top
 ------------
