@@ -292,9 +292,9 @@ dca229f with the changes that commits b7e9312 and 2b692ce then carried.
 
 .. figure:: hsr_tile_final.png
    :width: 50%
-   :alt: hsr_tile of run 91 after routing
+   :alt: hsr_tile of run 98 after routing
 
-   The tile of run 91 after routing and the routed repair, with the register
+   The tile of run 98 after routing and the routed repair, with the register
    file's column against the pins on the left edge, the lanes to its right and
    the free rows at the right edge.
 
