@@ -90,8 +90,8 @@ top, which had reached global routing at this commit (its clock stage read
 -4.7 ps of setup and +1.2 ps of hold). One more item fails no check: `make
 signoff` from an empty build folder has run to the end only across two starts
 in one build folder (runs 84 and 85); run 93 started it again in one start at
-21:55, and its tile build alone took 1 hour 50 minutes beside the tile trials
-of runs 94 to 98. The tile's lanes and register file keep
+21:55, and its tile build alone took 1 hour 50 minutes beside the tile trial
+of run 94. The tile's lanes and register file keep
 a general form for LANES = 3 and 5 that no bench or check runs (design review,
 row T2). The history of each open item is kept with the run table.
 
