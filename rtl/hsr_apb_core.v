@@ -84,11 +84,14 @@ module hsr_apb_core (
     end
   end
 
+  // The response registers load only for an open request, so an answer stays
+  // as it is from its acknowledge until the next request, while the APB side
+  // captures it, whatever reset comes in meanwhile.
   wire response_clock;
 
   hsr_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (flush || serve),
+    .enable      (serve || (flush && request_seen != ack_toggle)),
     .test_enable (scan_en),
     .gated_clk   (response_clock)
   );
@@ -104,8 +107,9 @@ module hsr_apb_core (
   end
 
   // Clear value
-  // The core holds no value while the APB side is in reset, because that reset
-  // returns CLEAR to its reset value and the new value is on its way.
+  // The core holds no value after its own reset until the APB side sends one.
+  // Through an APB reset it keeps the value it holds, until the APB side sends
+  // the reset value of CLEAR after its release.
   wire clear_clock;
 
   hsr_clock_gate u_clear_gate (
@@ -120,7 +124,7 @@ module hsr_apb_core (
   end
 
   always @(posedge clk) begin
-    if (!rst_n || !apb_running) begin
+    if (!rst_n) begin
       clear_held <= 1'b0;
     end else if (clear_write) begin
       clear_held <= 1'b1;

@@ -24,6 +24,7 @@ set database $build_dir/$block/6_final.odb
 if {[info exists ::env(CHECK_DB)]} { set database $::env(CHECK_DB) }
 set selftest [expr {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)}]
 source flow/lib/floorplan.tcl
+source flow/lib/kit.tcl
 
 if {![file exists $database]} { error "no database $database" }
 read_db $database
@@ -110,6 +111,16 @@ if {$selftest} {
         if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr swapped }
     }
     puts "self-test: $swapped cells made SLVT"
+
+    set barred 0
+    foreach inst [$db_block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^BUFx2_ASAP7_75t_(L|R|SL)$} $name -> tag]} continue
+        set twin [[ord::get_db] findMaster HB1xp67_ASAP7_75t_$tag]
+        if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr barred }
+        if {$barred} break
+    }
+    puts "self-test: $barred buffer made HB1xp67, a cell of the dont-use list"
 
     set moved [expr {$block eq "hsr_tile" ? "pair_valid" : "prim_valid"}]
     set pin [lindex [[$db_block findBTerm $moved] getBPins] 0]
@@ -316,6 +327,24 @@ file delete $def_name
 set summary [lindex [lsearch -all -inline -regexp [split $output \n] {^(PASS|FAIL) vt_share:}] end]
 if {$summary eq ""} { set summary "vt_share.py gave no verdict: [string trim $output]" }
 verdict slvt [expr {!$failed && [string match "PASS vt_share:*" $summary]}] $summary
+
+# The kit's dont-use list: no cell of it in the database. Scan flops and clock
+# gates are on the list so that only scan insertion and the clock-gate wrapper
+# place them, so those two patterns are left to the scan and clock checks.
+# Fillers and taps are no logic.
+set barred_patterns [lmap pattern $kit_dont_use {expr {$pattern in {SDF* ICG*} ? [continue] : $pattern}}]
+set barred [dict create]
+foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set name [$master getName]
+    foreach pattern $barred_patterns {
+        if {[string match $pattern $name]} { dict incr barred $name; break }
+    }
+}
+set barred_count [tcl::mathop::+ 0 {*}[dict values $barred]]
+verdict "dont use" [expr {$barred_count == 0}] \
+    "$barred_count cells of the kit's dont-use list ([join $barred_patterns { }])[expr {$barred_count ? ": $barred" : ""}]"
 
 # Pin sides
 #

@@ -18,19 +18,3 @@ set route_threads 11
 
 # scan_en bounded by the shift period in the flow from the clock stage on
 source flow/hsr_top/scan_enable.tcl
-
-# The kit's dont-use list in the stages after the clock stage too, which set
-# none of their own. Without it their hold repair used the HB4xp67 delay
-# cell: run 84 ended with 4,133 of them (933 from global routing, the rest
-# from the routed repair), and one of 140 ps at SS in front of each port
-# register at depth_ld_data[74] and its neighbours set the top's worst setup
-# path at sign-off (-25.3 ps). With the list, the routed repair's hold repair
-# on run 84's routed database used BUFx2 cells there instead (run record
-# Top: hold cells on the depth load ports).
-if {[info procs route_read_constraints] eq ""} {
-    rename read_constraints route_read_constraints
-    proc read_constraints {} {
-        route_read_constraints
-        dont_use_cells
-    }
-}

@@ -7,7 +7,6 @@ source flow/lib/checks.tcl
 source flow/lib/report.tcl
 
 open_stage 2_floorplan
-dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Port buffers

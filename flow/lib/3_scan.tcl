@@ -8,7 +8,6 @@ source flow/lib/report.tcl
 source flow/lib/scan.tcl
 
 open_stage 3_place
-dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set area_before [std_cell_area]
 set cells_before [llength [[ord::get_db_block] getInsts]]

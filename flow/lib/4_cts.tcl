@@ -8,7 +8,6 @@ source flow/lib/report.tcl
 source flow/lib/clock_tree.tcl
 
 open_stage 3_scan
-dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

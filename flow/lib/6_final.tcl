@@ -20,6 +20,9 @@ set filler_cells {}
 foreach vt $kit_vts {
     lappend filler_cells FILLERxp5_ASAP7_75t_$kit_vt_tag($vt) FILLER_ASAP7_75t_$kit_vt_tag($vt)
 }
+# The dont-use list's weak-cell pattern takes in FILLERxp5, a filler and no
+# logic, so the list lets the fillers go before they are placed.
+unset_dont_use $filler_cells
 filler_placement $filler_cells
 global_connect
 check_legal

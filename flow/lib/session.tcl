@@ -50,11 +50,14 @@ proc read_constraints {} {
     source $kit_setrc
 }
 
+# Every stage that opens a database takes the kit's dont-use list with it,
+# since the list is a session setting that the database does not keep.
 proc open_stage {name} {
     global block_dir
     read_kit
     read_db $block_dir/$name.odb
     read_constraints
+    dont_use_cells
 }
 
 proc save_stage {name} {
