@@ -232,7 +232,9 @@ Clocks
 
 The two clocks have no phase relation. They meet only in the APB slave, where
 every crossing goes through a two-flop synchroniser. Timing uses 5% on-chip
-variation early and late.
+variation early and late. ``apb_clk`` may stop between APB accesses. After a
+core reset the block takes no record until ``apb_clk`` runs and CLEAR has
+crossed.
 
 The port budgets count from the mean clock arrival at the top's registers.
 The chip's tree must reach the macro's clock pin early by that mean, so that
@@ -329,9 +331,10 @@ A core reset drops every screen tile in flight together with its partial
 depth-load, depth-store and visibility streams, and the tile memory side must
 restart its own. ``prim_ready``, ``depth_ld_ready``, ``depth_st_valid`` and
 ``vis_valid`` stay low while the reset is in effect. After release the block
-accepts no record until the core holds the CLEAR value again (STATUS bit 5).
-An APB reset returns CLEAR to its reset value and holds ``apb_pready`` low,
-and the core keeps working through it. The top bench's ``reset_core`` and
+accepts no record until the CLEAR value has crossed to the core again (STATUS
+bit 5). An APB reset returns CLEAR to its reset value and holds ``apb_pready``
+low. The core keeps working through it with the CLEAR value that it holds, until
+the reset value arrives after the release. The top bench's ``reset_core`` and
 ``reset_apb`` runs pass in run 86's sign-off, and the four-state reset check
 passes in runs 85 and 86.
 

@@ -71,8 +71,10 @@ B at e = 7. A plane of e = 0 is the plain format of 22-bit slopes.
 
 A new depth passes when it is strictly less than the stored one, so a tie keeps
 the earlier primitive. The tag of a record is its index within its screen tile,
-from 0. Tag 255 marks a sample that no primitive of this screen tile has written,
-so a screen tile holds at most 255 records.
+from 0. No record gets tag 255, so a screen tile holds at most 255 records. A
+sample that no record of the screen tile has written holds tag 255 after a load
+and the clear tag after a clear. With a clear tag other than 255, bit 263 of the
+visibility beat is therefore set for every micro-tile of a cleared screen tile.
 
 Visibility beat
 ~~~~~~~~~~~~~~~
@@ -143,14 +145,20 @@ memory on ``depth_ld``. One opened with ``prim_load`` = 0 starts from the clear
 value, {clear tag, clear depth}, held in the CLEAR register.
 
 The block works on up to two screen tiles at once, in two buffers that it uses
-in turn. A buffer is free, filling, working or draining. The first record of a
-screen tile waits (``prim_ready`` stays low) until its buffer is free. When
-``prim_same`` is 1 it also waits until the previous screen tile has been stored
-in full, that is, until tile memory has accepted the last ``depth_st`` word of
-the previous screen tile. Setup uses ``prim_same`` for the later passes of a
-screen tile with more than 255 primitives, so that each pass loads the depth that
-the previous pass stored. Without it the two passes could overlap and the second
+in turn, starting with buffer 0 after a core reset. A buffer is free, filling,
+working or draining, as STATUS reports. A buffer whose screen tile is finished
+stays working until its own drain starts. The first record of a screen tile waits
+(``prim_ready`` stays low) until its buffer is free. When ``prim_same`` is 1 it
+also waits until the previous screen tile's buffer is free, that is, until tile
+memory has accepted its last ``depth_st`` word and the pixel dispatcher its last
+visibility beat. Setup uses ``prim_same`` for the later passes of a screen tile
+with more than 255 primitives, so that each pass loads the depth that the
+previous pass stored. Without it the two passes could overlap and the second
 would start from stale depth.
+
+With its buffer free (and the other one too when ``prim_same`` is 1) and the
+CLEAR value held in the core (STATUS bit 5), the first record is accepted within
+four ``core_clk`` cycles of being offered.
 
 Depth load
 ~~~~~~~~~~
@@ -158,7 +166,8 @@ Depth load
 For every screen tile opened with ``prim_load`` = 1, in the order they were
 opened, the block takes exactly 512 words on ``depth_ld``, word address 0 to 511.
 The tag byte of every loaded sample is replaced by 255. Tile memory may offer the
-words at any rate.
+words at any rate. No ``depth_ld`` word of a screen tile is taken before its
+first record is accepted.
 
 Depth store and visibility
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,9 +179,9 @@ order the screen tiles were opened:
   it stands at the end of the screen tile
 * 64 beats on ``vis_valid``/``vis_data``, micro-tile 0 to 63
 
-The two streams are independent of each other, and either may run ahead.
-Back-pressure on one stalls the other only once the block's read-ahead of one
-micro-tile is used up.
+The two streams are independent of each other, and either may run ahead. While
+one stream is stalled, the other runs on until it is one to two micro-tiles (8 to
+16 words, or one to two beats) ahead of it.
 
 Result of a screen tile
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,14 +201,20 @@ APB registers
 
 The APB slave follows APB3 (no PPROT or PSTRB). ``apb_pready`` comes from a
 register, so every access has at least one wait state. Registers in the APB
-domain answer in the second cycle of the access phase. Registers in the core
-domain answer once the request has crossed to the core and back, within 12
-``apb_clk`` cycles when ``core_clk`` runs at speed. While the core domain is in
-reset, an access to a core register completes in the second cycle of the access
-phase with ``apb_pslverr`` = 1, read data 0, and a write dropped. An access to
-an unlisted offset completes the same way. A write to CLEAR while the core domain
-is in reset updates the register and completes in the second cycle, and the
-value reaches the core when the core leaves reset.
+domain answer in the second cycle of the access phase, except for a CLEAR write
+(see `Clear value`_). Registers in the core domain, and CLEAR writes, answer once
+the request has crossed to the core and back. That takes at most 12 ``apb_clk``
+cycles with ``core_clk`` at speed, counted from the first cycle of the access
+phase to the cycle in which ``apb_pready`` is high. The crossings work at any
+ratio of the two clocks. A write to a read-only register (CONFIG, STATUS, PAIRS,
+TESTS) is ignored and completes without error.
+
+While the core domain is in reset, an access to a core register completes in the
+second cycle of the access phase with ``apb_pslverr`` = 1, read data 0, and a
+write dropped. An access to an unlisted offset completes the same way. A write to
+CLEAR while the core domain is in reset updates the register and completes in the
+second cycle without error, and the value reaches the core when the core leaves
+reset.
 
 ======  =========  ======  ==========  ========================================
 offset  name       access  reset       fields
@@ -207,7 +222,7 @@ offset  name       access  reset       fields
 0x00    CONFIG     RO      LANES       [3:0] LANES, the lanes per tile, other bits 0
 0x04    CLEAR      RW      0xFFFFFFFF  [23:0] clear depth, [31:24] clear tag
 0x08    CONTROL    WO      none        [0] write 1 to zero PAIRS and TESTS, reads 0
-0x0C    STATUS     RO      0           core state, below
+0x0C    STATUS     RO      0x10        core state, below
 0x10    PAIRS      RO      0           pairs sent to tiles, 32-bit, wraps
 0x14    TESTS      RO      0           sample tests made by the lanes, 32-bit, wraps
 ======  =========  ======  ==========  ========================================
@@ -223,8 +238,12 @@ bits    meaning
 [1:0]   buffer 0: 0 free, 1 filling, 2 working, 3 draining
 [3:2]   buffer 1, coded the same way
 [4]     the pair queue is empty
-[5]     the core holds the current CLEAR value
+[5]     the core holds a CLEAR value
+[31:6]  read 0
 ======  ==========================================================
+
+Bit 5 is 0 from a core reset until the first CLEAR value reaches the core, and an
+APB reset does not clear it, so an idle block reads 0x30.
 
 A pair is one primitive against one micro-tile that classification did not
 reject. PAIRS counts every accepted or ambiguous pair. TESTS counts the samples
@@ -280,15 +299,19 @@ are dropped, with their partial depth-load, depth-store and visibility streams,
 and the tile memory side must restart its own. ``prim_ready``, ``depth_ld_ready``,
 ``depth_st_valid`` and ``vis_valid`` are low from the cycle in which the
 synchronised reset takes effect until it ends, so no transfer completes on the
-edge where the reset acts. PAIRS and TESTS return to 0. After release, the APB
-side sends the CLEAR value to the core again, and the block accepts no record
-until the core holds it (STATUS bit 5). APB accesses to the core registers during
-the reset complete with ``apb_pslverr``.
+edge where the reset acts. PAIRS and TESTS return to 0. The core drops its CLEAR
+value (STATUS bit 5). After release, the APB side sends the register's value to
+the core again, and the block accepts no record until it has arrived. APB
+accesses to the core registers during the reset complete with ``apb_pslverr``.
 
 ``apb_rst_n`` alone returns the APB domain to idle and CLEAR to its reset value.
 A transfer in progress is dropped, and ``apb_pready`` is low while the reset is
-in effect. After release, the APB side sends the reset value of CLEAR to the
-core, so that the core follows the register. The core keeps working throughout.
+in effect. The core keeps working throughout and keeps the CLEAR value it holds,
+so screen tiles that open during the reset start with that value. After release,
+the APB side sends the reset value of CLEAR to the core, where it applies to the
+screen tiles that open after it arrives. It reaches the core within 12
+``apb_clk`` cycles of the release with ``core_clk`` at speed, and a screen tile
+opened before that may get the old value.
 
 The first access after either reset may start in the first cycle after its
 release and completes normally (a core register after the core's own release

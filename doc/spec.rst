@@ -116,9 +116,10 @@ Drain
 
 Once all eight tiles have flushed a screen tile's end entry, its buffer drains.
 ``hsr_vis_out`` reads each micro-tile's eight words once, sends its 32 tags as
-one visibility beat and passes the same words to the depth store port. Each
-stream may run one micro-tile ahead of the other. The buffer is free again when
-both streams are complete.
+one visibility beat and passes the same words to the depth store port. While
+one stream is stalled, the other runs on until it is one to two micro-tiles (8 to
+16 words, or one to two beats) ahead of it. The buffer is free again when both
+streams are complete.
 
 Load and drain each need 512 bank accesses, which is 128 cycles of the four
 banks. In the throughput workload below a screen tile takes about 4,500 cycles
@@ -132,11 +133,13 @@ APB and its crossings
 and CONTROL, STATUS, PAIRS and TESTS in the core domain. An access to a core
 register crosses as a request synchronised into ``core_clk``, with address and
 write data held stable until the acknowledge comes back through a synchroniser in
-``apb_clk``. Read data comes back with the acknowledge and is held until the request
-is withdrawn. A CLEAR write sends its value to the core by the same handshake and
-completes when the core acknowledges it. The core's reset state is synchronised
-into ``apb_clk`` so that accesses during a core reset end at once. Every cycle
-PAIRS adds ``bus_stat_pairs`` and TESTS adds the tiles' ``pair_issued``.
+``apb_clk``. Read data comes back with the acknowledge. The core loads its
+response registers only for an open request, so an answer stays as it is from
+its acknowledge until the next request, whatever reset comes in meanwhile. A
+CLEAR write sends its value to the core by the same handshake and completes when
+the core acknowledges it. The core's reset state is synchronised into
+``apb_clk`` so that accesses during a core reset end at once. Every cycle PAIRS
+adds ``bus_stat_pairs`` and TESTS adds the tiles' ``pair_issued``.
 
 Special cases
 -------------
@@ -147,16 +150,15 @@ Later passes of a screen tile
 Setup splits a screen tile of more than 255 primitives into passes, and opens
 every pass after the first with ``prim_load`` = 1 and ``prim_same`` = 1. Such a
 start also waits until the other buffer is free, that is, until tile memory has
-taken the previous pass's last depth-store word. The pass therefore loads the
-depth that the previous pass stored. Only these screen tiles pay for the wait,
-which is one drain.
+taken the previous pass's last depth-store word and the pixel dispatcher its last
+visibility beat. The pass therefore loads the depth that the previous pass
+stored. Only these screen tiles pay for the wait, which is one drain.
 
 Tag 254
 ~~~~~~~
 
 The record with tag 254 closes its screen tile even when ``prim_last`` is low,
-and the next record opens a new screen tile. Tag 255 is kept for samples that no
-record has written.
+and the next record opens a new screen tile. Tag 255 is never given to a record.
 
 Screen tile with every pair rejected
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,8 +174,10 @@ The store copies the CLEAR value that the core holds into the buffer in the cycl
 in which it takes the start, and the buffer keeps that copy until it is free
 again. An APB write during a screen tile therefore applies from the next screen
 tile that opens after the write completes, and the rows of one screen tile never
-see two values. A start also waits until the core holds the current value
-(``clear_held``, STATUS bit 5).
+see two values. After a core reset a start also waits until the core holds a
+CLEAR value (``clear_held``, STATUS bit 5). Through an APB reset the core keeps
+the value it holds, and the reset value that the APB side sends after its
+release replaces it for the screen tiles that open after it arrives.
 
 Resets
 ~~~~~~
@@ -181,9 +185,9 @@ Resets
 A core reset drops every screen tile in flight, empties the ring and the queue,
 sets the credits back to two per tile and leaves every tile with nothing
 resident. After it, the APB side sends CLEAR again and the first start waits for
-it. An APB reset returns CLEAR to its reset value and sends that to the core,
-which keeps working. What the ports show during either reset is given in the
-interface specification.
+it. An APB reset returns CLEAR to its reset value and sends that to the core
+after its release, and the core keeps working meanwhile. What the ports show
+during either reset is given in the interface specification.
 
 The depth-test tile
 -------------------
@@ -368,7 +372,7 @@ start_ready        1       the store starts the screen tile in this cycle
 =================  ======  ==========================================================
 
 ``start_ready`` is high when the buffer is free, the other buffer is also free
-if ``start_same`` is 1, and the core holds the CLEAR value. The store captures
+if ``start_same`` is 1, and the core holds a CLEAR value. The store captures
 the clear value for the buffer in the same cycle. ``hsr_prim_in`` accepts the
 first record only in a cycle where the start is taken.
 
@@ -439,7 +443,7 @@ tile_issued         8x3     each tile's ``pair_issued``, after the spine
 queue_empty         1       from ``hsr_queue``
 buffer_state        4       from ``hsr_sample_store``
 clear_value         32      to ``hsr_sample_store``: the CLEAR value the core holds
-clear_held          1       to ``hsr_sample_store``: the core holds the current value
+clear_held          1       to ``hsr_sample_store``: the core holds a CLEAR value
 ==================  ======  =========================================================
 
 Clocks, resets and test
@@ -494,8 +498,9 @@ The two clocks meet only in ``hsr_apb_regs``. Every crossing is a request and
 an acknowledge, each through a two-flop synchroniser (``hsr_sync``), and the
 data that goes with them is held from before the request until after the
 acknowledge. The core's reset state crosses into ``apb_clk`` the same
-way. After either reset the APB side sends CLEAR to the core again, and the core
-raises ``clear_held`` once it has the value.
+way. After either reset the APB side sends CLEAR to the core again. A core reset
+clears ``clear_held``, which rises once the value arrives, and an APB reset
+leaves it as it is.
 
 Every flop except the synchronisers' own is on a scan chain. Chains stay inside
 one clock domain and never cross a tile's boundary, which gives 19 chains at the
