@@ -8,6 +8,10 @@ set rtl_files [lsort [glob -nocomplain rtl/*.v]]
 set clock_period 888.8
 set abc_vts {LVT RVT SLVT}
 set keep_units {hsr_pair_buffer hsr_tile_setup hsr_tile_issue hsr_lane hsr_sample_regs hsr_tile_ctrl hsr_clock_gate}
+# One select register per lane. The four lanes' selects hold the same value, and
+# merged into one set of seven flops, lane_select[24] drove 87 loads across the
+# four lanes and set the tile's worst setup path after routing (run 98).
+set keep_registers {hsr_tile_issue lane_select}
 
 # Floorplan
 set core_utilisation 0.52

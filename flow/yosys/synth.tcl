@@ -41,6 +41,23 @@ foreach unit $keep_units {
     lappend units $unit
 }
 
+# Registers that keep one flop per bit even where several bits hold the same
+# value, named by unit and register in the block's setup.tcl
+if {[info exists keep_registers]} {
+    yosys proc
+    foreach {unit register} $keep_registers {
+        set found [tee -q -s result.string select -list-mod $unit "\$paramod\\$unit\\*" "\$paramod\$*\\$unit"]
+        set names [lsearch -all -inline -regexp [split $found \n] {^[^ ]+$}]
+        set cells 0
+        foreach name $names {
+            set selection [list $name/w:$register %ci1 $name/t:\$dff %i]
+            setattr -set keep 1 {*}$selection
+            incr cells [llength [regexp -all -inline -line {^\S+/\S+$} [tee -q -s result.string select -list {*}$selection]]]
+        }
+        if {!$cells} { error "no register $register in unit $unit" }
+    }
+}
+
 # Generic synthesis. The kit's adder map (FAx1, HAxp5) is left out, because its
 # slow full adders cost more than they save in area at this clock.
 synth -top $design -flatten -noabc
