@@ -77,7 +77,8 @@
       "+test=reset_core +seed=2",
       "+test=reset_apb",
       "+test=apb",
-      "+test=bounds"
+      "+test=bounds",
+      "+test=reset_apb_intake"
     ]
   },
   "spec": "doc/spec.rst",

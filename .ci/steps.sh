@@ -25,6 +25,11 @@ function_checks() {
     step top_function signoff run signoff/hsr_top.toml --only lock,design,bench,mutants,coverage --out "$out/signoff/hsr_top"
 }
 
+# The top bench in full, with its probes inside the design
+bench_checks() {
+    step top_bench tb/run_bench.sh top all
+}
+
 # The tile through placement and scan, the floorplan check of both levels and
 # both early runs
 flow_checks() {
@@ -46,14 +51,15 @@ proof_checks() {
 }
 
 function_checks &
+bench_checks &
 flow_checks &
 proof_checks &
 wait
 
 passed=0
 failed=0
-for name in lock model_selftest cases_current mutant_proof mutant_proof_selftest tile_function top_function tile_placement floorplan_check \
-            tile_early top_synthesis top_early; do
+for name in lock model_selftest cases_current mutant_proof mutant_proof_selftest tile_function top_function top_bench tile_placement \
+            floorplan_check tile_early top_synthesis top_early; do
     read -r verdict seconds < "$out/status/$name" || verdict=missing
     if [ "$verdict" = pass ]; then
         passed=$((passed + 1))

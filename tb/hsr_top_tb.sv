@@ -282,6 +282,115 @@ module hsr_top_tb;
     info($sformatf("case %s: %0d records, %0d screen tiles, %0d loaded", name, record_count, tile_count, loaded_count));
   endtask
 
+  // Screen tile built by the bench
+  // Flat planes over half-planes, so every sample follows from a few compares and
+  // the samples that no record covers keep the clear value.
+  function automatic logic [255:0] flat_record(input logic signed [16:0] edge_a, input logic signed [16:0] edge_b,
+                                               input logic signed [23:0] edge_c, input logic [23:0] depth);
+    logic [255:0] record;
+    record = '0;
+    record[16:0] = edge_a;
+    record[33:17] = edge_b;
+    record[57:34] = edge_c;
+    record[252:218] = {5'd0, depth, 6'd0};
+    return record;
+  endfunction
+
+  function automatic bit record_covers(input logic [255:0] record, input int i, input int j);
+    longint value;
+    for (int k = 0; k < 3; k++) begin
+      value = longint'($signed(record[58 * k +: 17])) * i + longint'($signed(record[58 * k + 17 +: 17])) * j +
+              longint'($signed(record[58 * k + 34 +: 24]));
+      if (value < 0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [23:0] record_depth(input logic [255:0] record, input int i, input int j);
+    longint value;
+    value = (longint'($signed(record[195:174])) * (8 * i + 4) + longint'($signed(record[217:196])) * (8 * j + 4)) <<<
+            record[255:253];
+    value = (value + longint'($signed(record[252:218])) + 32) >>> 6;
+    if (value < 0)
+      return 24'h0;
+    if (value > 64'hFF_FFFF)
+      return 24'hFF_FFFF;
+    return value[23:0];
+  endfunction
+
+  // Four records: the right half at depth 001000, none, the bottom rows one step
+  // above the clear depth 00ff00 and the top rows one step below it.
+  // The loops run to bounds held in variables. Verilator unrolls constant ones
+  // here into a C++ file of 150 MB that takes far too long to compile.
+  task automatic build_flat_case(input string name, input logic [31:0] clear);
+    logic [7:0] tags [512 * 4];
+    logic [23:0] depths [512 * 4];
+    logic [23:0] depth;
+    logic [263:0] beat;
+    int mt;
+    int n;
+    int column;
+    int row;
+    int i;
+    int j;
+
+    case_name = name;
+    records[0] = {16'h0000, flat_record(17'sd1, 17'sd0, -24'sd32, 24'h00_1000)};
+    records[1] = {16'h0000, flat_record(17'sd0, 17'sd0, -24'sd1, 24'h00_0000)};
+    records[2] = {16'h0000, flat_record(17'sd0, 17'sd1, -24'sd48, 24'h00_FF01)};
+    records[3] = {16'h0001, flat_record(17'sd0, -17'sd1, 24'sd7, 24'h00_FEFF)};
+    record_count = 4;
+    tile_count = 1;
+    loaded_count = 0;
+    expected_pairs = 0;
+    expected_tests = 0;
+    for (int r = 0; r < record_count; r++) begin
+      record_tile[r] = 0;
+      record_opens[r] = r == 0;
+    end
+    tile_last_record[0] = record_count - 1;
+    tile_loaded[0] = 1'b0;
+    tile_same[0] = 1'b0;
+    clear_values[0] = {1'b0, clear};
+
+    // Every sample, micro-tile by micro-tile
+    for (int sample = 0; sample < 2048 * tile_count; sample++) begin
+      mt = sample / 32;
+      n = sample % 32;
+      column = 4 * (mt % 8) + 2 * ((n / 4) % 2) + (n % 4) / 2;
+      row = 4 * (mt / 8) + n / 8;
+      i = n % 2 == 0 ? 2 * column + 1 : 2 * column;
+      j = n % 2 == 0 ? 2 * row + 1 : 2 * row;
+      tags[sample] = clear[31:24];
+      depths[sample] = clear[23:0];
+      for (int r = 0; r < record_count; r++) begin
+        depth = record_depth(records[r][255:0], i, j);
+        if (record_covers(records[r][255:0], i, j) && depth < depths[sample]) begin
+          tags[sample] = 8'(r);
+          depths[sample] = depth;
+        end
+      end
+    end
+
+    // Depth words and visibility beats
+    for (int address = 0; address < 512 * tile_count; address++)
+      store_words[address] = {1'b0, tags[4 * address + 3], depths[4 * address + 3], tags[4 * address + 2], depths[4 * address + 2],
+                              tags[4 * address + 1], depths[4 * address + 1], tags[4 * address], depths[4 * address]};
+    for (int beat_index = 0; beat_index < 64 * tile_count; beat_index++) begin
+      beat = '0;
+      for (int sample = 32 * beat_index; sample < 32 * beat_index + 32; sample++) begin
+        beat[8 * (sample % 32) +: 8] = tags[sample];
+        if (tags[sample] != 8'hFF)
+          beat[263] = 1'b1;
+      end
+      beat[261:256] = 6'(beat_index);
+      beat[262] = beat_index == 63;
+      vis_beats[beat_index] = {1'b0, beat};
+    end
+    info($sformatf("case %s: %0d records, 1 screen tile cleared with %h", name, record_count, clear));
+  endtask
+
   // Traffic controls
   bit case_live = 1'b0;
   bit traffic_on = 1'b0;
@@ -304,6 +413,8 @@ module hsr_top_tb;
   int vis_count = 0;
   longint last_progress = 0;
   longint vis_end_cycle [MAX_TILES];
+  longint tile_offer_cycle [MAX_TILES];
+  longint tile_open_cycle [MAX_TILES];
 
   // CLEAR bookkeeping
   logic [31:0] clear_shadow = CLEAR_RESET;
@@ -359,6 +470,7 @@ module hsr_top_tb;
       if (tile > 0 && tile_same[tile] && store_count < 512 * tile)
         fail($sformatf("first record of screen tile %0d (prim_same) accepted with only %0d of %0d depth_st words accepted",
                        tile, store_count, 512 * tile));
+      tile_open_cycle[tile] = core_cycle;
       tiles_opened++;
     end
     next_record++;
@@ -511,8 +623,10 @@ module hsr_top_tb;
         prim_last <= records[next_record][256];
         prim_load <= records[next_record][257];
         prim_same <= records[next_record][258];
-        if (record_opens[next_record] && record_tile[next_record] >= tiles_offered)
+        if (record_opens[next_record] && record_tile[next_record] >= tiles_offered) begin
           tiles_offered = record_tile[next_record] + 1;
+          tile_offer_cycle[record_tile[next_record]] = core_cycle;
+        end
       end
     end
 
@@ -559,6 +673,56 @@ module hsr_top_tb;
     if (apb_low_edges >= 3 && apb_pready)
       fail("apb_pready high while the APB reset is in effect");
   end
+
+  realtime ready_rise_time = 0.0;
+
+  always @(posedge apb_pready)
+    ready_rise_time = $realtime;
+
+  // Probes of the APB channel
+  // Sign-off builds define FUNCTIONAL, and sign-off also builds this bench on the
+  // netlists, where these names do not exist and where the bench must not look
+  // inside the design. The probes are therefore compiled by tb/run_bench.sh only.
+`ifndef FUNCTIONAL
+  logic probe_ack = 1'b0;
+  logic probe_request = 1'b0;
+  logic [31:0] held_data;
+  logic held_error;
+  bit answer_held = 1'b0;
+
+  // Core answer held from its acknowledge until the next request
+  always @(posedge core_clk) begin
+    if (answer_held && (dut.u_apb_core.response_data !== held_data || dut.u_apb_core.response_error !== held_error)) begin
+      fail($sformatf("core response changed from %h (error %b) to %h (error %b) between its acknowledge and the next request",
+                     held_data, held_error, dut.u_apb_core.response_data, dut.u_apb_core.response_error));
+      answer_held = 1'b0;
+    end
+    if (dut.u_apb.request_toggle !== probe_request)
+      answer_held = 1'b0;
+    if (dut.u_apb_core.ack_toggle !== probe_ack) begin
+      answer_held = 1'b1;
+      held_data = dut.u_apb_core.response_data;
+      held_error = dut.u_apb_core.response_error;
+    end
+    probe_request = dut.u_apb.request_toggle;
+    probe_ack = dut.u_apb_core.ack_toggle;
+  end
+`endif
+
+  // Returns when the core acknowledges the access that is starting. The loop ends
+  // at the apb_clk edge at which the request toggles, and without the probe we
+  // take the acknowledge as three core_clk cycles later.
+  task automatic wait_core_acknowledge();
+    @(posedge apb_clk);
+    while (!(apb_psel && apb_penable))
+      @(posedge apb_clk);
+`ifndef FUNCTIONAL
+    @(dut.u_apb_core.ack_toggle);
+`else
+    repeat (3)
+      @(posedge core_clk);
+`endif
+  endtask
 
   // APB master
   bit apb_busy = 1'b0;
@@ -1044,6 +1208,158 @@ module hsr_top_tb;
     expect_read(STATUS, STATUS_IDLE);
   endtask
 
+  task automatic start_flat_case(input string name, input logic [31:0] clear);
+    @(negedge core_clk);
+    build_flat_case(name, clear);
+    reset_progress();
+    prim_gap_percent = 0;
+    load_gap_percent = 0;
+    store_ready_percent = 100;
+    vis_ready_percent = 100;
+    hold_before_tile = MAX_TILES;
+    case_live = 1'b1;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    @(negedge core_clk);
+    case_live = 1'b0;
+    traffic_on = 1'b0;
+  endtask
+
+  localparam logic [31:0] HELD_CLEAR = 32'h5C00_FF00;
+  localparam int APB_RESET_HOLD = 20000;
+  localparam int START_LIMIT = 4;
+
+  longint apb_reset_cycle;
+  longint apb_release_cycle;
+
+  task automatic run_reset_apb_intake();
+    // CLEAR in the core, both buffers free
+    write_clear(HELD_CLEAR, 1'b0);
+    expect_read(STATUS, STATUS_IDLE);
+
+    // APB reset, released by its own process after the hold
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    apb_reset_cycle = core_cycle;
+    info($sformatf("apb_rst_n low at core cycle %0d for %0d core cycles", apb_reset_cycle, APB_RESET_HOLD));
+    fork
+      begin
+        while (core_cycle - apb_reset_cycle < APB_RESET_HOLD)
+          @(posedge core_clk);
+        @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+        apb_release_cycle = core_cycle;
+        info($sformatf("apb_rst_n high at core cycle %0d", apb_release_cycle));
+      end
+    join_none
+
+    // Screen tile 0 while the APB domain is in reset
+    repeat (5)
+      @(posedge apb_clk);
+    start_flat_case("reset_apb_intake", HELD_CLEAR);
+    while (tiles_offered == 0)
+      @(negedge core_clk);
+    while (tiles_opened == 0 && core_cycle - tile_offer_cycle[0] < START_LIMIT)
+      @(negedge core_clk);
+    if (tiles_opened == 0)
+      fail($sformatf("first record of screen tile 0 not accepted within %0d core_clk cycles of its offer with apb_rst_n low",
+                     START_LIMIT));
+    else
+      info($sformatf("first record offered at core cycle %0d and accepted at %0d with apb_rst_n low",
+                     tile_offer_cycle[0], tile_open_cycle[0]));
+    wait_case_done();
+    if (apb_rst_n)
+      fail("screen tile 0 drained only after apb_rst_n was released");
+    stop_traffic();
+
+    // Reset value of CLEAR after the release
+    wait (apb_rst_n);
+    clear_shadow = CLEAR_RESET;
+    fork
+      expect_read(CLEAR, CLEAR_RESET);
+      repeat (CORE_ACCESS_LIMIT + 4)
+        @(posedge apb_clk);
+    join
+    expect_read(STATUS, STATUS_IDLE);
+    start_flat_case("reset_apb_intake_after", CLEAR_RESET);
+    wait_case_done();
+    stop_traffic();
+    expect_read(STATUS, STATUS_IDLE);
+  endtask
+
+  // The core reset takes effect at the third core_clk edge after the pin falls.
+  // The APB side captures the answer at the apb_clk edge at which apb_pready
+  // rises, two to three apb_clk cycles after the acknowledge.
+  localparam int CORE_RESET_CYCLES = 8;
+
+  task automatic run_reset_response();
+    int offsets [6] = '{0, 5, 10, 15, 20, 25};
+    logic [31:0] count;
+    logic [31:0] first_count;
+    realtime reset_effect;
+    int landed;
+
+    landed = 0;
+    foreach (offsets[attempt]) begin
+      // Screen tile, so that PAIRS holds a count
+      start_flat_case("reset_response", clear_shadow);
+      wait_case_done();
+      stop_traffic();
+      access_register(1'b0, PAIRS, 32'h0, count);
+      if (attempt == 0)
+        first_count = count;
+      if (count == 0 || count != first_count)
+        fail($sformatf("PAIRS read %h after screen tile %0d of the same records, expected %h and not 0",
+                       count, attempt, first_count));
+
+      // PAIRS read with a core reset after the acknowledge
+      interrupted_done = 1'b0;
+      fork
+        begin
+          apb_access(1'b0, PAIRS, 32'h0, interrupted_value, interrupted_error, interrupted_cycles, interrupted_aborted);
+          interrupted_done = 1'b1;
+        end
+      join_none
+      wait_core_acknowledge();
+      repeat (offsets[attempt])
+        @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      reset_effect = $realtime + 2.5 * period_ns;
+      repeat (CORE_RESET_CYCLES)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      while (!interrupted_done)
+        @(posedge apb_clk);
+
+      if (reset_effect < ready_rise_time)
+        landed++;
+      if (interrupted_aborted)
+        fail("PAIRS read under the core reset was aborted");
+      else if (interrupted_cycles > CORE_ACCESS_LIMIT)
+        fail($sformatf("PAIRS read under the core reset took %0d access cycles", interrupted_cycles));
+      else if (interrupted_error ? interrupted_value !== 32'h0 : interrupted_value !== count)
+        fail($sformatf("PAIRS read under the core reset gave %h (pslverr %b), expected %h or pslverr with 0",
+                       interrupted_value, interrupted_error, count));
+      info($sformatf("core reset %0d core_clk cycles after the acknowledge, in effect %0.3f ns %s the capture: PAIRS %h, pslverr %b",
+                     offsets[attempt], reset_effect < ready_rise_time ? ready_rise_time - reset_effect : reset_effect - ready_rise_time,
+                     reset_effect < ready_rise_time ? "before" : "after", interrupted_value, interrupted_error));
+      repeat (CORE_ACCESS_LIMIT)
+        @(posedge apb_clk);
+    end
+    if (landed == 0)
+      fail("no core reset took effect between the acknowledge and the capture of the PAIRS read");
+
+    // A normal case after the last core reset
+    start_flat_case("reset_response", clear_shadow);
+    wait_case_done();
+    stop_traffic();
+    expect_read(PAIRS, first_count);
+    expect_read(STATUS, STATUS_IDLE);
+  endtask
+
   task automatic run_apb();
     logic [31:0] value;
 
@@ -1201,8 +1517,10 @@ module hsr_top_tb;
       "reset_apb": run_reset_apb();
       "apb": run_apb();
       "bounds": run_bounds();
-      default: fail($sformatf("unknown run '%s': give +test=workload, split, mix, backpressure, reset_core, reset_apb, apb or bounds",
-                              test_name));
+      "reset_apb_intake": run_reset_apb_intake();
+      "reset_response": run_reset_response();
+      default: fail($sformatf({"unknown run '%s': give +test=workload, split, mix, backpressure, reset_core, reset_apb, apb, bounds, ",
+                               "reset_apb_intake or reset_response"}, test_name));
     endcase
     finish_run();
   end

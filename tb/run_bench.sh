@@ -16,7 +16,7 @@ run=${2:-}
 seed=${3:-1}
 case "$bench" in
   top) runs=(workload split mix bounds "backpressure +seed=1" "backpressure +seed=2" "backpressure +seed=3 +case=mix"
-             "reset_core +seed=1" "reset_core +seed=2" reset_apb apb) ;;
+             "reset_core +seed=1" "reset_core +seed=2" reset_apb apb reset_apb_intake reset_response) ;;
   tile) runs=(forward backtoback roundclamp accept swaps random) ;;
   *) usage ;;
 esac
