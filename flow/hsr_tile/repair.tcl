@@ -35,13 +35,14 @@ set repair_threads 8
 # read -4.4 ps on the same path (run 96), and with the old guides +5.0 ps
 # (run 97).
 set repair_setup_margin 10
-# Register pins that the hold repair leaves short get a buffer of their own
-# where they have 40 ps of setup room at SS, and otherwise have the buffers
-# that feed them swapped to RVT. On run 94 the hold repair left the first
-# scan flop's SI from scan_in[0] at -5.0 ps with 22.0 ps of setup room
-# (RSZ-0064), which sign-off read at -0.6 ps. With a BUFx2 in front of it at
-# 20 ps of room, its setup read -11.6 ps after routing (run 97), and -17.1
-# ps at sign-off.
+# Register pins that the hold repair leaves short have the buffers that feed
+# them swapped to RVT, and a pin still short gets a BUFx2 of its own, placed
+# on its flop, where it has 20 ps of setup room at SS. The first scan flops'
+# SI pins from scan_in are such pins. In run 101 the swaps took 2.7 and 3.0 ps
+# off their shortfall for about 10 ps of setup each, which left them 13.7 and
+# 15.5 ps of room and no buffer, and they ended 6.7 and 5.5 ps short at FF.
+# On run 100's routed tile a BUFx2 beside one of them gave 17.7 ps of hold
+# for 35.7 ps of setup, at placement estimates.
 set repair_mend_hold 1
-set repair_mend_setup_room 40
+set repair_mend_setup_room 20
 set repair_mend_buffer BUFx2_ASAP7_75t_R

@@ -35,48 +35,59 @@ read_extracted 5_2_routed
 report_stage 5_2_routed
 
 # Endpoints that the hold repair leaves short (it stops with RSZ-0064 where
-# a buffer on the driver's net would cost another endpoint its setup). A pin
-# with the given setup room at the slow corner gets a buffer of its own in
-# front of it. A pin with less room has the buffers that feed it, up to the
-# port or register that starts the path, swapped to their RVT twins, which
-# are slower at both corners and cost less setup than a buffer. Returns the
-# count of pins mended.
+# a buffer on the driver's net would cost another endpoint its setup). The
+# buffers that feed such a pin, up to the port or register that starts the
+# path, are swapped to their RVT twins, which are slower at both corners and
+# cost less setup than a buffer. A pin still short that has the given setup
+# room at the slow corner then gets a buffer of its own, placed on its cell,
+# since the legaliser otherwise takes it wherever the region leaves room.
+# Returns the count of pins mended.
 proc mend_hold {limit setup_room buffer_cell} {
     set mended 0
     set index 0
     foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
         set hold [get_property $pin slack_min]
         if {$hold eq "" || $hold == "INF" || $hold >= $limit} continue
-        set setup [get_property $pin slack_max]
         set name [get_full_name $pin]
-        if {$setup ne "" && $setup >= $setup_room} {
-            insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name mend_hold_$index -net_name mend_hold_net_$index
-            puts [format "mend hold: %s short by %.1f ps, setup room %.1f ps, buffered" $name [expr {-$hold}] $setup]
+        set swapped [swap_feeding_buffers $pin]
+        set setup [get_property $pin slack_max]
+        set hold_after [get_property $pin slack_min]
+        set buffered 0
+        if {$hold_after < $limit && $setup ne "" && $setup >= $setup_room} {
+            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name mend_hold_$index \
+                -net_name mend_hold_net_$index]
+            set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            [sta::sta_to_db_inst $buffer] setLocation {*}[$load getLocation]
             incr index
-            incr mended
-            continue
+            set buffered 1
         }
-        set swapped {}
-        set load $pin
-        while {1} {
-            set drivers [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-            if {[llength $drivers] != 1} break
-            set cell [get_cells -of_objects $drivers]
-            set master [get_property $cell ref_name]
-            if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL|R)$} $master -> flavour]} break
-            if {$flavour ne "R"} {
-                set twin [regsub {_(L|SL)$} $master _R]
-                replace_cell [get_full_name $cell] $twin
-                lappend swapped "[get_full_name $cell] $master to $twin"
-            }
-            set load [get_pins -of_objects $cell -filter "direction == input"]
-        }
-        puts [format "mend hold: %s short by %.1f ps, setup room %s ps, swapped %d: %s" $name [expr {-$hold}] $setup \
-            [llength $swapped] [join $swapped {, }]]
-        if {[llength $swapped]} { incr mended }
+        puts [format "mend hold: %s short by %.1f ps, after swaps %.1f ps, setup room %s ps, swapped %d%s%s" $name \
+            [expr {-$hold}] [expr {-$hold_after}] $setup [llength $swapped] \
+            [expr {[llength $swapped] ? ": [join $swapped {, }]" : ""}] [expr {$buffered ? ", buffered" : ""}]]
+        if {[llength $swapped] || $buffered} { incr mended }
     }
     puts "mend hold: $mended register pins mended"
     return $mended
+}
+
+# RVT twins for the buffers that feed a pin, back to the start of its path
+proc swap_feeding_buffers {pin} {
+    set swapped {}
+    set load $pin
+    while {1} {
+        set drivers [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        if {[llength $drivers] != 1} break
+        set cell [get_cells -of_objects $drivers]
+        set master [get_property $cell ref_name]
+        if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL|R)$} $master -> flavour]} break
+        if {$flavour ne "R"} {
+            set twin [regsub {_(L|SL)$} $master _R]
+            replace_cell [get_full_name $cell] $twin
+            lappend swapped "[get_full_name $cell] $master to $twin"
+        }
+        set load [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return $swapped
 }
 
 # Cells as routed
@@ -116,6 +127,25 @@ if {![info exists repair_setup_margin]} { set repair_setup_margin 0 }
 repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 if {[info exists repair_mend_hold] && $repair_mend_hold} { mend_hold 0 $repair_mend_setup_room $repair_mend_buffer }
+
+# New cells that the repair left at a port, outside the core, go to the
+# nearest place inside it, so that a region along the pin edge claims them
+# there. Left outside, a hold buffer at a fill_data port was legalised at the
+# register file region's far edge, 25 um from its port and its port buffer.
+set core [$db_block getCoreArea]
+set moved 0
+foreach inst [$db_block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
+    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
+    if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+        incr moved
+    }
+}
+puts "routed repair: $moved new cells moved into the core"
 claim_region_cells
 detailed_placement
 global_connect
