@@ -334,9 +334,9 @@ restart its own. ``prim_ready``, ``depth_ld_ready``, ``depth_st_valid`` and
 accepts no record until the CLEAR value has crossed to the core again (STATUS
 bit 5). An APB reset returns CLEAR to its reset value and holds ``apb_pready``
 low. The core keeps working through it with the CLEAR value that it holds, until
-the reset value arrives after the release. The top bench's ``reset_core`` and
-``reset_apb`` runs pass in run 86's sign-off, and the four-state reset check
-passes in runs 85 and 86.
+the reset value arrives after the release. The top bench's ``reset_core``,
+``reset_apb``, ``reset_apb_intake`` and ``reset_response`` runs cover both
+resets (Testbenches, Top runs).
 
 Port budgets
 ------------

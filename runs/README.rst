@@ -118,6 +118,12 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 96   tile, rev. 7     routed repair     -9.9      -27       -2.2       n/a       0       5,179       `tile_port_minimum`_
 97   tile, rev. 7     sign-off, slack   -17.1     -31       +1.1       n/a       0       5,179       `tile_port_minimum`_
 98   tile, rev. 7     sign-off          -0.35     -0.35     +1.0       n/a       0       5,178       `tile_port_minimum`_
+99   tile, rev. 7     global route      -88.6     -307      -2.9       0         n/a     5,174       `tile_dont_use`_
+100  tile, rev. 7     sign-off          -41.1     -73       -6.2       0         0       5,180       `tile_dont_use`_
+100  top              clock tree        -1.3      -1        +1.7       n/a       n/a     n/r         `tile_dont_use`_
+101  tile, rev. 7     final             +1.7      0         -6.7       0         0       5,180       `tile_dont_use`_
+102  tile, rev. 7     routed repair     n/a       n/a       n/a        n/a       n/a     n/a         `tile_dont_use`_
+103  tile, rev. 7     sign-off of 101   +0.46     0         -5.6       0         0       5,180       `tile_dont_use`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of both levels' sign-off runs on run
@@ -417,3 +423,4 @@ floorplan check holds the placed tile only.
 .. _make_signoff_through: make_signoff_through.rst
 .. _tile_lane_cut: tile_lane_cut.rst
 .. _tile_port_minimum: tile_port_minimum.rst
+.. _tile_dont_use: tile_dont_use.rst
