@@ -124,6 +124,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 101  tile, rev. 7     final             +1.7      0         -6.7       0         0       5,180       `tile_dont_use`_
 102  tile, rev. 7     routed repair     n/a       n/a       n/a        n/a       n/a     n/a         `tile_dont_use`_
 103  tile, rev. 7     sign-off of 101   +0.46     0         -5.6       0         0       5,180       `tile_dont_use`_
+104  tile, rev. 7     final, as 101     +1.7      0         -6.7       0         0       5,180       `tile_dont_use`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of both levels' sign-off runs on run
