@@ -105,6 +105,13 @@ if {$mode eq "shift"} {
     port_budget {scan_in[*]} 0 730
     port_budget {scan_out[*]} 0 710
     port_budget {core_rst_n} $input_min 750
+    # scan_in reaches only the SI pins of its chain's first flops, which take
+    # SI only with scan_en high, and scan_en is low in func. Its setup there is
+    # no path, and timed against 730 ps it left the hold repair no room for
+    # the 5.6 ps that those SI pins lacked at FF (run 103). Hold stays, and
+    # shift times both. flow/checks/scan_in_paths.tcl proves the fanout on
+    # each database.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # Scan enable port
