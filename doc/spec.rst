@@ -670,7 +670,11 @@ earlier is repaired and judged at the top, and flat timing checks the
 boundary. With 0 ps, the tile's clock stage put 925 hold buffers on the pair
 and fill inputs (run 93), and the pair record inputs then missed setup at SS.
 A tile's scan input comes from the previous tile's scan output, a path that
-was never measured, so it keeps 0 ps.
+was never measured, so it keeps 0 ps. In func the tile times no setup from
+``scan_in``, because it reaches only the SI pins of its chain's first flops,
+which take SI only with ``scan_en`` high. Against its 730 ps budget that setup
+left the hold repair no room on those SI pins (run 103). Hold from
+``scan_in`` is checked in both modes, and setup in shift.
 
 A budget per group of ports, rather than one per interface, keeps the tile
 from spending its own cycle on a margin that only the slowest pins of the top

@@ -16,7 +16,7 @@ CLOCK_STAGE ?= 6_final
 
 # Steps of a whole sign-off, in order
 SIGNOFF_STEPS := tile_build top_synth top_build tile_signoff top_signoff four_state mutant_proof tile_layout \
-	top_layout tile_clocks top_clocks scan_shift top_scan_shift flat_timing checks_selftest
+	top_layout tile_clocks top_clocks tile_scan_in scan_shift top_scan_shift flat_timing checks_selftest
 
 # Steps side by side, at most this many at once
 SIGNOFF_JOBS := 4
@@ -29,13 +29,14 @@ after_top_build := tile_build top_synth
 after_tile_signoff := tile_build
 after_tile_layout := tile_signoff
 after_tile_clocks := tile_signoff
+after_tile_scan_in := tile_signoff
 after_scan_shift := tile_signoff
 after_top_layout := top_build
 after_top_clocks := top_build
 after_top_signoff := top_build
 after_top_scan_shift := top_build
 after_flat_timing := tile_signoff top_signoff
-after_checks_selftest := flat_timing top_scan_shift tile_layout tile_clocks scan_shift
+after_checks_selftest := flat_timing top_scan_shift tile_layout tile_clocks tile_scan_in scan_shift
 
 # A step's own make runs one job at a time, since its stages form one chain
 STEP_MAKE := $(MAKE) -j1
@@ -51,6 +52,7 @@ step_tile_layout = BLOCK=hsr_tile CHECK_DB=build/hsr_tile/$(CHECK_STAGE).odb $(C
 step_top_layout = BLOCK=hsr_top CHECK_DB=build/hsr_top/$(CHECK_STAGE).odb $(CHECKS_OPENROAD) flow/checks/layout_targets.tcl
 step_tile_clocks = BLOCK=hsr_tile CHECK_DB=build/hsr_tile/$(CLOCK_STAGE).odb $(CHECKS_OPENROAD) flow/checks/clock_targets.tcl
 step_top_clocks = BLOCK=hsr_top CHECK_DB=build/hsr_top/$(CLOCK_STAGE).odb $(CHECKS_OPENROAD) flow/checks/clock_targets.tcl
+step_tile_scan_in = CHECK_DB=build/hsr_tile/$(CHECK_STAGE).odb $(CHECKS_OPENROAD) flow/checks/scan_in_paths.tcl
 step_scan_shift = $(STEP_MAKE) scan-shift BLOCK=hsr_tile
 step_top_scan_shift = $(STEP_MAKE) hsr_top-scan-shift
 step_flat_timing = $(STEP_MAKE) flat-timing
@@ -63,7 +65,7 @@ verdict_top_signoff = ^SIGNOFF PASS
 
 # Self-test: every own check on one bad input, each of which must fail
 SELFTEST_STEPS := four_state_selftest mutant_proof_selftest tile_layout_selftest top_layout_selftest \
-	tile_clocks_selftest top_clocks_selftest scan_shift_selftest flat_timing_selftest handoff_selftest
+	tile_clocks_selftest top_clocks_selftest tile_scan_in_selftest scan_shift_selftest flat_timing_selftest handoff_selftest
 
 step_four_state_selftest = $(PYTHON) flow/checks/four_state.py --selftest
 step_mutant_proof_selftest = $(STEP_MAKE) mutant-proof-selftest
@@ -71,6 +73,7 @@ step_tile_layout_selftest = CHECK_SELFTEST=1 $(step_tile_layout)
 step_top_layout_selftest = CHECK_SELFTEST=1 $(step_top_layout)
 step_tile_clocks_selftest = CHECK_SELFTEST=1 $(step_tile_clocks)
 step_top_clocks_selftest = CHECK_SELFTEST=1 $(step_top_clocks)
+step_tile_scan_in_selftest = CHECK_SELFTEST=1 $(step_tile_scan_in)
 step_scan_shift_selftest = $(STEP_MAKE) hsr_top-scan-shift-selftest
 step_flat_timing_selftest = $(STEP_MAKE) flat-timing-selftest
 step_handoff_selftest = $(STEP_MAKE) handoff-selftest

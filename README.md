@@ -119,7 +119,7 @@ in `$FLOW_HOME`. Every product goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: lock, design, benches, mutants and coverage of both levels under `signoff`, the top bench in full under Verilator (`tb/run_bench.sh top all`, with the runs that sign-off does not hold), the reference model's self-test and case check, the mutant proofs and their self-test, the tile through global placement, the floorplan check, and `signoff run --early` at both levels |
+| `make check` | the test command: lock, design, benches, mutants and coverage of both levels under `signoff`, the top bench in full under Verilator (`tb/run_bench.sh top all`, with the runs that sign-off does not hold), the reference model's self-test and case check, the mutant proofs and their self-test, the tile through global placement, the floorplan check and the tile's scan_in paths, and `signoff run --early` at both levels |
 | `make place BLOCK=hsr_tile` | the tile through synthesis, floorplan, power grid and placement |
 | `make hsr_top-place` | the same for the top, on the tile's views of `TILE_VIEW_STAGE` (build/hsr_tile/views_frame) |
 | `make scan scan-shift` | the tile's scan chains and the shift simulation through them |
@@ -129,7 +129,7 @@ in `$FLOW_HOME`. Every product goes to `build/`.
 | `make final BLOCK=hsr_tile` | the tile through scan, clock tree, global and detailed routing, the routed repair (`make eco`, where the block's repair.tcl turns it on, as both levels' do) and the final stage to GDS |
 | `make hsr_tile-views` | the routed tile's LEF and Liberty at SS, TT and FF, each corner in its own OpenROAD process, in build/hsr_tile/views |
 | `make hsr_top-final` | the top through scan, clock trees, global and detailed routing, the routed repair (`flow/hsr_top/repair.tcl`) and the final stage: its floorplan, placement and scan on the tile views of `TILE_VIEW_STAGE` (the routed tile's, 6_final, by default; 3_place serves a trial frame only, since the top keeps the abstract that its floorplan read), its tree and later stages on the routed tile's views |
-| `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, the mutant proofs, layout and clock targets at both levels, scan shift at both levels, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
+| `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, the mutant proofs, layout and clock targets at both levels, the tile's scan_in paths, scan shift at both levels, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
 | `make mutant-proof` | proves by k-induction that surviving mutants 101 (tile), 28, 90 and 105 (top) change no output in function mode, each with a cover (`make mutant-proof-selftest` runs each proof on one edited RTL line, where it must fail) |
 | `make checks-selftest` | each own check on a bad input; passes only if every check fails on it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, and the tile's pin order, in build/handoff |
