@@ -128,24 +128,6 @@ repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 if {[info exists repair_mend_hold] && $repair_mend_hold} { mend_hold 0 $repair_mend_setup_room $repair_mend_buffer }
 
-# New cells that the repair left at a port, outside the core, go to the
-# nearest place inside it, so that a region along the pin edge claims them
-# there. Left outside, a hold buffer at a fill_data port was legalised at the
-# register file region's far edge, 25 um from its port and its port buffer.
-set core [$db_block getCoreArea]
-set moved 0
-foreach inst [$db_block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set box [$inst getBBox]
-    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
-    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
-    if {$inside_x != $x || $inside_y != $y} {
-        $inst setLocation $inside_x $inside_y
-        incr moved
-    }
-}
-puts "routed repair: $moved new cells moved into the core"
 claim_region_cells
 detailed_placement
 global_connect

@@ -199,6 +199,26 @@ proc make_region {name box insts} {
 # repair put inside a region join its group, so they are legalised in place.
 proc claim_region_cells {} {
     set block [ord::get_db_block]
+
+    # Cells that repair left at a port, outside the core, first go to the
+    # nearest place inside it, so that a region along the pin edge claims them
+    # there. Left outside, hold buffers at the fill_data ports were legalised
+    # at the register file region's far edge, 25 um from their ports (run 100).
+    set core [$block getCoreArea]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+        lassign [$inst getLocation] x y
+        set box [$inst getBBox]
+        set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
+        set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
+        if {$inside_x != $x || $inside_y != $y} {
+            $inst setLocation $inside_x $inside_y
+            incr moved
+        }
+    }
+    if {$moved} { puts "$moved cells moved into the core" }
+
     foreach region [$block getRegions] {
         set group [lindex [$region getGroups] 0]
         set boxes [$region getBoundaries]
