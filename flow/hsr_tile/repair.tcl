@@ -35,6 +35,11 @@ set repair_threads 8
 # read -4.4 ps on the same path (run 96), and with the old guides +5.0 ps
 # (run 97).
 set repair_setup_margin 10
+# Slew margin of the routed repair's electrical repair, in percent. Run 106's
+# sign-off found 22 clock-gate SE pins of the register file at 337.9 ps
+# against the 320 ps limit at SS, on one BUFx2 of the placement stage that
+# drives 46 of them, which the repair had left alone.
+set repair_slew_margin 10
 # Register pins that the hold repair leaves short have the buffers that feed
 # them swapped to RVT, and a pin still short gets a BUFx2 of its own, placed
 # on its flop, where it has 20 ps of setup room at SS. The first scan flops'

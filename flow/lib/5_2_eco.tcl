@@ -119,7 +119,10 @@ if {$incremental} { global_route -start_incremental }
 estimate_parasitics [expr {$incremental ? "-global_routing" : "-placement"}]
 foreach corner {SS FF} { read_spef -corner $corner $block_dir/5_2_routed.spef }
 report_stage 5_2_repair_start
-repair_design -max_wire_length 150
+# A block may ask the electrical repair for a slew margin (repair_slew_margin
+# in its repair.tcl, percent), which routing again then spends
+if {![info exists repair_slew_margin]} { set repair_slew_margin 0 }
+repair_design -max_wire_length 150 -slew_margin $repair_slew_margin
 # A block may ask the setup repair for a margin (repair_setup_margin in its
 # repair.tcl, ps), which the routes that the router lays after the repair
 # then spend
