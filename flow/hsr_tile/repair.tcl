@@ -28,13 +28,12 @@ set repair_last_round 9
 # hold buffer's long wire.
 # Pinned, so that a rerun repeats
 set repair_threads 8
-# Setup margin of the routed repair, in ps. The repair reached +1.0 ps on
-# run 94's routed tile, and the tile routed again after it read -9.4 ps,
-# the same at the final stage and at sign-off (run 94). With the margin the
-# repair reached +10.1 ps there; routed again with new guides every net it
-# read -4.4 ps on the same path (run 96), and with the old guides +5.0 ps
-# (run 97).
-set repair_setup_margin 10
+# Setup margin of the routed repair, in ps, which routing again then spends.
+# The repair reached +1.0 ps on run 94's routed tile, and the tile routed
+# again after it read -9.4 ps (run 94). With 10 ps the repair reached +10.1
+# to +10.5 ps, and routed again the lane select path read +5.0 ps (run 97),
+# and the tile +0.12 ps (run 106) and -1.8 ps (run 107) at sign-off.
+set repair_setup_margin 15
 # Slew margin of the routed repair's electrical repair, in percent. Run 106's
 # sign-off found 22 clock-gate SE pins of the register file at 337.9 ps
 # against the 320 ps limit at SS, on one BUFx2 of the placement stage that
