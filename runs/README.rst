@@ -125,6 +125,9 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 102  tile, rev. 7     routed repair     n/a       n/a       n/a        n/a       n/a     n/a         `tile_dont_use`_
 103  tile, rev. 7     sign-off of 101   +0.46     0         -5.6       0         0       5,180       `tile_dont_use`_
 104  tile, rev. 7     final, as 101     +1.7      0         -6.7       0         0       5,180       `tile_dont_use`_
+105  tile, rev. 7     global route      -23.3     -88       +2.4       0         n/a     5,164       `tile_dont_use`_
+106  tile, rev. 7     sign-off          +0.12     0         +4.6       0         0       5,171       `tile_dont_use`_
+107  tile, rev. 7     sign-off          -1.8      -1.8      +3.7       0         0       5,172       `tile_dont_use`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of both levels' sign-off runs on run

@@ -119,3 +119,72 @@ neither level has been signed off on the commits of this record. The two scan
 inputs' hold needs a change upstream of the routed repair (their first
 flops, or a minimum delay for them backed by a measurement at the top), which
 means a new tile and a new top.
+
+Run 105: no setup from scan_in in func
+--------------------------------------
+
+From commit 7a3169b the tile's func mode times no setup from ``scan_in``
+(specification, Tile port budgets). Each ``scan_in`` port reaches only the SI
+pin of its chain's first flop, which takes SI only with ``scan_en`` high, and
+``scan_en`` is low in func. ``flow/checks/scan_in_paths.tcl`` proves that
+fanout on each database (run 101's final: 2 ports, 2 SI pins, 7,004 SE pins
+on ``scan_en``), and its self-test, which moves one flop's D pin onto
+``scan_in[0]``, fails as it must. Hold from ``scan_in`` stays in both modes,
+and shift times its setup against 4,380 ps.
+
+Run 105 is the tile from its floorplan at that commit, on run 100's
+synthesis. The clock stage's hold repair now met hold (+2.7 ps), but setup
+read -38.2 ps there and -23.3 ps after global routing, on ``fill_data``
+inputs behind hold buffers of 53 ps that the clock and global routing
+stages had left at the register file region's far edge, as the routed
+repair had in run 100::
+
+    summary stage 4_cts wns_ps -38.2 ... setup_slack_ps -38.2 hold_slack_ps 2.7 cells 35779
+    summary stage 5_1_grt wns_ps -23.3 ... setup_slack_ps -23.3 hold_slack_ps 2.4 cells 35950
+     1    5.6   47.9   53.0 1000.4 ^ hold2769/Y (BUFx2_ASAP7_75t_R)
+
+Run 105 was stopped in detailed routing.
+
+Run 106: every legalisation takes cells into the core
+-----------------------------------------------------
+
+From commit 3699589 ``claim_region_cells``, which runs before every
+legalisation of both levels, first moves every cell that lies outside the
+core to the nearest place inside it, and the routed repair's own step of
+run 101 is gone. Run 106 is the tile from its floorplan at that commit::
+
+    168 cells moved into the core
+    summary stage 4_cts wns_ps 0.0 ... setup_slack_ps 1.9 hold_slack_ps 2.7 cells 35775
+    summary stage 5_1_grt wns_ps -9.4 ... setup_slack_ps -9.4 hold_slack_ps 2.4 cells 35939
+    summary stage 5_2_routed wns_ps -0.9 ... setup_slack_ps -0.9 hold_slack_ps 0.3 cells 35939
+    summary stage 5_2_eco wns_ps 0.0 tns_ps 0.0 setup_slack_ps 1.5 hold_slack_ps 4.4 cells 36051
+
+The clock stage met setup and hold, where run 105 had read -38.2 ps. No pin
+was left for the routed repair's hold mending. Sign-off of run 106 met
+setup (+0.12 ps) and hold (+4.6 ps) at every corner in both modes, so the
+pending row for the tile's slack had nothing left under it. One check
+failed that runs 100 and 103 had passed::
+
+    FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 22 pins over; worst u_sample_regs/g_entry[16].u_gate/u_icg_copy1/SE 0.3379 ns (at most 0.32)
+
+Those are clock-gate SE pins of the register file, 46 of them on one BUFx2
+that the placement stage put in, at the region's edge 33 um from the
+farthest. The routed repair's electrical repair had found 2 other nets.
+
+Run 107: a slew margin in the routed repair
+-------------------------------------------
+
+From commit e4e12b1 a block may give the routed repair's electrical repair a
+slew margin, and the tile asks for 10%. Run 107 is the routed repair and
+final stage on run 106's routed database. The repair found 9 nets over the
+margin and buffered them, and sign-off passed electrical. Slack then missed
+setup on one input::
+
+    fail setup/func/SS: -0.001781 ns (at least 0), fill_data[43] to u_ctrl/fill_beat_data[43]_reg/D; 1 of 13579 endpoints miss, by 0.001781 ns in all
+    SIGNOFF FAIL hsr_tile (not signed off): 25 passed; failed: slack
+
+Hold met by 3.7 ps. The run's sign-off had no pending row for the tile's
+slack. The setup repair had reached +10 ps, as in run 106, and routing again
+took 12 ps of it there against 9 ps in run 106, so from commit d029d63 the
+tile's margin is 15 ps.
