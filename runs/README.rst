@@ -128,6 +128,8 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 105  tile, rev. 7     global route      -23.3     -88       +2.4       0         n/a     5,164       `tile_dont_use`_
 106  tile, rev. 7     sign-off          +0.12     0         +4.6       0         0       5,171       `tile_dont_use`_
 107  tile, rev. 7     sign-off          -1.8      -1.8      +3.7       0         0       5,172       `tile_dont_use`_
+103  top              routed            -58.8     -778      -6.4       0         96      n/r         `tile_dont_use`_
+108  tile, rev. 7     sign-off, pass    +9.1      0         +3.2       0         0       5,173       `tile_dont_use`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of both levels' sign-off runs on run

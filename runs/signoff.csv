@@ -1,17 +1,17 @@
 name,figure,value
 hsr_tile,bench_cycles,2054
-hsr_tile,cell_area_um2,5180.29
+hsr_tile,cell_area_um2,5172.46
 hsr_tile,core_area_um2,8586.57
 hsr_tile,die_area_um2,8991.54
-hsr_tile,excepted_endpoints,0
-hsr_tile,exceptions,2
-hsr_tile,hold_slack_ns,-0.005552
+hsr_tile,excepted_endpoints,2
+hsr_tile,exceptions,3
+hsr_tile,hold_slack_ns,0.003197
 hsr_tile,period_ns,0.8888
-hsr_tile,power_mw,7.73871
-hsr_tile,setup_slack_ns,0.000463
+hsr_tile,power_mw,7.76261
+hsr_tile,setup_slack_ns,0.009112
 hsr_tile,synth_cells,34321
-hsr_tile,timed_endpoints,27722
-hsr_tile,wire_length_um,187425
+hsr_tile,timed_endpoints,27720
+hsr_tile,wire_length_um,196328
 hsr_top,bench_split_throughput_pct,50
 hsr_top,bench_throughput_pct,95.3
 hsr_top,cell_area_um2,9010.13

@@ -9,15 +9,18 @@ nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 <img src="runs/hsr_top_final.png" width="320" alt="hsr_top of run 84 after routing: the L-shaped die with the notch at the top right, tiles 0 to 3 in the upper arm and 4 to 7 in the right arm, the spines between them and the hub at the inner corner">
 
-The design is not signed off. The tile, built at commit ecd12e9 in run 101
-and signed off in run 103, passes every check but slack: setup meets, and
-hold misses by 5.6 ps at FF on the first scan flops' SI pins from
-`scan_in`. The top's RTL changed at commit 4cf3348 (the core keeps CLEAR
-through an APB reset, and the APB answer stays put through a core reset).
-Run 103, `make signoff` at commit ecd12e9, was building the top on run
-101's tile when these figures were written. Every top figure here still comes
-from run 84 (commit 04d9b4b) and its sign-off in runs 85 and 86 (commits
-cb64e07 and 626e9bb), built on the earlier tile of commit 9550d82.
+The design is not signed off. The tile is: built at commit d029d63 in run
+108, it gives SIGNOFF PASS, and the project's own layout, clock, scan-shift
+and scan_in checks pass on it. The top's RTL changed at commit 4cf3348 (the
+core keeps CLEAR through an APB reset, and the APB answer stays put through
+a core reset). Run 103, `make signoff` at commit ecd12e9, built the top on
+run 101's tile, an earlier tile of the same RTL, and was in the top's routed
+repair when these figures were written. Its global routing stage read setup
+-46.3 ps and hold +0.2 ps, and routed it read -58.8 ps and -6.4 ps with 96
+router markers. No top has been signed off on the current RTL, so every top
+figure in the table still comes from run 84 (commit 04d9b4b) and its
+sign-off in runs 85 and 86 (commits cb64e07 and 626e9bb), built on the
+earlier tile of commit 9550d82.
 
 ## Targets and measured results
 
@@ -28,33 +31,32 @@ runs, the first built the database and the second ran the sign-off on it.
 |---|---|---|---|---|
 | sustained throughput, all pairs ambiguous | at least 87.5% of peak | 95.3% (top bench, test `workload`) | 85 | cb64e07 |
 | split-column workload, a known limit | reported only | 50.0% (test `split`) | 85 | cb64e07 |
-| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | +0.46 ps routed, repaired and extracted; every input and output meets | 101, 103 | ecd12e9 |
-| tile hold at FF | met | -5.6 ps on 2 endpoints, the first scan flops' SI pins from `scan_in[1]` and `scan_in[0]`, in both modes, and -0.3 ps at TT on the first; met everywhere else | 101, 103 | ecd12e9 |
+| tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | +9.1 ps routed, repaired and extracted; every input and output meets | 108 | d029d63 |
+| tile hold at FF | met | +3.2 ps; met at every corner in both modes | 108 | d029d63 |
 | top setup at SS, same conditions | met at 888.8 ps | -25.3 ps on 22 endpoints (`depth_ld_data[74]` into `u_store/port_depths[58]`) after the routed repair, against the tile's Liberty. Flat timing -201.7 ps inside the tiles, and -60.3 ps on the core reset into tiles 4 to 7 | 84, 85 | 04d9b4b, cb64e07 |
 | top hold | met | met at every corner in both modes. Flat timing -2.2 ps at FF on 8 endpoints inside the tiles, every tile boundary met by at least 19.6 ps | 84, 85 | 04d9b4b, cb64e07 |
-| tile clock insertion at SS | at most 200 ps | 155.3 ps from the port (clock targets check) | 101, 103 | ecd12e9 |
-| tile cells | 34,305 planned (the specification's Sizes), 78,000 allowed | 31,854 with buffers and ties aside, 36,144 placed | 101, 103 | ecd12e9 |
+| tile clock insertion at SS | at most 200 ps | 157.3 ps from the port (clock targets check) | 108 | d029d63 |
+| tile cells | 34,305 planned (the specification's Sizes), 78,000 allowed | 31,854 with buffers and ties aside, 36,059 placed | 108 | d029d63 |
 | top cells, tiles and SRAMs aside | 39,692 planned (the specification's Sizes), 48,000 allowed | 37,351 with buffers and ties aside | 84, 85 | 04d9b4b, cb64e07 |
-| SLVT share | at most 35% at each level | tile 3.9% (run 101), top 5.6% (run 84), both routed | 101, 84 | ecd12e9, 04d9b4b |
-| tile utilisation | 52% | 51.7% (core 92.448 x 92.880 um, die 94.608 x 95.040 um, 8,991.5 um²) | 101, 103 | ecd12e9 |
+| SLVT share | at most 35% at each level | tile 3.9% (run 108), top 5.6% (run 84), both routed | 108, 84 | d029d63, 04d9b4b |
+| tile utilisation | 52% | 51.7% (core 92.448 x 92.880 um, die 94.608 x 95.040 um, 8,991.5 um²) | 108 | d029d63 |
 | top utilisation | 54% over the L | 53.6% routed (L die 201,553.9 um² in a 518.40 um box) on run 84's tile; the floorplan on run 91's tile gives a 466.56 um box with a 233.28 um notch (163,258.7 um²) at 53.7% (run 92) | 84, 92 | 04d9b4b, 8af4e35 |
 | plain channels between tiles | at most 12 um | 0.012 um | 84 | 04d9b4b |
-| register-file region | within half the tile core | 16% of the core, a column against the pin edge | 101, 103 | ecd12e9 |
-| scan | full scan, chains per domain | tile two chains of 3,298 and 3,299, shift clean (run 103). Top 4,409 and 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains, shift clean (run 84) | 103, 84 | ecd12e9, 04d9b4b |
-| mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19 (run 103), top 29 and 18 (run 85, and the same on the frozen RTL in a function-only sign-off run) | 103, 85 | ecd12e9, cb64e07 |
-| coverage | 90% of lines and branches | tile 100% and 100% (run 103), top 99.8% and 99.6% (run 85) | 103, 85 | ecd12e9, cb64e07 |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.22% on VDD and 0.23% on VSS (run 103). Top 1.39% on VDD and 1.04% on VSS (run 85) | 103, 85 | ecd12e9, cb64e07 |
-| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 103). Top 54 router markers and 10 shorts, 4 DRC markers on M4 in 541 of 2,704 windows, 5 shorts in the GDS (run 84) | 103, 84, 85 | ecd12e9, 04d9b4b, cb64e07 |
+| register-file region | within half the tile core | 16% of the core, a column against the pin edge | 108 | d029d63 |
+| scan | full scan, chains per domain | tile two chains of 3,298 and 3,299, shift clean (run 108). Top 4,409 and 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains, shift clean (run 84) | 108, 84 | d029d63, 04d9b4b |
+| mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19 (run 108), top 29 and 18 (run 85, and the same on the frozen RTL in a function-only sign-off run) | 108, 85 | d029d63, cb64e07 |
+| coverage | 90% of lines and branches | tile 100% and 100% (run 108), top 99.8% and 99.6% (run 85) | 108, 85 | d029d63, cb64e07 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.21% on VDD and 0.27% on VSS (run 108). Top 1.39% on VDD and 1.04% on VSS (run 85) | 108, 85 | d029d63, cb64e07 |
+| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 108). Top 54 router markers and 10 shorts, 4 DRC markers on M4 in 541 of 2,704 windows, 5 shorts in the GDS (run 84) | 108, 84, 85 | d029d63, 04d9b4b, cb64e07 |
 | antennas | clean | not checked, because the kit has no antenna rules | none | none |
 
 ## Closed and open
 
-On run 101's tile the sign-off of run 103 passes every check but slack,
-which misses hold by 5.6 ps on two scan inputs' first flops: routing, drc,
-lvs, clock-pin slew, setup and every electrical item are clean, and the port
-budgets are derived per group of ports from the top's measured paths
-(specification, Tile port budgets). The project's own layout, clock and
-scan-shift checks pass on it. On run 84's top, the sign-off of run 86 ends
+Run 108's tile passes its sign-off (SIGNOFF PASS, 26 checks): routing, drc,
+lvs, clock-pin slew, setup, hold and every electrical item are clean, and the
+port budgets are derived per group of ports from the top's measured paths
+(specification, Tile port budgets). The project's own layout, clock,
+scan-shift and scan_in checks pass on it. On run 84's top, the sign-off of run 86 ends
 SIGNOFF OPEN with 22 checks passing, every failing item under a row of
 signoff/pending, which holds the full figures.
 
@@ -74,21 +76,20 @@ Open, one line for each row of signoff/pending:
 
 | pending row | figure |
 |---|---|
-| `hsr_tile:slack` | hold -5.6 ps at FF on the first scan flops' SI pins from `scan_in[1]` and `scan_in[0]`, which the flow times against a 0 ps minimum (run 101, sign-off in run 103) |
 | `hsr_top:routing` | 54 router markers and 10 shorts after the routed repair (run 84) |
 | `hsr_top:drc` | 4 router markers on M4 in 541 of 2,704 windows (run 84) |
 | `hsr_top:lvs` | 5 shorts in the GDS, none into a tile (run 84) |
 | `hsr_top:slack` | setup -25.3 ps at SS in function mode on 22 endpoints (run 84) |
 | `hsr_top:clocks` | clock-pin slew at TT up to 123.8 ps against 60 ps on 22 pins (run 84) |
 | `hsr_top:electrical` | 17 pins over the slew limit at SS, the worst at 530 ps (run 84) |
-| `hsr_top:levels` | open until the top is built on a tile that passes |
+| `hsr_top:levels` | open until the top is built and signed off on run 108's tile |
 | `flat_timing` | core reset into tiles 4 to 7 short by up to 60.3 ps, setup -201.7 ps and hold -2.2 ps inside the tiles (run 84, on the earlier tile) |
 
 The top's rows describe run 84, built on the tile of the earlier RTL. The
 flow changes that address them (the tiles' reset on a buffered tree per arm,
 clock-gate copies split at the memories, the kit's dont-use list in every
 stage, the tiles' input slew limit in their Liberty) are in run 103's top,
-which was building at this commit. One more item fails no check: `make
+which was in its routed repair at this commit. One more item fails no check: `make
 signoff` from an empty build folder has run to the end only across two starts
 in one build folder (runs 84 and 85), and the top's sign-off alone took 101
 and 110 minutes there. The tile's lanes and register file keep
