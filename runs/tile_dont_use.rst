@@ -215,5 +215,5 @@ stage. From the stage summaries::
     [INFO DRT-0199]   Number of violations = 96.
     summary stage 5_2_routed wns_ps -58.8 ... setup_slack_ps -58.8 hold_slack_ps -6.4 cells 58674
 
-It was in its routed repair when this was written. No top has been signed off
-on the RTL of commit 4cf3348.
+It was stopped in its routed repair, which it could not finish in the time
+left. No top has been signed off on the RTL of commit 4cf3348.

@@ -14,8 +14,8 @@ The design is not signed off. The tile is: built at commit d029d63 in run
 and scan_in checks pass on it. The top's RTL changed at commit 4cf3348 (the
 core keeps CLEAR through an APB reset, and the APB answer stays put through
 a core reset). Run 103, `make signoff` at commit ecd12e9, built the top on
-run 101's tile, an earlier tile of the same RTL, and was in the top's routed
-repair when these figures were written. Its global routing stage read setup
+run 101's tile, an earlier tile of the same RTL, and was stopped in the top's
+routed repair. Its global routing stage read setup
 -46.3 ps and hold +0.2 ps, and routed it read -58.8 ps and -6.4 ps with 96
 router markers. No top has been signed off on the current RTL, so every top
 figure in the table still comes from run 84 (commit 04d9b4b) and its
@@ -89,7 +89,7 @@ The top's rows describe run 84, built on the tile of the earlier RTL. The
 flow changes that address them (the tiles' reset on a buffered tree per arm,
 clock-gate copies split at the memories, the kit's dont-use list in every
 stage, the tiles' input slew limit in their Liberty) are in run 103's top,
-which was in its routed repair at this commit. One more item fails no check: `make
+which was stopped in its routed repair. One more item fails no check: `make
 signoff` from an empty build folder has run to the end only across two starts
 in one build folder (runs 84 and 85), and the top's sign-off alone took 101
 and 110 minutes there. The tile's lanes and register file keep
