@@ -110,8 +110,17 @@ if {$mode eq "shift"} {
     # no path, and timed against 730 ps it left the hold repair no room for
     # the 5.6 ps that those SI pins lacked at FF (run 103). Hold stays, and
     # shift times both. flow/checks/scan_in_paths.tcl proves the fanout on
-    # each database.
-    set_false_path -setup -from [get_ports {scan_in[*]}]
+    # each database. Before scan insertion scan_in drives nothing, and the
+    # exception waits for the chains.
+    set scan_in_loads 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match {scan_in*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            incr scan_in_loads [llength [[$bterm getNet] getITerms]]
+        }
+    }
+    if {$scan_in_loads} {
+        set_false_path -setup -from [get_ports {scan_in[*]}]
+    }
 }
 
 # Scan enable port
