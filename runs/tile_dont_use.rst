@@ -217,3 +217,10 @@ stage. From the stage summaries::
 
 It was stopped in its routed repair, which it could not finish in the time
 left. No top has been signed off on the RTL of commit 4cf3348.
+
+From commit a109b1e the exception from ``scan_in`` applies only where
+``scan_in`` drives a pin, since on the placed database of CI's early run it
+matched no path and failed the exceptions check. With that SDC, the slack and
+exceptions checks on run 108's final database gave the same figures
+(setup +9.1 ps, hold +3.2 ps, 3 exceptions, 2 excepted endpoints). The tile
+was not rebuilt at a109b1e.
