@@ -130,6 +130,10 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 107  tile, rev. 7     sign-off          -1.8      -1.8      +3.7       0         0       5,172       `tile_dont_use`_
 103  top              routed            -58.8     -778      -6.4       0         96      n/r         `tile_dont_use`_
 108  tile, rev. 7     sign-off, pass    +9.1      0         +3.2       0         0       5,173       `tile_dont_use`_
+109  tile, rev. 7     sign-off of 108   +9.1      0         +3.2       0         0       5,173       `hsr_top_new_rtl`_
+109  top              global route      -41.8     -3,934    -9.4       0         n/a     n/r         `hsr_top_new_rtl`_
+109  top              final, repaired   -71.5     -1,307    -4.6       0         127     n/r         `hsr_top_new_rtl`_
+110  tile, rev. 7     sign-off          +17.7     0         +1.1       0         0       5,181       `hsr_top_new_rtl`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of both levels' sign-off runs on run
@@ -430,3 +434,4 @@ floorplan check holds the placed tile only.
 .. _tile_lane_cut: tile_lane_cut.rst
 .. _tile_port_minimum: tile_port_minimum.rst
 .. _tile_dont_use: tile_dont_use.rst
+.. _hsr_top_new_rtl: hsr_top_new_rtl.rst

@@ -7,20 +7,20 @@ pixel dispatcher the tag of the visible primitive for every sample. The macro,
 `hsr_top`, holds eight copies of one hardened depth-test tile, `hsr_tile`, and
 nine SRAMs, on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
-<img src="runs/hsr_top_final.png" width="320" alt="hsr_top of run 84 after routing: the L-shaped die with the notch at the top right, tiles 0 to 3 in the upper arm and 4 to 7 in the right arm, the spines between them and the hub at the inner corner">
+<img src="runs/hsr_top_final.png" width="320" alt="hsr_top of run 109 after routing: the L-shaped die in its 466.56 um box with the notch at the top right, tiles 0 to 3 in the upper arm and 4 to 7 in the right arm, the spines between them and the hub at the inner corner">
 
-The design is not signed off. The tile is: built at commit d029d63 in run
-108, it gives SIGNOFF PASS, and the project's own layout, clock, scan-shift
-and scan_in checks pass on it. The top's RTL changed at commit 4cf3348 (the
-core keeps CLEAR through an APB reset, and the APB answer stays put through
-a core reset). Run 103, `make signoff` at commit ecd12e9, built the top on
-run 101's tile, an earlier tile of the same RTL, and was stopped in the top's
-routed repair. Its global routing stage read setup
--46.3 ps and hold +0.2 ps, and routed it read -58.8 ps and -6.4 ps with 96
-router markers. No top has been signed off on the current RTL, so every top
-figure in the table still comes from run 84 (commit 04d9b4b) and its
-sign-off in runs 85 and 86 (commits cb64e07 and 626e9bb), built on the
-earlier tile of commit 9550d82.
+The design is not signed off. The tile is: run 108's database (built at
+commit d029d63) gives SIGNOFF PASS at commit 350e3a4 too, and the project's
+own layout, clock, scan-shift and scan_in checks pass on it. Run 109 built
+the top of the current RTL (commit 4cf3348: the core keeps CLEAR through an
+APB reset, and the APB answer stays put through a core reset) on that tile
+at 350e3a4 and ran the top's sign-off on it: every check but routing, levels, goals and record had reported when this was written, and the top is not signed off. It misses setup by
+71.5 ps on 57 endpoints (a tile's `evict_valid` into the right spine's
+merged evict data) and hold by 4.6 ps on one, with 127 router markers and
+7 shorts; the kit's dont-use list leaves no cell in it, where run 84's top
+had 4,133. The top figures in the table are run 109's. A build of the tile
+from its floorplan at 350e3a4 (run 110) does not give run 108's database:
+it passes every check but the record of run 108's figures.
 
 ## Targets and measured results
 
@@ -33,21 +33,21 @@ runs, the first built the database and the second ran the sign-off on it.
 | split-column workload, a known limit | reported only | 50.0% (test `split`) | 85 | cb64e07 |
 | tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | +9.1 ps routed, repaired and extracted; every input and output meets | 108 | d029d63 |
 | tile hold at FF | met | +3.2 ps; met at every corner in both modes | 108 | d029d63 |
-| top setup at SS, same conditions | met at 888.8 ps | -25.3 ps on 22 endpoints (`depth_ld_data[74]` into `u_store/port_depths[58]`) after the routed repair, against the tile's Liberty. Flat timing -201.7 ps inside the tiles, and -60.3 ps on the core reset into tiles 4 to 7 | 84, 85 | 04d9b4b, cb64e07 |
-| top hold | met | met at every corner in both modes. Flat timing -2.2 ps at FF on 8 endpoints inside the tiles, every tile boundary met by at least 19.6 ps | 84, 85 | 04d9b4b, cb64e07 |
+| top setup at SS, same conditions | met at 888.8 ps | -71.5 ps on 57 endpoints (`u_tile4/evict_valid` into `u_spine_right/evict_data_out[53]`) after the routed repair, against the tile's Liberty. Flat timing was not run on this top (on run 84 it found -201.7 ps inside the tiles of the earlier RTL and -60.3 ps on the core reset into tiles 4 to 7) | 109 | 350e3a4 |
+| top hold | met | -4.6 ps at FF on one endpoint (`u_hub/u_classify_seq.phase[0]` into `row[0]`) in both modes; met at SS and TT | 109 | 350e3a4 |
 | tile clock insertion at SS | at most 200 ps | 157.3 ps from the port (clock targets check) | 108 | d029d63 |
 | tile cells | 34,305 planned (the specification's Sizes), 78,000 allowed | 31,854 with buffers and ties aside, 36,059 placed | 108 | d029d63 |
-| top cells, tiles and SRAMs aside | 39,692 planned (the specification's Sizes), 48,000 allowed | 37,351 with buffers and ties aside | 84, 85 | 04d9b4b, cb64e07 |
-| SLVT share | at most 35% at each level | tile 3.9% (run 108), top 5.6% (run 84), both routed | 108, 84 | d029d63, 04d9b4b |
+| top cells, tiles and SRAMs aside | 39,692 planned (the specification's Sizes), 48,000 allowed | 37,331 with buffers and ties aside (39,670 synthesised) | 109 | 350e3a4 |
+| SLVT share | at most 35% at each level | tile 3.9% (run 108), top 6.4% of 60,609 cells (run 109), both routed | 108, 109 | d029d63, 350e3a4 |
 | tile utilisation | 52% | 51.7% (core 92.448 x 92.880 um, die 94.608 x 95.040 um, 8,991.5 um²) | 108 | d029d63 |
-| top utilisation | 54% over the L | 53.6% routed (L die 201,553.9 um² in a 518.40 um box) on run 84's tile; the floorplan on run 91's tile gives a 466.56 um box with a 233.28 um notch (163,258.7 um²) at 53.7% (run 92) | 84, 92 | 04d9b4b, 8af4e35 |
-| plain channels between tiles | at most 12 um | 0.012 um | 84 | 04d9b4b |
+| top utilisation | 54% over the L | 53.7% routed (layout check: L die of 163,258.7 um² in a 466.56 um box with a 233.28 um notch) | 109 | 350e3a4 |
+| plain channels between tiles | at most 12 um | 0 um, the four spines 41.904 um each | 109 | 350e3a4 |
 | register-file region | within half the tile core | 16% of the core, a column against the pin edge | 108 | d029d63 |
-| scan | full scan, chains per domain | tile two chains of 3,298 and 3,299, shift clean (run 108). Top 4,409 and 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains, shift clean (run 84) | 108, 84 | d029d63, 04d9b4b |
-| mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19 (run 108), top 29 and 18 (run 85, and the same on the frozen RTL in a function-only sign-off run) | 108, 85 | d029d63, cb64e07 |
-| coverage | 90% of lines and branches | tile 100% and 100% (run 108), top 99.8% and 99.6% (run 85) | 108, 85 | d029d63, cb64e07 |
-| static IR drop | 1% tile, 2% top (3% in all) | tile 0.21% on VDD and 0.27% on VSS (run 108). Top 1.39% on VDD and 1.04% on VSS (run 85) | 108, 85 | d029d63, cb64e07 |
-| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 108). Top 54 router markers and 10 shorts, 4 DRC markers on M4 in 541 of 2,704 windows, 5 shorts in the GDS (run 84) | 108, 84, 85 | d029d63, 04d9b4b, cb64e07 |
+| scan | full scan, chains per domain | tile two chains of 3,298 and 3,299, shift clean (run 108). Top 4,409 and 4,408 (core) and 147 (APB) with 16 tile links, synchronisers off the chains, shift clean (run 109) | 108, 109 | d029d63, 350e3a4 |
+| mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19 (run 108), top 29 and 18 (run 109) | 108, 109 | d029d63, 350e3a4 |
+| coverage | 90% of lines and branches | tile 100% and 100% (run 108), top 99.8% and 99.6% (run 109) | 108, 109 | d029d63, 350e3a4 |
+| static IR drop | 1% tile, 2% top (3% in all) | tile 0.21% on VDD and 0.27% on VSS (run 108). Top 1.17% on VDD and 1.46% on VSS (run 109) | 108, 109 | d029d63, 350e3a4 |
+| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 108). Top 127 router markers after the routed repair (the flow's count; sign-off's routing check had not reported), 2 DRC markers (M4.S.2 at 331.15, 111.71 um) in 442 of 2,209 windows, 7 shorts in the GDS (run 109) | 108, 109 | d029d63, 350e3a4 |
 | antennas | clean | not checked, because the kit has no antenna rules | none | none |
 
 ## Closed and open
@@ -56,9 +56,11 @@ Run 108's tile passes its sign-off (SIGNOFF PASS, 26 checks): routing, drc,
 lvs, clock-pin slew, setup, hold and every electrical item are clean, and the
 port budgets are derived per group of ports from the top's measured paths
 (specification, Tile port budgets). The project's own layout, clock,
-scan-shift and scan_in checks pass on it. On run 84's top, the sign-off of run 86 ends
-SIGNOFF OPEN with 22 checks passing, every failing item under a row of
-signoff/pending, which holds the full figures.
+scan-shift and scan_in checks pass on it. On run 109's top the sign-off
+ends with no verdict line yet: at 16:05, 88 minutes in, every check but routing, levels, goals and record had reported, and slack, electrical, drc and lvs fail, each under its row, every failing item under a row of signoff/pending,
+which holds the full figures. The project's layout (all five targets, no
+cell of the dont-use list), clock and scan-shift checks pass on run 109's
+top; flat timing was not run on it.
 
 Closed are the specification, the interfaces, the design review table, the
 reference model and its generated cases, the RTL of both levels, both
@@ -76,23 +78,26 @@ Open, one line for each row of signoff/pending:
 
 | pending row | figure |
 |---|---|
-| `hsr_top:routing` | 54 router markers and 10 shorts after the routed repair (run 84) |
-| `hsr_top:drc` | 4 router markers on M4 in 541 of 2,704 windows (run 84) |
-| `hsr_top:lvs` | 5 shorts in the GDS, none into a tile (run 84) |
-| `hsr_top:slack` | setup -25.3 ps at SS in function mode on 22 endpoints (run 84) |
-| `hsr_top:clocks` | clock-pin slew at TT up to 123.8 ps against 60 ps on 22 pins (run 84) |
-| `hsr_top:electrical` | 17 pins over the slew limit at SS, the worst at 530 ps (run 84) |
-| `hsr_top:levels` | open until the top is built and signed off on run 108's tile |
+| `hsr_top:routing` | 127 router markers after the routed repair, the flow's count; sign-off's routing check had not reported (run 109) |
+| `hsr_top:drc` | 2 markers of M4.S.2 in 442 of 2,209 windows (run 109) |
+| `hsr_top:lvs` | 7 shorts in the GDS, left by the router (run 109) |
+| `hsr_top:slack` | setup -71.5 ps at SS in function mode on 57 endpoints, hold -4.6 ps at FF on one (run 109) |
+| `hsr_top:electrical` | 95 pins over the slew limit at SS, the worst at 525.4 ps (run 109) |
 | `flat_timing` | core reset into tiles 4 to 7 short by up to 60.3 ps, setup -201.7 ps and hold -2.2 ps inside the tiles (run 84, on the earlier tile) |
 
-The top's rows describe run 84, built on the tile of the earlier RTL. The
-flow changes that address them (the tiles' reset on a buffered tree per arm,
-clock-gate copies split at the memories, the kit's dont-use list in every
-stage, the tiles' input slew limit in their Liberty) are in run 103's top,
-which was stopped in its routed repair. One more item fails no check: `make
+The top's rows describe run 109, on run 108's tile. Its setup miss is the
+right spine's merge of its tiles' evict data, where each tile's
+`evict_valid` selects 256 bits, and the primitive intake's memory read
+registers into the classifier, where the routed repair's hold buffers for
+the paths into the dispatcher took setup room (run record Top:
+the current RTL on run 108's tile); neither was changed in that run.
+One more item fails no check: `make
 signoff` from an empty build folder has run to the end only across two starts
-in one build folder (runs 84 and 85), and the top's sign-off alone took 101
-and 110 minutes there. The tile's lanes and register file keep
+in one build folder (runs 84 and 85). Run 109's top took 3 h 50 min from the
+tile's views to its GDS and 1 h 40 min (still running at 88 minutes, on its routing check) for its sign-off, and a
+build of the tile from its floorplan at commit 350e3a4 (run 110) gives a
+tile other than run 108's, whose record check fails against run 108's
+figures. The tile's lanes and register file keep
 a general form for LANES = 3 and 5 that no bench or check runs (design review,
 row T2). The history of each open item is kept with the run table.
 
