@@ -136,10 +136,11 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 110  tile, rev. 7     sign-off          +17.7     0         +1.1       0         0       5,181       `hsr_top_new_rtl`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
-runs/signoff.csv holds the main figures of both levels' sign-off runs on run
-84's databases, from run 85 (the top's were run 69's before), written by
-``signoff run --record``. Sign-off's record check compares later runs with
-them.
+runs/signoff.csv holds the main figures of the sign-off runs, written by
+``signoff run --record``: the tile's from run 108 (run 109's sign-off of the
+same database wrote the same figures), the top's still from run 85 on run
+84's database, since run 109's top sign-off had not ended when its figures
+were recorded here. Sign-off's record check compares later runs with them.
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
 by the next run.
