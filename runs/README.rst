@@ -132,15 +132,13 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 108  tile, rev. 7     sign-off, pass    +9.1      0         +3.2       0         0       5,173       `tile_dont_use`_
 109  tile, rev. 7     sign-off of 108   +9.1      0         +3.2       0         0       5,173       `hsr_top_new_rtl`_
 109  top              global route      -41.8     -3,934    -9.4       0         n/a     n/r         `hsr_top_new_rtl`_
-109  top              final, repaired   -71.5     -1,307    -4.6       0         127     n/r         `hsr_top_new_rtl`_
+109  top              final, repaired   -71.5     -1,307    -4.6       0         127     8,665       `hsr_top_new_rtl`_
 110  tile, rev. 7     sign-off          +17.7     0         +1.1       0         0       5,181       `hsr_top_new_rtl`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the sign-off runs, written by
 ``signoff run --record``: the tile's from run 108 (run 109's sign-off of the
-same database wrote the same figures), the top's still from run 85 on run
-84's database, since run 109's top sign-off had not ended when its figures
-were recorded here. Sign-off's record check compares later runs with them.
+same database wrote the same figures), the top's from run 109. Sign-off's record check compares later runs with them.
 
 n/a: not applicable at that stage. n/r: not recorded, the log was overwritten
 by the next run.

@@ -143,13 +143,20 @@ rows' text left out::
     PASS  exceptions   3 of 3 items passed, 4355 s
     FAIL  clocks       16 of 17 items passed, 4355 s
     PASS  sdc          21 of 21 items passed, 4356 s
-    (routing, levels, goals and record had not reported at 16:05, 88 minutes in)
+    OPEN  routing      4 of 18 items passed, 5407 s
+    FAIL  levels       1 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL hsr_top (not signed off): 21 passed; failed: clocks, levels; open: routing, drc, lvs, slack, electrical; ...
+
+Routing: 117 rule markers and 9 shorts, most of them ``tile_evict_data`` nets
+into the spines' merge (54 on M2 end-of-line keep-out alone).
 
 Every clock item passes. The clocks check failed only on the pending row
 from run 84 (clock-pin slew at TT up to 123.8 ps behind the hub's clock-gate
 copies), which had nothing left under it; the row was removed. The levels
-check had not reported. It reads the tile's sign-off, which passes at
-350e3a4 on run 108's database and GDS, so its pending row was removed too.
+check likewise failed only on its pending row: the tile's sign-off passes
+at 350e3a4 on run 108's database and GDS, and that row was removed too.
 Lock is not applicable in this run only because the clone had no lock
 folder beside it; the test command compares the lock. Flat timing was not run on run 109.
 

@@ -14,16 +14,16 @@ hsr_tile,timed_endpoints,27720
 hsr_tile,wire_length_um,196328
 hsr_top,bench_split_throughput_pct,50
 hsr_top,bench_throughput_pct,95.3
-hsr_top,cell_area_um2,9010.13
-hsr_top,core_area_um2,266504
-hsr_top,die_area_um2,268739
-hsr_top,excepted_endpoints,788
-hsr_top,exceptions,12
-hsr_top,hold_slack_ns,0.006131
+hsr_top,cell_area_um2,8665.36
+hsr_top,core_area_um2,215667
+hsr_top,die_area_um2,217678
+hsr_top,excepted_endpoints,796
+hsr_top,exceptions,11
+hsr_top,hold_slack_ns,-0.004598
 hsr_top,max_delays_ns,10.8888
 hsr_top,period_ns,0.8888
-hsr_top,power_mw,183.365
-hsr_top,setup_slack_ns,-0.025253
-hsr_top,synth_cells,39692
-hsr_top,timed_endpoints,47740
-hsr_top,wire_length_um,1.2945e+06
+hsr_top,power_mw,173.923
+hsr_top,setup_slack_ns,-0.071508
+hsr_top,synth_cells,39670
+hsr_top,timed_endpoints,47810
+hsr_top,wire_length_um,1.19973e+06

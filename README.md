@@ -14,10 +14,10 @@ commit d029d63) gives SIGNOFF PASS at commit 350e3a4 too, and the project's
 own layout, clock, scan-shift and scan_in checks pass on it. Run 109 built
 the top of the current RTL (commit 4cf3348: the core keeps CLEAR through an
 APB reset, and the APB answer stays put through a core reset) on that tile
-at 350e3a4 and ran the top's sign-off on it: every check but routing, levels, goals and record had reported when this was written, and the top is not signed off. It misses setup by
+at 350e3a4 and ran the top's sign-off on it: SIGNOFF FAIL, which reads SIGNOFF OPEN once the two pending rows that had nothing left under them (clocks and levels) are gone, as they are here. It misses setup by
 71.5 ps on 57 endpoints (a tile's `evict_valid` into the right spine's
-merged evict data) and hold by 4.6 ps on one, with 127 router markers and
-7 shorts; the kit's dont-use list leaves no cell in it, where run 84's top
+merged evict data) and hold by 4.6 ps on one, with 117 rule markers and
+9 routing shorts; the kit's dont-use list leaves no cell in it, where run 84's top
 had 4,133. The top figures in the table are run 109's. A build of the tile
 from its floorplan at 350e3a4 (run 110) does not give run 108's database:
 it passes every check but the record of run 108's figures.
@@ -47,7 +47,7 @@ runs, the first built the database and the second ran the sign-off on it.
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19 (run 108), top 29 and 18 (run 109) | 108, 109 | d029d63, 350e3a4 |
 | coverage | 90% of lines and branches | tile 100% and 100% (run 108), top 99.8% and 99.6% (run 109) | 108, 109 | d029d63, 350e3a4 |
 | static IR drop | 1% tile, 2% top (3% in all) | tile 0.21% on VDD and 0.27% on VSS (run 108). Top 1.17% on VDD and 1.46% on VSS (run 109) | 108, 109 | d029d63, 350e3a4 |
-| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 108). Top 127 router markers after the routed repair (the flow's count; sign-off's routing check had not reported), 2 DRC markers (M4.S.2 at 331.15, 111.71 um) in 442 of 2,209 windows, 7 shorts in the GDS (run 109) | 108, 109 | d029d63, 350e3a4 |
+| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 108). Top 117 rule markers and 9 shorts, 2 DRC markers (M4.S.2 at 331.15, 111.71 um) in 442 of 2,209 windows, 7 shorts in the GDS (run 109) | 108, 109 | d029d63, 350e3a4 |
 | antennas | clean | not checked, because the kit has no antenna rules | none | none |
 
 ## Closed and open
@@ -57,7 +57,7 @@ lvs, clock-pin slew, setup, hold and every electrical item are clean, and the
 port budgets are derived per group of ports from the top's measured paths
 (specification, Tile port budgets). The project's own layout, clock,
 scan-shift and scan_in checks pass on it. On run 109's top the sign-off
-ends with no verdict line yet: at 16:05, 88 minutes in, every check but routing, levels, goals and record had reported, and slack, electrical, drc and lvs fail, each under its row, every failing item under a row of signoff/pending,
+ends SIGNOFF FAIL on two pending rows with nothing left under them (clocks and levels), now removed; routing, drc, lvs, slack and electrical fail under their rows, and the other 21 checks pass, every failing item under a row of signoff/pending,
 which holds the full figures. The project's layout (all five targets, no
 cell of the dont-use list), clock and scan-shift checks pass on run 109's
 top; flat timing was not run on it.
@@ -78,7 +78,7 @@ Open, one line for each row of signoff/pending:
 
 | pending row | figure |
 |---|---|
-| `hsr_top:routing` | 127 router markers after the routed repair, the flow's count; sign-off's routing check had not reported (run 109) |
+| `hsr_top:routing` | 117 rule markers and 9 shorts after the routed repair (run 109) |
 | `hsr_top:drc` | 2 markers of M4.S.2 in 442 of 2,209 windows (run 109) |
 | `hsr_top:lvs` | 7 shorts in the GDS, left by the router (run 109) |
 | `hsr_top:slack` | setup -71.5 ps at SS in function mode on 57 endpoints, hold -4.6 ps at FF on one (run 109) |
@@ -94,7 +94,7 @@ the current RTL on run 108's tile); neither was changed in that run.
 One more item fails no check: `make
 signoff` from an empty build folder has run to the end only across two starts
 in one build folder (runs 84 and 85). Run 109's top took 3 h 50 min from the
-tile's views to its GDS and 1 h 40 min (still running at 88 minutes, on its routing check) for its sign-off, and a
+tile's views to its GDS and 1 h 40 min (its routing check the last) for its sign-off, and a
 build of the tile from its floorplan at commit 350e3a4 (run 110) gives a
 tile other than run 108's, whose record check fails against run 108's
 figures. The tile's lanes and register file keep
