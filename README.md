@@ -14,7 +14,9 @@ commit d029d63) gives SIGNOFF PASS at commit 350e3a4 too, and the project's
 own layout, clock, scan-shift and scan_in checks pass on it. Run 109 built
 the top of the current RTL (commit 4cf3348: the core keeps CLEAR through an
 APB reset, and the APB answer stays put through a core reset) on that tile
-at 350e3a4 and ran the top's sign-off on it: SIGNOFF FAIL, which reads SIGNOFF OPEN once the two pending rows that had nothing left under them (clocks and levels) are gone, as they are here. It misses setup by
+at 350e3a4 and ran the top's sign-off on it: SIGNOFF FAIL. Two of its
+failures were pending rows with nothing left under them (clocks and
+levels), which are removed here; the sign-off was not run again since. It misses setup by
 71.5 ps on 57 endpoints (a tile's `evict_valid` into the right spine's
 merged evict data) and hold by 4.6 ps on one, with 117 rule markers and
 9 routing shorts; the kit's dont-use list leaves no cell in it, where run 84's top
@@ -29,8 +31,8 @@ runs, the first built the database and the second ran the sign-off on it.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sustained throughput, all pairs ambiguous | at least 87.5% of peak | 95.3% (top bench, test `workload`) | 85 | cb64e07 |
-| split-column workload, a known limit | reported only | 50.0% (test `split`) | 85 | cb64e07 |
+| sustained throughput, all pairs ambiguous | at least 87.5% of peak | 95.3% (top bench, test `workload`) | 109 | 350e3a4 |
+| split-column workload, a known limit | reported only | 50.0% (test `split`) | 109 | 350e3a4 |
 | tile setup at SS, 5% OCV, 27 ps uncertainty | met at 888.8 ps | +9.1 ps routed, repaired and extracted; every input and output meets | 108 | d029d63 |
 | tile hold at FF | met | +3.2 ps; met at every corner in both modes | 108 | d029d63 |
 | top setup at SS, same conditions | met at 888.8 ps | -71.5 ps on 57 endpoints (`u_tile4/evict_valid` into `u_spine_right/evict_data_out[53]`) after the routed repair, against the tile's Liberty. Flat timing was not run on this top (on run 84 it found -201.7 ps inside the tiles of the earlier RTL and -60.3 ps on the core reset into tiles 4 to 7) | 109 | 350e3a4 |
