@@ -115,7 +115,7 @@ scan-shift checks on the same database. Its verdict lines, the pending
 rows' text left out::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the clone, so nothing was compared)
     N/A   frozen       the configuration freezes nothing
     PASS  size         2 of 2 items passed, 60 s
     PASS  design       14 of 14 items passed, 68 s
