@@ -42,7 +42,10 @@ flow_checks() {
 
 step lock signoff lock
 step model_selftest python3 model/hsr_model.py --selftest
-step cases_current bash -c "rm -rf $out/cases && python3 model/gen_cases.py --out $out/cases && diff -r -q $out/cases tests/cases"
+# The reference model's cases are current; tests/cases/metal_gaps_case.py is
+# the metal-gap check's own case writer, not the model's
+step cases_current bash -c "rm -rf $out/cases && python3 model/gen_cases.py --out $out/cases && diff -r -q -x metal_gaps_case.py $out/cases tests/cases"
+step metal_gaps_selftest python3 flow/checks/metal_gaps.py --selftest "$out/metal_gaps"
 
 # Proofs of the mutants no bench can see, on at most three cores
 proof_checks() {
@@ -58,7 +61,7 @@ wait
 
 passed=0
 failed=0
-for name in lock model_selftest cases_current mutant_proof mutant_proof_selftest tile_function top_function top_bench tile_placement \
+for name in lock model_selftest cases_current metal_gaps_selftest mutant_proof mutant_proof_selftest tile_function top_function top_bench tile_placement \
             floorplan_check tile_early top_synthesis top_early; do
     read -r verdict seconds < "$out/status/$name" || verdict=missing
     if [ "$verdict" = pass ]; then

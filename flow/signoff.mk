@@ -16,7 +16,8 @@ CLOCK_STAGE ?= 6_final
 
 # Steps of a whole sign-off, in order
 SIGNOFF_STEPS := tile_build top_synth top_build tile_signoff top_signoff four_state mutant_proof tile_layout \
-	top_layout tile_clocks top_clocks tile_scan_in scan_shift top_scan_shift flat_timing checks_selftest
+	top_layout tile_clocks top_clocks tile_scan_in scan_shift top_scan_shift tile_metal_gaps top_metal_gaps \
+	flat_timing checks_selftest
 
 # Steps side by side, at most this many at once
 SIGNOFF_JOBS := 4
@@ -35,8 +36,11 @@ after_top_layout := top_build
 after_top_clocks := top_build
 after_top_signoff := top_build
 after_top_scan_shift := top_build
+after_tile_metal_gaps := tile_signoff
+after_top_metal_gaps := top_build
 after_flat_timing := tile_signoff top_signoff
-after_checks_selftest := flat_timing top_scan_shift tile_layout tile_clocks tile_scan_in scan_shift
+after_checks_selftest := flat_timing top_scan_shift tile_layout tile_clocks tile_scan_in scan_shift \
+	tile_metal_gaps top_metal_gaps
 
 # A step's own make runs one job at a time, since its stages form one chain
 STEP_MAKE := $(MAKE) -j1
@@ -55,6 +59,10 @@ step_top_clocks = BLOCK=hsr_top CHECK_DB=build/hsr_top/$(CLOCK_STAGE).odb $(CHEC
 step_tile_scan_in = CHECK_DB=build/hsr_tile/$(CHECK_STAGE).odb $(CHECKS_OPENROAD) flow/checks/scan_in_paths.tcl
 step_scan_shift = $(STEP_MAKE) scan-shift BLOCK=hsr_tile
 step_top_scan_shift = $(STEP_MAKE) hsr_top-scan-shift
+step_tile_metal_gaps = $(PYTHON_EXE) flow/checks/metal_gaps.py build/hsr_tile/6_final.gds --top hsr_tile \
+	--report build/hsr_tile/reports/6_metal_gaps.txt
+step_top_metal_gaps = $(PYTHON_EXE) flow/checks/metal_gaps.py build/hsr_top/6_final.gds --top hsr_top \
+	--report build/hsr_top/reports/6_metal_gaps.txt
 step_flat_timing = $(STEP_MAKE) flat-timing
 step_checks_selftest = $(STEP_MAKE) checks-selftest
 
@@ -65,7 +73,8 @@ verdict_top_signoff = ^SIGNOFF PASS
 
 # Self-test: every own check on one bad input, each of which must fail
 SELFTEST_STEPS := four_state_selftest mutant_proof_selftest tile_layout_selftest top_layout_selftest \
-	tile_clocks_selftest top_clocks_selftest tile_scan_in_selftest scan_shift_selftest flat_timing_selftest handoff_selftest
+	tile_clocks_selftest top_clocks_selftest tile_scan_in_selftest scan_shift_selftest flat_timing_selftest handoff_selftest \
+	metal_gaps_selftest
 
 step_four_state_selftest = $(PYTHON) flow/checks/four_state.py --selftest
 step_mutant_proof_selftest = $(STEP_MAKE) mutant-proof-selftest
@@ -77,6 +86,7 @@ step_tile_scan_in_selftest = CHECK_SELFTEST=1 $(step_tile_scan_in)
 step_scan_shift_selftest = $(STEP_MAKE) hsr_top-scan-shift-selftest
 step_flat_timing_selftest = $(STEP_MAKE) flat-timing-selftest
 step_handoff_selftest = $(STEP_MAKE) handoff-selftest
+step_metal_gaps_selftest = $(PYTHON_EXE) flow/checks/metal_gaps.py --selftest build/signoff/metal_gaps_selftest
 
 .PHONY: signoff signoff-steps checks-selftest
 
