@@ -11,7 +11,13 @@
 set routed_repair 1
 set repair_global_route full
 set repair_rewire all
-set repair_last_round 3
+# The router's last round after the repair (the first is round 0). This is
+# the top's final routing, since the routing stage's wires are all removed
+# here, so it runs until no marker is left, up to round 19: rounds 4 and on
+# work only where markers are. A marker the router leaves can be a gap
+# under 18 nm at a line end, which the drc deck does not count and the
+# metal-gap check (flow/checks/metal_gaps.py) measures.
+set repair_last_round 19
 
 # Hold margin of this stage's repair, over the 5 ps of the stages before it:
 # routing every wire again took run 73's hold from the resizer's +5.0 ps to
