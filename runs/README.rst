@@ -134,6 +134,9 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 109  top              global route      -41.8     -3,934    -9.4       0         n/a     n/r         `hsr_top_new_rtl`_
 109  top              final, repaired   -71.5     -1,307    -4.6       0         127     8,665       `hsr_top_new_rtl`_
 110  tile, rev. 7     sign-off          +17.7     0         +1.1       0         0       5,181       `hsr_top_new_rtl`_
+111  tile, rev. 7     final, repaired   +4.6      0         +3.2       0         0       5,184       `hsr_top_metal_gaps`_
+112  top              global route      -134.1    -6,866    -29.2      0         n/a     n/r         `hsr_top_metal_gaps`_
+112  top              routed            -85.0     -2,401    -19.3      0         149     n/r         `hsr_top_metal_gaps`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the sign-off runs, written by
@@ -434,3 +437,4 @@ floorplan check holds the placed tile only.
 .. _tile_port_minimum: tile_port_minimum.rst
 .. _tile_dont_use: tile_dont_use.rst
 .. _hsr_top_new_rtl: hsr_top_new_rtl.rst
+.. _hsr_top_metal_gaps: hsr_top_metal_gaps.rst

@@ -49,7 +49,7 @@ runs, the first built the database and the second ran the sign-off on it.
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19 (run 108), top 29 and 18 (run 109) | 108, 109 | d029d63, 350e3a4 |
 | coverage | 90% of lines and branches | tile 100% and 100% (run 108), top 99.8% and 99.6% (run 109) | 108, 109 | d029d63, 350e3a4 |
 | static IR drop | 1% tile, 2% top (3% in all) | tile 0.21% on VDD and 0.27% on VSS (run 108). Top 1.17% on VDD and 1.46% on VSS (run 109) | 108, 109 | d029d63, 350e3a4 |
-| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 108). Top 117 rule markers and 9 shorts, 2 DRC markers (M4.S.2 at 331.15, 111.71 um) in 442 of 2,209 windows, 7 shorts in the GDS (run 109) | 108, 109 | d029d63, 350e3a4 |
+| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 108). Top 117 rule markers and 9 shorts, 2 DRC markers (M4.S.2 at 331.15, 111.71 um) in 442 of 2,209 windows, 7 shorts in the GDS (run 109). Metal-gap check (gaps under 18 nm on M1 to M3 at any edge, which the drc deck does not count): tile no marker (run 111), top not measured, since run 112 had not reached its GDS when this was written (run 112) | 108, 109, 111, 112 | d029d63, 350e3a4, 8d0a8a0, 9f40f18 |
 | antennas | clean | not checked, because the kit has no antenna rules | none | none |
 
 ## Closed and open
@@ -76,6 +76,14 @@ one fill write). The checks' own proofs of them give up within their time
 limit, so `make mutant-proof` proves by k-induction that none of them changes
 an output in function mode (Testbenches, "Changes no bench can see").
 
+The drc deck that sign-off runs does not count gaps under 18 nm at line ends
+and landing pads on M1 to M3, so the project's metal-gap check
+(`flow/checks/metal_gaps.py`) measures them over the whole die in `make
+signoff`: run 111's tile has none. The top's routed repair now lets its
+router run to round 19 (it stopped after round 3), since the top's
+remaining router markers include such gaps; no top has been built to its GDS
+with that setting yet (run record Top: metal gaps at short edges).
+
 Open, one line for each row of signoff/pending:
 
 | pending row | figure |
@@ -85,6 +93,7 @@ Open, one line for each row of signoff/pending:
 | `hsr_top:lvs` | 7 shorts in the GDS, left by the router (run 109) |
 | `hsr_top:slack` | setup -71.5 ps at SS in function mode on 57 endpoints, hold -4.6 ps at FF on one (run 109) |
 | `hsr_top:electrical` | 95 pins over the slew limit at SS, the worst at 525.4 ps (run 109) |
+| `metal_gaps` | tool: the drc deck does not count gaps under 18 nm at line ends and landing pads on M1 to M3; the own metal-gap check stands in over the whole die: tile no marker (run 111), top not measured, since run 112 had not reached its GDS when this was written (run 112) |
 | `flat_timing` | core reset into tiles 4 to 7 short by up to 60.3 ps, setup -201.7 ps and hold -2.2 ps inside the tiles (run 84, on the earlier tile) |
 
 The top's rows describe run 109, on run 108's tile. Its setup miss is the
@@ -127,7 +136,7 @@ in `$FLOW_HOME`. Every product goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: lock, design, benches, mutants and coverage of both levels under `signoff`, the top bench in full under Verilator (`tb/run_bench.sh top all`, with the runs that sign-off does not hold), the reference model's self-test and case check, the mutant proofs and their self-test, the tile through global placement, the floorplan check and the tile's scan_in paths, and `signoff run --early` at both levels |
+| `make check` | the test command: lock, design, benches, mutants and coverage of both levels under `signoff`, the top bench in full under Verilator (`tb/run_bench.sh top all`, with the runs that sign-off does not hold), the reference model's self-test and case check, the metal-gap check's self-test, the mutant proofs and their self-test, the tile through global placement, the floorplan check and the tile's scan_in paths, and `signoff run --early` at both levels |
 | `make place BLOCK=hsr_tile` | the tile through synthesis, floorplan, power grid and placement |
 | `make hsr_top-place` | the same for the top, on the tile's views of `TILE_VIEW_STAGE` (build/hsr_tile/views_frame) |
 | `make scan scan-shift` | the tile's scan chains and the shift simulation through them |
@@ -137,7 +146,7 @@ in `$FLOW_HOME`. Every product goes to `build/`.
 | `make final BLOCK=hsr_tile` | the tile through scan, clock tree, global and detailed routing, the routed repair (`make eco`, where the block's repair.tcl turns it on, as both levels' do) and the final stage to GDS |
 | `make hsr_tile-views` | the routed tile's LEF and Liberty at SS, TT and FF, each corner in its own OpenROAD process, in build/hsr_tile/views |
 | `make hsr_top-final` | the top through scan, clock trees, global and detailed routing, the routed repair (`flow/hsr_top/repair.tcl`) and the final stage: its floorplan, placement and scan on the tile views of `TILE_VIEW_STAGE` (the routed tile's, 6_final, by default; 3_place serves a trial frame only, since the top keeps the abstract that its floorplan read), its tree and later stages on the routed tile's views |
-| `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, the mutant proofs, layout and clock targets at both levels, the tile's scan_in paths, scan shift at both levels, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
+| `make signoff` | both levels built to GDS, `signoff run` at each level, then the project's own checks (four-state reset, the mutant proofs, layout and clock targets at both levels, the tile's scan_in paths, scan shift at both levels, metal gaps in both GDS files, flat timing and the checks' self-test), with a summary that exits non-zero on any miss |
 | `make mutant-proof` | proves by k-induction that surviving mutants 101 (tile), 28, 90 and 105 (top) change no output in function mode, each with a cover (`make mutant-proof-selftest` runs each proof on one edited RTL line, where it must fail) |
 | `make checks-selftest` | each own check on a bad input; passes only if every check fails on it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, and the tile's pin order, in build/handoff |
