@@ -137,6 +137,7 @@ run  netlist          stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow 
 111  tile, rev. 7     final, repaired   +4.6      0         +3.2       0         0       5,184       `hsr_top_metal_gaps`_
 112  top              global route      -134.1    -6,866    -29.2      0         n/a     n/r         `hsr_top_metal_gaps`_
 112  top              routed            -85.0     -2,401    -19.3      0         149     n/r         `hsr_top_metal_gaps`_
+112  top              final, repaired   -100.8    -3,092    -15.0      0         0       n/r         `hsr_top_metal_gaps`_
 ===  ===============  ================  ========  ========  =========  ========  ======  ==========  ========================
 
 runs/signoff.csv holds the main figures of the sign-off runs, written by

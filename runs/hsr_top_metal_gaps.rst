@@ -99,6 +99,22 @@ routing stage::
 The routed repair then touched 12,192 nets and removed all 60,574 wires; its
 router's round 0 left 17,894 markers and round 1 2,547.
 
-Run 112 had not reached its GDS when this record was written, so whether
-the router's rounds 4 to 19 clear the M3 gaps in the top is not shown here,
-and the metal-gap check has not run on a top GDS.
+Rounds 2 to 6 left 1,783, 106, 7, 1 and 0 markers, and the router stopped
+after round 6 with none; the final stage wrote the GDS at 21:11::
+
+    routed repair: 0 DRC markers
+    summary stage 5_2_eco ... setup_slack_ps -100.8 hold_slack_ps -15.0 cells 60620
+    summary stage 6_final ... setup_slack_ps -100.8 hold_slack_ps -15.0 cells 60620
+
+The metal-gap check on run 112's GDS (7 minutes on one core)::
+
+    M1.S.1 at 18 nm: 0 markers among 2709332 polygons
+    M2.S.1 at 18 nm: 0 markers among 1707490 polygons
+    M3.S.1 at 18 nm: 0 markers among 1208375 polygons
+    PASS metal_gaps: 0 markers
+
+Sign-off was not run on run 112, so its drc, lvs, routing and timing checks
+have not judged this top; the pending rows of the top still give run 109's
+figures. Its timing at the flow's estimate, setup -100.8 ps and hold
+-15.0 ps, is worse than run 109's (-71.5 and -4.6 ps) on a tile that is not
+run 108's, and was not looked into.

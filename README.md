@@ -49,7 +49,7 @@ runs, the first built the database and the second ran the sign-off on it.
 | mutants caught | 26 of 30 overall, 14 of 20 control | tile 30 and 19 (run 108), top 29 and 18 (run 109) | 108, 109 | d029d63, 350e3a4 |
 | coverage | 90% of lines and branches | tile 100% and 100% (run 108), top 99.8% and 99.6% (run 109) | 108, 109 | d029d63, 350e3a4 |
 | static IR drop | 1% tile, 2% top (3% in all) | tile 0.21% on VDD and 0.27% on VSS (run 108). Top 1.17% on VDD and 1.46% on VSS (run 109) | 108, 109 | d029d63, 350e3a4 |
-| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 108). Top 117 rule markers and 9 shorts, 2 DRC markers (M4.S.2 at 331.15, 111.71 um) in 442 of 2,209 windows, 7 shorts in the GDS (run 109). Metal-gap check (gaps under 18 nm on M1 to M3 at any edge, which the drc deck does not count): tile no marker (run 111), top not measured, since run 112 had not reached its GDS when this was written (run 112) | 108, 109, 111, 112 | d029d63, 350e3a4, 8d0a8a0, 9f40f18 |
+| DRC, LVS and routing | clean | tile no router marker and no short, no DRC marker in 36 of 100 windows, lvs clean (run 108). Top 117 rule markers and 9 shorts, 2 DRC markers (M4.S.2 at 331.15, 111.71 um) in 442 of 2,209 windows, 7 shorts in the GDS (run 109). Metal-gap check (gaps under 18 nm on M1 to M3 at any edge, which the drc deck does not count): tile no marker (run 111), top no marker either, and no router marker (run 112, before sign-off) | 108, 109, 111, 112 | d029d63, 350e3a4, 8d0a8a0, 9f40f18 |
 | antennas | clean | not checked, because the kit has no antenna rules | none | none |
 
 ## Closed and open
@@ -81,8 +81,11 @@ and landing pads on M1 to M3, so the project's metal-gap check
 (`flow/checks/metal_gaps.py`) measures them over the whole die in `make
 signoff`: run 111's tile has none. The top's routed repair now lets its
 router run to round 19 (it stopped after round 3), since the top's
-remaining router markers include such gaps; no top has been built to its GDS
-with that setting yet (run record Top: metal gaps at short edges).
+remaining router markers included such gaps. Run 112, the top built so at
+9f40f18 on run 111's tile, ended its routing with no router marker in round 6,
+and the check finds no gap in its GDS; its timing at the flow's estimate
+(setup -100.8 ps, hold -15.0 ps) is worse than run 109's, and sign-off was
+not run on it (run record Top: metal gaps at short edges).
 
 Open, one line for each row of signoff/pending:
 
@@ -93,7 +96,7 @@ Open, one line for each row of signoff/pending:
 | `hsr_top:lvs` | 7 shorts in the GDS, left by the router (run 109) |
 | `hsr_top:slack` | setup -71.5 ps at SS in function mode on 57 endpoints, hold -4.6 ps at FF on one (run 109) |
 | `hsr_top:electrical` | 95 pins over the slew limit at SS, the worst at 525.4 ps (run 109) |
-| `metal_gaps` | tool: the drc deck does not count gaps under 18 nm at line ends and landing pads on M1 to M3; the own metal-gap check stands in over the whole die: tile no marker (run 111), top not measured, since run 112 had not reached its GDS when this was written (run 112) |
+| `metal_gaps` | tool: the drc deck does not count gaps under 18 nm at line ends and landing pads on M1 to M3; the own metal-gap check stands in over the whole die: tile no marker (run 111), top no marker either, and no router marker (run 112, before sign-off) |
 | `flat_timing` | core reset into tiles 4 to 7 short by up to 60.3 ps, setup -201.7 ps and hold -2.2 ps inside the tiles (run 84, on the earlier tile) |
 
 The top's rows describe run 109, on run 108's tile. Its setup miss is the
